@@ -14,10 +14,12 @@ SYNTH_VT ?= LVT RVT SLVT
 SYNTH_PERIOD_PS ?= 1000
 SYNTH_ABC_SCRIPT ?= $(FLOW_HOME)/scripts/abc_speed.script
 SYNTH_EXTRA ?=
+SYNTH_BOOTH ?= 0
+SYNTH_LCU ?=
 
 export DESIGN_TOP := $(TOP)
 export DESIGN_FILES
-export SYNTH_VT SYNTH_PERIOD_PS SYNTH_ABC_SCRIPT SYNTH_EXTRA FLOW_BUILD
+export SYNTH_VT SYNTH_PERIOD_PS SYNTH_ABC_SCRIPT SYNTH_EXTRA SYNTH_BOOTH SYNTH_LCU FLOW_BUILD
 
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(TOP).v
 FLOORPLAN_DB := $(FLOW_BUILD)/floorplan/$(TOP).odb
@@ -70,7 +72,7 @@ define content_stamp
 endef
 
 $(FLOW_BUILD)/synth/inputs.sha: FORCE
-	$(call content_stamp,$(DESIGN_FILES) flow/synth.tcl,$(TOP) $(SYNTH_VT) $(SYNTH_PERIOD_PS) $(SYNTH_ABC_SCRIPT) $(SYNTH_EXTRA))
+	$(call content_stamp,$(DESIGN_FILES) flow/synth.tcl,$(TOP) $(SYNTH_VT) $(SYNTH_PERIOD_PS) $(SYNTH_ABC_SCRIPT) $(SYNTH_EXTRA) $(SYNTH_BOOTH) $(SYNTH_LCU))
 
 $(FLOW_BUILD)/floorplan/inputs.sha: $(SYNTH_NETLIST) FORCE
 	$(call content_stamp,$(SYNTH_NETLIST) flow/setup.tcl flow/lib.tcl flow/floorplan.tcl,)
