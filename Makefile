@@ -15,7 +15,7 @@ SYNTH_PERIOD_PS ?= 1000
 SYNTH_ABC_SCRIPT ?= $(FLOW_HOME)/scripts/abc_speed.script
 SYNTH_EXTRA ?=
 SYNTH_BOOTH ?= 0
-SYNTH_LCU ?=
+SYNTH_LCU ?= sklansky
 
 export DESIGN_TOP := $(TOP)
 export DESIGN_FILES

@@ -15,6 +15,7 @@ export DESIGN_TOP=$unit
 export DESIGN_FILES="$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"
 export SYNTH_VT="${SYNTH_VT:-LVT RVT SLVT}" SYNTH_PERIOD_PS=1000
 export SYNTH_ABC_SCRIPT=${SYNTH_ABC_SCRIPT:-$FLOW_HOME/scripts/abc_speed.script} SYNTH_EXTRA=${SYNTH_EXTRA:-}
+export SYNTH_BOOTH=${SYNTH_BOOTH:-0} SYNTH_LCU=${SYNTH_LCU-sklansky}
 SYNTH_DIR=$out/synth yosys -q -l "$out/synth/synth.log" -c flow/synth.tcl > /dev/null
 cat > "$out/timing.tcl" <<TCL
 set platform \$::env(FLOW_HOME)/platforms/asap7
