@@ -4,12 +4,12 @@ if {[info exists ::SIGNOFF_MODE]} {
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-if {$mode ni {func shift}} {
-  error "majorca_spe.sdc: unknown mode '$mode', expected func or shift"
+if {$mode ni {func shift flow}} {
+  error "majorca_spe.sdc: unknown mode '$mode', expected func, shift or flow"
 }
 
 # clocks
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
   set clk_period 1000
   set ring_period 5000
 } else {
@@ -26,7 +26,11 @@ set_clock_uncertainty -hold 10 [all_clocks]
 
 # scan_en selects the mode: 0 holds every scan flop on D and every clock gate on its enable,
 # 1 shifts the chains and opens the gates
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# The layout flow times the functional clocks with scan_en left free (mode flow), so that the
+# shift paths get hold repair and scan_en gets its buffer tree. Sign-off holds it in each mode.
+if {$mode ne "flow"} {
+  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -65,7 +69,7 @@ set scan_core_out [get_ports [lmap chain $core_chains {format {scan_out[%d]} $ch
 set scan_ring_in [get_ports {scan_in[15]}]
 set scan_ring_out [get_ports {scan_out[15]}]
 
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
   # west: coefficients
   set_input_delay {*}$core_outside -max 450 $west_coef_in
   set_input_delay {*}$core_outside -min 0 $west_coef_in

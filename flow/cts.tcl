@@ -106,7 +106,10 @@ report_worst_slack -min -digits 1
 # setup and hold repair at both corners
 # a small hold margin covers the difference between estimated and extracted wires
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_crit_vt_swap
+# the platform bars every xp cell, which leaves hold repair without its delay cells
+unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+set_dont_use [get_lib_cells */HB*]
 detailed_placement
 check_placement -verbose
 global_connect

@@ -20,7 +20,10 @@ if {[check_antennas] > 0} {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_crit_vt_swap
+# the platform bars every xp cell, which leaves hold repair without its delay cells
+unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+set_dont_use [get_lib_cells */HB*]
 detailed_placement
 global_route -end_incremental
 global_connect

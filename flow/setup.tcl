@@ -7,6 +7,13 @@ set build $root/$::env(FLOW_BUILD)
 # runs repeat exactly only at a fixed thread count
 set_thread_count 6
 
+# constraints mode
+# The flow times the functional clocks with scan_en free (see the SDC), unless a check asks
+# for a sign-off mode of its own.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set ::SIGNOFF_MODE flow
+}
+
 # timing views, slow and fast unless a session asks for its own
 # the macros have a typical view only, so every corner reads it and the sdc derates it
 source $platform/liberty_suppressions.tcl

@@ -6,6 +6,7 @@ set corner [lindex $corners 0]
 # adds its own. With them, every arc would carry the driving cell once more.
 set ::clock_tree_built 1
 set ::timing_view 1
+set ::SIGNOFF_MODE func
 read_sdc $root/constraints/$design.sdc
 
 set views $build/views
