@@ -21,11 +21,13 @@ module spe_coef_bank (
     assign write = bank_we && bank_wsel == 1'(b);
     assign read = bank_re && bank_rsel == 1'(b);
 
+    // the address follows the read, because the write enable comes from the
+    // admission decision late in the cycle and a bank never sees both
     spe_sram_64x256 u_sram (
       .clk   (clk),
       .ce    (write || read),
       .we    (write),
-      .addr  (write ? bank_waddr : bank_raddr),
+      .addr  (read ? bank_raddr : bank_waddr),
       .wdata (bank_wdata),
       .rdata (rdata[b])
     );

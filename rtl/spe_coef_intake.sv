@@ -100,12 +100,14 @@ module spe_coef_intake #(
   logic [9:0] mac_of [16];
   logic [9:0] store_of [16];
   logic [9:0] template_of [16];
+  logic [9:0] fixed_of [16];
 
   for (genvar shape = 0; shape < 16; shape++) begin : g_cost
     assign beats_of[shape] = shape_beats(shape % 4, shape / 4);
     assign mac_of[shape] = shape_mac(shape % 4, shape / 4);
     assign store_of[shape] = shape_store(shape % 4, shape / 4);
     assign template_of[shape] = shape_template(shape % 4, shape / 4);
+    assign fixed_of[shape] = (beats_of[shape] + mac_of[shape] > template_of[shape]) ? beats_of[shape] + mac_of[shape] : template_of[shape];
   end
 
   logic       head_valid;
@@ -130,21 +132,19 @@ module spe_coef_intake #(
   logic [5:0] addr;
   logic [5:0] last_addr;
   logic [1:0] cur_lw;
+  logic [1:0] write_lw;
   logic       cur_slot;
   logic       limit4;
   logic       finish;
   logic       region_end;
   logic       rank_slot;
   logic       guard;
+  logic       admitted;
   logic [10:0] mac_ahead;
   logic [10:0] walk_ahead;
   logic [10:0] mac_left;
   logic [10:0] walk_left;
-  logic [10:0] mac_start;
-  logic [10:0] mac_done;
-  logic [10:0] ready;
-  logic [10:0] walk_start;
-  logic [11:0] walk_bound;
+  logic [15:0] shape_ok;
   logic       work_ok;
   logic       admit;
   logic       write_head;
@@ -212,12 +212,64 @@ module spe_coef_intake #(
   // is admitted when it would then wait at most admit_limit for the walks ahead
   assign mac_left = (mac_ahead == '0) ? '0 : mac_ahead - 11'd1;
   assign walk_left = (walk_ahead == '0) ? '0 : walk_ahead - 11'd1;
-  assign mac_start = (mac_left > {1'b0, beats_of[{decoded.lh, decoded.lw}]}) ? mac_left : {1'b0, beats_of[{decoded.lh, decoded.lw}]};
-  assign mac_done = mac_start + {1'b0, mac_of[{decoded.lh, decoded.lw}]};
-  assign ready = (mac_done > {1'b0, template_of[{decoded.lh, decoded.lw}]}) ? mac_done : {1'b0, template_of[{decoded.lh, decoded.lw}]};
-  assign walk_start = (walk_left > ready) ? walk_left : ready;
-  assign walk_bound = {1'b0, ready} + {2'd0, admit_limit};
-  assign work_ok = {1'b0, walk_left} <= walk_bound;
+
+  // the rule is evaluated a cycle ahead for every shape, with the counters as
+  // they will be when nothing is admitted. walk <= max(mac + M, B + M, T) + L
+  // splits into walk - L - mac <= M or walk - L <= max(B + M, T), so each
+  // shape needs only compares against constants.
+  logic [10:0]        mac_soon;
+  logic [10:0]        walk_soon;
+  logic signed [13:0] slack_walk;
+  logic signed [13:0] slack_mac;
+
+  assign mac_soon = (mac_ahead > 11'd2) ? mac_ahead - 11'd2 : '0;
+  assign walk_soon = (walk_ahead > 11'd2) ? walk_ahead - 11'd2 : '0;
+  assign slack_walk = $signed({3'd0, walk_soon}) - $signed({4'd0, admit_limit});
+  assign slack_mac = slack_walk - $signed({3'd0, mac_soon});
+
+  for (genvar shape = 0; shape < 16; shape++) begin : g_rule
+    always_ff @(posedge clk)
+      if (rst)
+        shape_ok[shape] <= 1'b0;
+      else
+        shape_ok[shape] <= slack_mac <= $signed({4'd0, mac_of[shape]}) || slack_walk <= $signed({4'd0, fixed_of[shape]});
+  end
+
+  assign work_ok = shape_ok[{decoded.lh, decoded.lw}];
+
+  // counters of an admitted block, settled in the cycle after admission from
+  // its shape's constants, so that admission is held off for two cycles
+  logic [9:0]  step_mac;
+  logic [9:0]  step_walk;
+  logic [9:0]  step_walk_mac;
+  logic [9:0]  least_mac;
+  logic [9:0]  least_walk;
+  logic [11:0] mac_added;
+  logic [11:0] walk_added;
+  logic [11:0] walk_mac_added;
+  logic [11:0] mac_settled;
+  logic [11:0] walk_settled;
+  logic        walk_over_mac;
+  logic        walk_over_least;
+  logic        mac_over_least;
+
+  assign mac_added = {1'b0, mac_ahead} + {2'd0, step_mac};
+  assign walk_added = {1'b0, walk_ahead} + {2'd0, step_walk};
+  assign walk_mac_added = {1'b0, mac_ahead} + {2'd0, step_walk_mac};
+  assign mac_settled = (mac_added > {2'd0, least_mac}) ? mac_added : {2'd0, least_mac};
+
+  assign walk_over_mac = walk_added > walk_mac_added;
+  assign walk_over_least = walk_added > {2'd0, least_walk};
+  assign mac_over_least = walk_mac_added > {2'd0, least_walk};
+
+  always_comb begin
+    if (walk_over_mac && walk_over_least)
+      walk_settled = walk_added;
+    else if (!walk_over_mac && mac_over_least)
+      walk_settled = walk_mac_added;
+    else
+      walk_settled = {2'd0, least_walk};
+  end
 
   always_comb begin
     pop = 1'b0;
@@ -265,8 +317,10 @@ module spe_coef_intake #(
 
   // the rank starts as the last word holding part of the top-left 4x4 is
   // written, which for an 8x8 block is two beats before its end
+  assign write_lw = (state == IDLE) ? decoded.lw : cur_lw;
+
   always_comb begin
-    case (admit ? decoded.lw : cur_lw)
+    case (write_lw)
       2'd0: region_end = bank_waddr == 6'd0;
       2'd1: region_end = bank_waddr == 6'd1;
       2'd2: region_end = bank_waddr == 6'd3;
@@ -280,16 +334,34 @@ module spe_coef_intake #(
       state <= IDLE;
       next_slot <= 1'b0;
       guard <= 1'b0;
+      admitted <= 1'b0;
       mac_ahead <= '0;
       walk_ahead <= '0;
       evt_error <= 1'b0;
+      addr <= '0;
+      cur_slot <= 1'b0;
     end else begin
-      guard <= pred_drop || admit;
-      mac_ahead <= admit ? mac_done : mac_left;
-      walk_ahead <= admit ? walk_start + {1'b0, store_of[{decoded.lh, decoded.lw}]} : walk_left;
+      guard <= pred_drop || admit || admitted;
+      admitted <= admit;
+      if (admitted) begin
+        mac_ahead <= mac_settled[10:0];
+        walk_ahead <= walk_settled[10:0];
+      end else begin
+        mac_ahead <= mac_left;
+        walk_ahead <= walk_left;
+      end
       evt_error <= (admit && illegal) || (state == OPEN && head_valid && head_first);
       if (admit)
         next_slot <= !next_slot;
+
+      // the write address and bank rest at the next block's first word, so
+      // that the bank and the rank need no admission mux
+      if (finish) begin
+        addr <= '0;
+        cur_slot <= !cur_slot;
+      end else if (write_head || write_zero) begin
+        addr <= addr + 6'd1;
+      end
       case (state)
         IDLE: begin
           if (admit && !finish)
@@ -308,12 +380,13 @@ module spe_coef_intake #(
       endcase
     end
     if (admit) begin
-      addr <= 6'd1;
+      step_mac <= mac_of[{decoded.lh, decoded.lw}] - 10'd1;
+      step_walk <= store_of[{decoded.lh, decoded.lw}] - 10'd1;
+      step_walk_mac <= mac_of[{decoded.lh, decoded.lw}] + store_of[{decoded.lh, decoded.lw}] - 10'd1;
+      least_mac <= beats_of[{decoded.lh, decoded.lw}] + mac_of[{decoded.lh, decoded.lw}] - 10'd1;
+      least_walk <= fixed_of[{decoded.lh, decoded.lw}] + store_of[{decoded.lh, decoded.lw}] - 10'd1;
       last_addr <= 6'((1 << ({1'b0, decoded.lw} + {1'b0, decoded.lh})) - 1);
       cur_lw <= decoded.lw;
-      cur_slot <= next_slot;
-    end else if (write_head || write_zero) begin
-      addr <= addr + 6'd1;
     end
     if (region_end)
       rank_slot <= bank_wsel;
@@ -321,8 +394,8 @@ module spe_coef_intake #(
 
   // bank writes
   assign bank_we = write_head || write_zero;
-  assign bank_wsel = admit ? next_slot : cur_slot;
-  assign bank_waddr = admit ? 6'd0 : addr;
+  assign bank_wsel = cur_slot;
+  assign bank_waddr = addr;
   assign bank_wdata = write_zero ? '0 : head_data;
 
   assign fetch_push = admit;
@@ -333,7 +406,7 @@ module spe_coef_intake #(
     .rst          (rst),
     .clear        (admit),
     .capture      (write_head),
-    .capture_lw   (admit ? decoded.lw : cur_lw),
+    .capture_lw   (write_lw),
     .capture_addr (bank_waddr),
     .capture_data (head_data),
     .start        (region_end),

@@ -15,8 +15,8 @@ module spe_cost_tree
   input  logic                              lane_last,
   input  logic [1:0]                        lane_gbits,
 
-  output logic [7:0][COST_BITS-1:0]         cost_walked,
-  output logic [7:0][COST_BITS-1:0]         cost_twin,
+  output logic [7:0][COST_BITS-1:0]         cost_pair,
+  output logic [7:0]                        cost_pair_twin,
   output logic                              cost_eval,
   output logic                              cost_first,
   output logic                              cost_last,
@@ -28,7 +28,6 @@ module spe_cost_tree
   localparam int QUAD_BITS = LANE_BITS + 1;
   localparam int OCT_BITS  = LANE_BITS + 2;
   localparam int HEX_BITS  = LANE_BITS + 3;
-  localparam int HALF_BITS = LANE_BITS + 4;
 
   // |x| = (x ^ s) + s, with the four sign bits added into the sum of four lanes
   function automatic logic [QUAD_BITS-1:0] quad_sum(input logic [3:0][LANE_BITS-1:0] value);
@@ -43,40 +42,6 @@ module spe_cost_tree
       sum  = sum + QUAD_BITS'(lane ^ {LANE_BITS{sign}}) + QUAD_BITS'(sign);
     end
     return sum;
-  endfunction
-
-  function automatic logic [7:0][COST_BITS-1:0] group_costs(
-    input logic [1:0]               gbits,
-    input logic [7:0][OCT_BITS-1:0] oct,
-    input logic [3:0][HEX_BITS-1:0] hex
-  );
-    logic [7:0][COST_BITS-1:0] cost;
-    logic [1:0][HALF_BITS-1:0] half;
-
-    half[0] = HALF_BITS'(hex[0]) + HALF_BITS'(hex[1]);
-    half[1] = HALF_BITS'(hex[2]) + HALF_BITS'(hex[3]);
-
-    cost = '0;
-    case (gbits)
-      2'd3: begin
-        for (int g = 0; g < 8; g++) begin
-          cost[g] = COST_BITS'(oct[g]);
-        end
-      end
-      2'd2: begin
-        for (int g = 0; g < 4; g++) begin
-          cost[g] = COST_BITS'(hex[g]);
-        end
-      end
-      2'd1: begin
-        cost[0] = COST_BITS'(half[0]);
-        cost[1] = COST_BITS'(half[1]);
-      end
-      default: begin
-        cost[0] = COST_BITS'(half[0]) + COST_BITS'(half[1]);
-      end
-    endcase
-    return cost;
   endfunction
 
   // flags along the stages
@@ -130,12 +95,6 @@ module spe_cost_tree
     end
   end
 
-  // the walked costs wait one cycle for the twin tree, at its narrowest point
-  always_ff @(posedge clk) begin
-    walked_cost <= group_costs(gbits_pipe[1], walked_oct, walked_hex);
-    cost_walked <= walked_cost;
-  end
-
   // twin tree, one stage longer because the twin add does not fit in front of
   // the absolute values and the four-lane sum
   logic [LANES-1:0][LANE_BITS-1:0] twin_lane;
@@ -168,8 +127,72 @@ module spe_cost_tree
     end
   end
 
-  always_ff @(posedge clk) begin
-    cost_twin <= group_costs(gbits_pipe[2], twin_oct, twin_hex);
+  // Each group cost is the sum of up to four terms, picked by the group size. The
+  // picks are decoded a stage ahead, one flop per group and term of each tree,
+  // because the group size would otherwise fan out to every bit of the sums.
+  logic [7:0][3:0][HEX_BITS-1:0] walked_term;
+  logic [7:0][3:0][HEX_BITS-1:0] twin_term;
+
+  for (genvar g = 0; g < 8; g++) begin : g_term
+    for (genvar t = 0; t < 4; t++) begin : g_slot
+      wire [3:0] walked_pick;
+      wire [3:0] twin_pick;
+
+      for (genvar k = 0; k < 4; k++) begin : g_pick
+        logic walked_select;
+        logic twin_select;
+
+        if ((k == 3 && t == 0) || (k == 2 && t == 0 && g < 4) || (k == 1 && t < 2 && g < 2) || (k == 0 && g == 0)) begin : g_used
+          always_ff @(posedge clk) begin
+            walked_select <= gbits_pipe[0] == 2'(k);
+            twin_select   <= gbits_pipe[1] == 2'(k);
+          end
+        end else begin : g_unused
+          assign walked_select = 1'b0;
+          assign twin_select   = 1'b0;
+        end
+
+        assign walked_pick[k] = walked_select;
+        assign twin_pick[k]   = twin_select;
+      end
+
+      assign walked_term[g][t] = ({HEX_BITS{walked_pick[3]}} & HEX_BITS'(walked_oct[g]))
+                               | ({HEX_BITS{walked_pick[2]}} & walked_hex[g % 4])
+                               | ({HEX_BITS{walked_pick[1]}} & walked_hex[(2*g + t) % 4])
+                               | ({HEX_BITS{walked_pick[0]}} & walked_hex[t]);
+      assign twin_term[g][t]   = ({HEX_BITS{twin_pick[3]}} & HEX_BITS'(twin_oct[g]))
+                               | ({HEX_BITS{twin_pick[2]}} & twin_hex[g % 4])
+                               | ({HEX_BITS{twin_pick[1]}} & twin_hex[(2*g + t) % 4])
+                               | ({HEX_BITS{twin_pick[0]}} & twin_hex[t]);
+    end
+  end
+
+  // walked costs, one stage ahead of the twin costs
+  for (genvar g = 0; g < 8; g++) begin : g_walked_cost
+    always_ff @(posedge clk) begin
+      walked_cost[g] <= COST_BITS'(walked_term[g][0]) + COST_BITS'(walked_term[g][1])
+                      + COST_BITS'(walked_term[g][2]) + COST_BITS'(walked_term[g][3]);
+    end
+  end
+
+  // The twin terms less the walked cost form one difference, so that the compare
+  // does not wait for the twin sum. Ties go to the walked hypothesis.
+  for (genvar g = 0; g < 8; g++) begin : g_pair
+    logic [3:0][HEX_BITS-1:0] term;
+    logic [COST_BITS-1:0]     twin_cost;
+    logic [COST_BITS+1:0]     margin;
+    logic                     walked_wins;
+
+    assign term        = twin_term[g];
+    assign twin_cost   = COST_BITS'(term[0]) + COST_BITS'(term[1]) + COST_BITS'(term[2]) + COST_BITS'(term[3]);
+    assign margin      = (COST_BITS+2)'(term[0]) + (COST_BITS+2)'(term[1]) + (COST_BITS+2)'(term[2])
+                       + (COST_BITS+2)'(term[3]) - (COST_BITS+2)'(walked_cost[g]);
+    assign walked_wins = !margin[COST_BITS+1];
+
+    always_ff @(posedge clk) begin
+      cost_pair[g]      <= walked_wins ? walked_cost[g] : twin_cost;
+      cost_pair_twin[g] <= !walked_wins;
+    end
   end
 
 endmodule

@@ -112,8 +112,8 @@ module spe_hyp_engine
     .twin_value  (twin_value)
   );
 
-  logic [7:0][COST_BITS-1:0] cost_walked;
-  logic [7:0][COST_BITS-1:0] cost_twin;
+  logic [7:0][COST_BITS-1:0] cost_pair;
+  logic [7:0]                cost_pair_twin;
   logic                      cost_eval;
   logic                      cost_first;
   logic                      cost_last;
@@ -124,20 +124,20 @@ module spe_hyp_engine
     .ENTRY_BITS (ENTRY_BITS),
     .COST_BITS  (COST_BITS)
   ) u_tree (
-    .clk         (clk),
-    .rst         (rst),
-    .lane_value  (lane_value),
-    .twin_value  (twin_value),
-    .lane_eval   (lane_eval),
-    .lane_first  (lane_first),
-    .lane_last   (lane_last),
-    .lane_gbits  (lane_gbits),
-    .cost_walked (cost_walked),
-    .cost_twin   (cost_twin),
-    .cost_eval   (cost_eval),
-    .cost_first  (cost_first),
-    .cost_last   (cost_last),
-    .cost_gbits  (cost_gbits)
+    .clk            (clk),
+    .rst            (rst),
+    .lane_value     (lane_value),
+    .twin_value     (twin_value),
+    .lane_eval      (lane_eval),
+    .lane_first     (lane_first),
+    .lane_last      (lane_last),
+    .lane_gbits     (lane_gbits),
+    .cost_pair      (cost_pair),
+    .cost_pair_twin (cost_pair_twin),
+    .cost_eval      (cost_eval),
+    .cost_first     (cost_first),
+    .cost_last      (cost_last),
+    .cost_gbits     (cost_gbits)
   );
 
   spe_run_min #(
@@ -145,8 +145,8 @@ module spe_hyp_engine
   ) u_min (
     .clk             (clk),
     .rst             (rst),
-    .cost_walked     (cost_walked),
-    .cost_twin       (cost_twin),
+    .cost_pair       (cost_pair),
+    .cost_pair_twin  (cost_pair_twin),
     .cost_eval       (cost_eval),
     .cost_first      (cost_first),
     .cost_last       (cost_last),

@@ -100,6 +100,30 @@ module spe_hyp_lanes
     load   <= op_valid && op_twin;
   end
 
+  // The load operands come from the MAC array and the neighbor fetch, across the
+  // macro. Their difference is registered here a cycle before the load, while both
+  // channels still hold the payload, so the long wires stay out of the lane adder.
+  logic [LANES-1:0][LANE_BITS-1:0] load_value;
+
+  for (genvar q = 0; q < QUADRANTS; q++) begin : g_load
+    logic load_clk;
+
+    spe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (op_valid && op_twin),
+      .test_enable (scan_en),
+      .gated_clk   (load_clk)
+    );
+
+    for (genvar i = 0; i < QUADRANT_LANES; i++) begin : g_lane
+      localparam int LANE = q * QUADRANT_LANES + i;
+
+      always_ff @(posedge load_clk) begin
+        load_value[LANE] <= LANE_BITS'($signed(bnd_d[LANE])) - LANE_BITS'($signed(mac_out_r[LANE]));
+      end
+    end
+  end
+
   logic [LANES-1:0][ENTRY_BITS-1:0] tmpl;
 
   for (genvar q = 0; q < QUADRANTS; q++) begin : g_tmpl
@@ -129,8 +153,6 @@ module spe_hyp_lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     localparam logic [5:0] INDEX = 6'(lane);
 
-    logic signed [DIFF_W-1:0]     diff;
-    logic signed [RES_W-1:0]      residual;
     logic signed [ENTRY_BITS-1:0] entry;
     logic [LANE_BITS-1:0]         copied;
     logic [LANE_BITS-1:0]         augend;
@@ -138,9 +160,7 @@ module spe_hyp_lanes
     logic                         carry;
     logic [LANE_BITS:0]           sum;
 
-    assign diff     = bnd_d[lane];
-    assign residual = mac_out_r[lane];
-    assign entry    = tmpl[lane];
+    assign entry = tmpl[lane];
 
     // a group operation copies the lane 8, 16 or 32 below and adds the template
     always_comb begin
@@ -152,13 +172,12 @@ module spe_hyp_lanes
       end
     end
 
-    // the load shares the lane adder and forms d - r as d + ~r + 1
-    assign augend = (LANE_BITS'(diff) & {LANE_BITS{take_diff[lane]}})
+    // the load passes through the lane adder with nothing added
+    assign augend = (load_value[lane] & {LANE_BITS{take_diff[lane]}})
                   | (lane_value[lane] & {LANE_BITS{keep[lane/2]}})
                   | copied;
-    assign addend = (~LANE_BITS'(residual) & {LANE_BITS{take_diff[lane]}})
-                  | ((LANE_BITS'(entry) & {LANE_BITS{add_mask[lane]}}) ^ {LANE_BITS{negate[lane/2]}});
-    assign carry  = take_diff[lane] || negate[lane/2];
+    assign addend = (LANE_BITS'(entry) & {LANE_BITS{add_mask[lane]}}) ^ {LANE_BITS{negate[lane/2]}};
+    assign carry  = negate[lane/2];
 
     // the carry enters through a constant low bit, so the sum stays a two-operand add
     assign sum             = {augend, 1'b1} + {addend, carry};

@@ -118,12 +118,13 @@ module spe_mac_array #(
     return {sine, lsize, step, angle};
   endfunction
 
+  // saturate when the bits above the result differ from its sign
   function automatic logic signed [COEF_W-1:0] clip16(input logic signed [ACC1_W-1:0] value);
-    if (value > ACC1_W'(32767))
-      return 16'sd32767;
-    if (value < -ACC1_W'(32768))
-      return -16'sd32768;
-    return value[COEF_W-1:0];
+    logic [ACC1_W-COEF_W:0] upper;
+    upper = value[ACC1_W-1:COEF_W-1];
+    if (upper == '0 || upper == '1)
+      return value[COEF_W-1:0];
+    return value[ACC1_W-1] ? -16'sd32768 : 16'sd32767;
   endfunction
 
   // block being issued
@@ -184,7 +185,8 @@ module spe_mac_array #(
   logic        lane_left [ML];
   logic        candidate_p [ML];
   logic        lane_left_p [ML];
-  logic signed [BASIS_W-1:0] basis_p [ML];
+  logic [6:0]                magnitude_p [ML];
+  logic                      negative_p [ML];
   logic signed [COEF_W-1:0]  operand_m [ML];
   logic signed [BASIS_W-1:0] basis_m [ML];
   logic signed [COEF_W+4:0]  product_low [ML];
@@ -375,7 +377,9 @@ module spe_mac_array #(
     logic [7:0]  wrap;
     logic [15:0] coef;
     logic [3:0]  word_index;
-    logic signed [BASIS_W-1:0] rom_value;
+    logic [6:0]  rom_magnitude;
+    logic        rom_negative;
+    logic        flip;
 
     always_comb begin
       coef_index = phase == ROW ? 4'(ML * half) + reverse(4'(lane)) : 4'(ML * half + lane);
@@ -432,15 +436,17 @@ module spe_mac_array #(
     end
 
     spe_basis_rom u_rom (
-      .sine   (sine[lane]),
-      .lsize  (lsize[lane]),
-      .angle  (angle[lane]),
-      .negate (negate[lane]),
-      .value  (rom_value)
+      .sine      (sine[lane]),
+      .lsize     (lsize[lane]),
+      .angle     (angle[lane]),
+      .negate    (negate[lane]),
+      .magnitude (rom_magnitude),
+      .negative  (rom_negative)
     );
 
     always_ff @(posedge clk) begin
-      basis_p[lane] <= rom_value;
+      magnitude_p[lane] <= rom_magnitude;
+      negative_p[lane] <= rom_negative;
       candidate_p[lane] <= candidate[lane];
       lane_left_p[lane] <= lane_left[lane];
     end
@@ -448,15 +454,14 @@ module spe_mac_array #(
     // candidates enter positive: a negative one takes the negated basis
     assign word_index = op_prep.kind == KIND_ROW ? 4'(ML * op_prep.half) + reverse(4'(lane)) : 4'(ML * op_prep.half + lane);
     assign coef = word_p[16 * word_index +: 16];
+    assign flip = negative_p[lane] ^ (op_prep.kind != KIND_BOUNDARY && candidate_p[lane] && coef[15]);
 
     always_ff @(posedge clk) begin
-      if (op_prep.kind == KIND_BOUNDARY) begin
+      if (op_prep.kind == KIND_BOUNDARY)
         operand_m[lane] <= lane_left_p[lane] ? left_value_p : top_value_p;
-        basis_m[lane] <= basis_p[lane];
-      end else begin
+      else
         operand_m[lane] <= coef;
-        basis_m[lane] <= (candidate_p[lane] && coef[15]) ? -basis_p[lane] : basis_p[lane];
-      end
+      basis_m[lane] <= flip ? -$signed({1'b0, magnitude_p[lane]}) : $signed({1'b0, magnitude_p[lane]});
       // the product is formed by basis nibble and summed a cycle later,
       // because a whole 16x8 product leaves no margin at the slow corner
       product_low[lane] <= operand_m[lane] * $signed({1'b0, basis_m[lane][3:0]});
@@ -573,30 +578,43 @@ module spe_mac_array #(
 
   // column and boundary accumulators
   for (genvar slot = 0; slot < 16; slot++) begin : g_acc
-    logic                     active;
-    logic signed [SUM_W-1:0]  addend;
-    logic                     from_half;
+    logic active;
+    logic first;
+    logic column;
+    logic signed [ACC1_W-1:0] base;
 
     always_comb begin
-      from_half = HALVES == 2 && op_acc.lw >= 2'd2;
       active = 1'b0;
-      addend = '0;
       if (op_acc.kind == KIND_COLUMN) begin
-        if (from_half) begin
+        if (HALVES == 2 && op_acc.lw >= 2'd2)
           active = (slot / ML) == int'(op_acc.half);
-          addend = reduced_a[slot % ML];
-        end else if (slot < ML) begin
+        else if (slot < ML)
           active = slot < (4 << op_acc.lw);
-          addend = reduced_a[slot % ML];
-        end
       end else if (op_acc.kind == KIND_BOUNDARY && slot < ML) begin
         active = 1'b1;
-        addend = reduced_a[slot % ML];
       end
-      if (op_acc.kind == KIND_COLUMN)
-        acc_next[slot] = (op_acc.first ? ACC1_W'(64) : acc[slot]) + ACC1_W'(addend);
+    end
+
+    // own copies of the first and kind bits, because one flop driving all
+    // sixteen 28-bit adders costs a buffer tree on the accumulator path
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        first <= 1'b0;
+        column <= 1'b1;
+      end else begin
+        first <= op_tree.first;
+        column <= op_tree.kind == KIND_COLUMN;
+      end
+    end
+
+    // an inactive slot adds a lane anyway, since neither its accumulator
+    // nor its stores take the sum
+    always_comb begin
+      if (!first)
+        base = acc[slot];
       else
-        acc_next[slot] = (op_acc.first ? ACC1_W'(512) : acc[slot]) + ACC1_W'(addend);
+        base = column ? ACC1_W'(64) : ACC1_W'(512);
+      acc_next[slot] = base + ACC1_W'(reduced_a[slot % ML]);
     end
 
     always_ff @(posedge acc_clk)
@@ -612,14 +630,23 @@ module spe_mac_array #(
     assign result[lane] = RES_W'(acc_next[lane] >>> 10);
   end
 
+  // lane rotation, decoded a cycle ahead
+  logic rotate_4;
+  logic rotate_8;
+
+  always_ff @(posedge clk) begin
+    rotate_4 <= op_tree.left && !op_tree.side && op_tree.lw == 2'd0 && LOG_ML > 2;
+    rotate_8 <= op_tree.left && !op_tree.side && op_tree.lw == 2'd1 && LOG_ML > 3;
+  end
+
   for (genvar lane = 0; lane < ML; lane++) begin : g_rotate
     always_comb begin
-      if (!op_acc.left || op_acc.side || op_acc.lw >= 2'(LOG_ML - 2))
-        rotated[lane] = result[lane];
-      else if (op_acc.lw == 2'd0)
+      if (rotate_4)
         rotated[lane] = result[(lane - 4 + ML) % ML];
-      else
+      else if (rotate_8)
         rotated[lane] = result[(lane - 8 + ML) % ML];
+      else
+        rotated[lane] = result[lane];
     end
   end
 
@@ -708,38 +735,44 @@ module spe_mac_array #(
   logic [LANES:0]   all_mask;
   logic [LANES-1:0] pass_mask;
   logic [LANES-1:0] write_mask;
+  logic [LANES-1:0] write_mask_q;
 
-  logic [5:0] acc_width;
-  logic [6:0] acc_height;
-  logic [6:0] acc_start;
+  logic [5:0] mask_width;
+  logic [6:0] mask_height;
+  logic [6:0] mask_start;
 
-  assign acc_width = 6'd4 << op_acc.lw;
-  assign acc_height = 7'd4 << op_acc.lh;
-  assign acc_start = (op_acc.left ? {1'b0, acc_width} : 7'd0) + 7'(ML * op_acc.pass);
+  // decoded from the tree stage and registered, so the accumulate stage
+  // sees a ready mask
+  assign mask_width = 6'd4 << op_tree.lw;
+  assign mask_height = 7'd4 << op_tree.lh;
+  assign mask_start = (op_tree.left ? {1'b0, mask_width} : 7'd0) + 7'(ML * op_tree.pass);
 
   always_comb begin
-    top_mask = (65'd1 << acc_width) - 65'd1;
-    all_mask = (65'd1 << ({1'b0, acc_width} + acc_height)) - 65'd1;
-    pass_mask = LANES'({ML{1'b1}}) << acc_start;
-    if (op_acc.side) begin
+    top_mask = (65'd1 << mask_width) - 65'd1;
+    all_mask = (65'd1 << ({1'b0, mask_width} + mask_height)) - 65'd1;
+    pass_mask = LANES'({ML{1'b1}}) << mask_start;
+    if (op_tree.side) begin
       write_mask = '0;
-      if ({1'b0, op_acc.k} == acc_width - 6'd1)
+      if ({1'b0, op_tree.k} == mask_width - 6'd1)
         write_mask = write_mask | top_mask[LANES-1:0];
-      if ({2'b0, op_acc.k} == acc_height - 7'd1)
+      if ({2'b0, op_tree.k} == mask_height - 7'd1)
         write_mask = write_mask | (all_mask[LANES-1:0] & ~top_mask[LANES-1:0]);
-    end else if (op_acc.left) begin
-      write_mask = ({2'b0, op_acc.k} == acc_height - 7'd1) ? pass_mask & all_mask[LANES-1:0] & ~top_mask[LANES-1:0] : '0;
+    end else if (op_tree.left) begin
+      write_mask = ({2'b0, op_tree.k} == mask_height - 7'd1) ? pass_mask & all_mask[LANES-1:0] & ~top_mask[LANES-1:0] : '0;
     end else begin
-      write_mask = ({1'b0, op_acc.k} == acc_width - 6'd1) ? pass_mask & top_mask[LANES-1:0] : '0;
+      write_mask = ({1'b0, op_tree.k} == mask_width - 6'd1) ? pass_mask & top_mask[LANES-1:0] : '0;
     end
   end
+
+  always_ff @(posedge clk)
+    write_mask_q <= write_mask;
 
   // the residual is held inverted: the library flop has a QN output only,
   // and this keeps an inverter off every one of the 1,152 port bits
   for (genvar p = 0; p < LANES; p++) begin : g_out
     logic write;
 
-    assign write = write_mask[p];
+    assign write = write_mask_q[p];
 
     always_ff @(posedge out_clk) begin
       if (out_load)

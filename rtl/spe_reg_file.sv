@@ -104,8 +104,20 @@ module spe_reg_file (
   logic [31:0] error_count;
   logic [31:0] scratch;
   logic [1:0]  error_add;
+  logic        block_step;
+  logic        drop_step;
+  logic [1:0]  error_step;
   logic        write_limit;
   logic        write_scratch;
+
+  // the events are counted a cycle late, and the carry out of the low bits
+  // selects a precomputed upper half, to keep the event sources off the
+  // 32-bit carry chains
+  function automatic logic [31:0] count_up(input logic [31:0] count, input logic [1:0] step);
+    logic [2:0] low;
+    low = {1'b0, count[1:0]} + {1'b0, step};
+    return {low[2] ? count[31:2] + 30'd1 : count[31:2], low[1:0]};
+  endfunction
 
   assign error_add     = 2'(evt_error[0]) + 2'(evt_error[1]) + 2'(evt_error[2]);
   assign write_limit   = access_go && access_write && (access_addr == 4'd1);
@@ -118,6 +130,9 @@ module spe_reg_file (
       block_count <= 32'd0;
       drop_count  <= 32'd0;
       error_count <= 32'd0;
+      block_step  <= 1'b0;
+      drop_step   <= 1'b0;
+      error_step  <= 2'd0;
     end else begin
       if (write_limit) begin
         admit_limit <= access_wdata[9:0];
@@ -125,9 +140,12 @@ module spe_reg_file (
       if (write_scratch) begin
         scratch <= access_wdata;
       end
-      block_count <= block_count + 32'(evt_block);
-      drop_count  <= drop_count + 32'(evt_drop);
-      error_count <= error_count + 32'(error_add);
+      block_step  <= evt_block;
+      drop_step   <= evt_drop;
+      error_step  <= error_add;
+      block_count <= count_up(block_count, {1'b0, block_step});
+      drop_count  <= count_up(drop_count, {1'b0, drop_step});
+      error_count <= count_up(error_count, error_step);
     end
   end
 

@@ -6,8 +6,8 @@ module spe_run_min
   input  logic                      clk,
   input  logic                      rst,
 
-  input  logic [7:0][COST_BITS-1:0] cost_walked,
-  input  logic [7:0][COST_BITS-1:0] cost_twin,
+  input  logic [7:0][COST_BITS-1:0] cost_pair,
+  input  logic [7:0]                cost_pair_twin,
   input  logic                      cost_eval,
   input  logic                      cost_first,
   input  logic                      cost_last,
@@ -48,19 +48,15 @@ module spe_run_min
   logic [GROUPS-1:0]             best_twin;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic                 walked_wins;
-    logic [COST_BITS-1:0] step_cost;
-    logic                 take;
+    logic take;
 
-    assign walked_wins = cost_walked[g] <= cost_twin[g];
-    assign step_cost   = walked_wins ? cost_walked[g] : cost_twin[g];
-    assign take        = cost_first || step_cost < best_cost[g];
+    assign take = cost_first || cost_pair[g] < best_cost[g];
 
     always_ff @(posedge clk) begin
       if (cost_eval && take) begin
-        best_cost[g] <= step_cost;
+        best_cost[g] <= cost_pair[g];
         best_gray[g] <= gray_now;
-        best_twin[g] <= !walked_wins;
+        best_twin[g] <= cost_pair_twin[g];
       end
     end
   end

@@ -25,6 +25,7 @@ module spe_template_gen (
   localparam int FACTOR_W = 22;
   localparam int MULTIPLE_W = FACTOR_W + 3;
   localparam int SUM_W = 30;
+  localparam int ENTRY_W = SUM_W - 17;
   localparam int QUADS = LANES / 4;
 
   typedef struct packed {
@@ -323,39 +324,62 @@ module spe_template_gen (
       quad_write_2[q] <= op_1.clear || (op_1.write && slot_quad == op_1.chunk);
   end
 
-  // stage 3: the entry into the word register
-  logic signed [TMPL_W-1:0] entry [TG_LANES];
+  // stage 3: the final add, split at the rounding point so that a rippled
+  // carry stays within 17 bits in either stage
+  logic [ENTRY_W-1:0]  upper_3 [TG_LANES];
+  logic [TG_LANES-1:0] low_carry_3;
+  logic [QUADS-1:0]    quad_write_3;
+  tg_op_t              op_3;
 
   for (genvar lane = 0; lane < TG_LANES; lane++) begin : g_lane
-    logic signed [SUM_W-1:0] sum;
+    logic [SUM_W-ENTRY_W:0] low_sum;
 
-    assign sum = partial_2[lane] + carry_2[lane];
-    assign entry[lane] = TMPL_W'(sum >>> 17) <<< 1;
+    assign low_sum = {1'b0, partial_2[lane][SUM_W-ENTRY_W-1:0]} + {1'b0, carry_2[lane][SUM_W-ENTRY_W-1:0]};
+
+    always_ff @(posedge pipe_clk) begin
+      upper_3[lane] <= partial_2[lane][SUM_W-1:SUM_W-ENTRY_W] + carry_2[lane][SUM_W-1:SUM_W-ENTRY_W];
+      low_carry_3[lane] <= low_sum[SUM_W-ENTRY_W];
+    end
   end
+
+  always_ff @(posedge pipe_clk)
+    quad_write_3 <= quad_write_2;
 
   // operation pipeline, held while a word waits for the store
   always_ff @(posedge clk) begin
     if (rst) begin
       op_1 <= '0;
       op_2 <= '0;
+      op_3 <= '0;
     end else if (advance) begin
       op_1 <= op_issue;
       op_2 <= op_1;
+      op_3 <= op_2;
     end
   end
 
   spe_clock_gate u_pipe_gate (
     .clk         (clk),
-    .enable      (advance && (op_issue.valid || op_1.valid)),
+    .enable      (advance && (op_issue.valid || op_1.valid || op_2.valid)),
     .test_enable (scan_en),
     .gated_clk   (pipe_clk)
   );
+
+  // stage 4: carry into the upper bits, then the word register
+  logic signed [TMPL_W-1:0] entry [TG_LANES];
+
+  for (genvar lane = 0; lane < TG_LANES; lane++) begin : g_entry
+    logic [ENTRY_W-1:0] rounded;
+
+    assign rounded = upper_3[lane] + ENTRY_W'(low_carry_3[lane]);
+    assign entry[lane] = {{(TMPL_W-ENTRY_W-1){rounded[ENTRY_W-1]}}, rounded, 1'b0};
+  end
 
   // an empty block's done waits for the word ahead of it, so tmpl_done
   // pulses stay in block order
   logic tw_last;
 
-  assign advance = !tw_valid || (tw_ready && (!op_2.valid || op_2.write || op_2.clear));
+  assign advance = !tw_valid || (tw_ready && (!op_3.valid || op_3.write || op_3.clear));
 
   for (genvar q = 0; q < QUADS; q++) begin : g_word
     logic                   quad_clk;
@@ -363,7 +387,7 @@ module spe_template_gen (
 
     spe_clock_gate u_gate (
       .clk         (clk),
-      .enable      (advance && op_2.valid && quad_write_2[q]),
+      .enable      (advance && op_3.valid && quad_write_3[q]),
       .test_enable (scan_en),
       .gated_clk   (quad_clk)
     );
@@ -380,15 +404,15 @@ module spe_template_gen (
       tw_valid <= 1'b0;
       tmpl_done <= 1'b0;
     end else begin
-      if (advance && op_2.valid && op_2.word_last)
+      if (advance && op_3.valid && op_3.word_last)
         tw_valid <= 1'b1;
       else if (tw_ready)
         tw_valid <= 1'b0;
-      tmpl_done <= (tw_valid && tw_ready && tw_last) || (advance && op_2.valid && !op_2.write && op_2.done);
+      tmpl_done <= (tw_valid && tw_ready && tw_last) || (advance && op_3.valid && !op_3.write && op_3.done);
     end
-    if (advance && op_2.valid && op_2.word_last) begin
-      tw_addr <= op_2.addr;
-      tw_last <= op_2.done;
+    if (advance && op_3.valid && op_3.word_last) begin
+      tw_addr <= op_3.addr;
+      tw_last <= op_3.done;
     end
   end
 
