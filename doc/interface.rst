@@ -248,7 +248,9 @@ address  name              access  reset         meaning
 
 The ring node reaches the registers by a four-phase request and acknowledge. A
 write takes effect once, and a read returns the value at the cycle the core
-acknowledges.
+acknowledges. The three counters are registered behind their events, so a
+count appears one cycle after the sign word, drop or illegal header that
+caused it.
 
 Resets
 ------

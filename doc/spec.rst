@@ -219,7 +219,7 @@ spe_coef_intake    port registers, tag alignment, admission,    4 beats
                    bank write
 spe_cand_select    rank the 16 region magnitudes                6 after the last region word
 spe_mac_array      both residual stages over ``MAC_LANES``      16 plus 6 of pipeline
-spe_template_gen   one template word a candidate                32 plus 4 of pipeline
+spe_template_gen   one template word a candidate                32 plus 5 of pipeline
 spe_nbr_fetch      neighbor writes, prediction beats,           overlapped
                    line-buffer reads, boundary differences
 spe_walk_ctrl      template-store reads in Gray order           34 reads
@@ -258,6 +258,12 @@ then sets::
     mac_ahead  = mac_done
     walk_ahead = max(walk_ahead, ready) + store + 2
 
+The test is evaluated a cycle ahead for all sixteen shapes, from the counter
+values of the next cycle, and the head's shape selects the registered result.
+The counters take their new values in the cycle after an admission, and the
+next admission can come at the earliest two cycles after the previous one. A
+write to ``ADMIT_LIMIT`` takes effect one cycle after the ring access.
+
 The MAC array starts on a block only after its last beat, and the walk of a
 block only after its MAC work and its templates, so the counters hold back the
 block behind a sparse 32x32 block (three walk cycles after 256 MAC cycles) or
@@ -265,10 +271,10 @@ a full one (136 walk cycles) until the walk ahead is nearly done, and that
 block still meets the latency limit. A block with a long MAC lead (4x32,
 93 cycles) is admitted early enough that the walk never waits for it.
 
-An 8x8 block reaches its sign word about 93 cycles after its last coefficient
+An 8x8 block reaches its sign word about 94 cycles after its last coefficient
 beat when the engine is idle, and admission adds at most ``ADMIT_LIMIT``
 cycles of waiting, so with the reset value of 40 the signs leave within about
-133 cycles, under the limit of 144. Sustained 8x8 blocks are admitted every
+134 cycles, under the limit of 144. Sustained 8x8 blocks are admitted every
 44 cycles, within the 72-cycle interval. A lower limit shortens the latency
 until the front end can no longer prepare a block while the one ahead walks,
 and then the interval grows.
@@ -344,7 +350,8 @@ that the template generator takes for a write:
 candidate 0 into the twin register, the group templates, and the walk
 templates. Each read carries an operation that reaches the lanes with the
 data three cycles later. The first operation loads the twin register and
-loads every lane with ``d - r`` of its own position. Each group operation then
+loads every lane with ``d - r`` of its own position, which is formed and
+registered beside the lanes in the cycle before. Each group operation then
 reads the templates from the top group bit down and copies the lanes 32, 16
 or 8 below, adding the masked group template, so that every group slot holds
 its own hypothesis. The walk operations add or subtract a walk template.
@@ -354,9 +361,11 @@ ahead.
 The hypothesis update (lane register, add or subtract, lane register) closes in
 one cycle. Each lane also adds the twin register to its value for the twin
 tree. The two cost trees reduce the masked absolute values in pipeline stages
-and give the ``G`` group costs of both hypotheses. The running minimum compares
-the two costs of each group with the group's best so far and registers the
-result in the same cycle. After the last step a final reduction across groups
+and give the ``G`` group costs of both hypotheses. The last stage of the
+trees keeps, for each group, the lower of the walked and the twin cost (the
+walked one on a tie). The running minimum compares that cost with the group's
+best so far and registers the result in the same cycle. A strict comparison
+keeps the earlier step on a tie, which is the order of the model. After the last step a final reduction across groups
 forms the sign word.
 
 Sign output
