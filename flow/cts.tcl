@@ -115,6 +115,8 @@ check_placement -verbose
 global_connect
 
 # clock wires at double width and spacing on M5 and M6
+# The rule goes on the trunk nets, which drive only clock buffers and gates. On all 1,598
+# clock nets, global routing spent an hour dropping the rule net by net to clear overflow.
 set widths {}
 set spacings {}
 foreach name {M5 M6} {
@@ -123,7 +125,26 @@ foreach name {M5 M6} {
   lappend spacings $name [expr {2 * [um [$layer getSpacing]]}]
 }
 create_ndr -name clock_double -width $widths -spacing $spacings
-assign_ndr -ndr clock_double -all_clocks
+set rule [$block findNonDefaultRule clock_double]
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set trunk 1
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm getIoType] eq "INPUT" && ![string match BUF* [$master getName]] && ![string match ICG* [$master getName]]} {
+      set trunk 0
+      break
+    }
+  }
+  if {$trunk} {
+    $net setNonDefaultRule $rule
+    incr trunk_nets
+  }
+}
+puts "clock_double rule on $trunk_nets trunk nets"
 
 estimate_parasitics -placement
 write_db $build/cts/$design.odb

@@ -81,9 +81,12 @@ set line_height 42.0
 set left_width 8.36
 
 # template store: 2x2 at the centre, pin faces 45 um apart, west column mirrored
+# The macros block M1 to M4, so only M6 runs east over a column. The gap between the two
+# macros of a column and the strip below them carry the rest of the lane and tree nets that
+# cross to the east; with 6 and 5 um, M6 over the east column overflowed by about 1,600.
 set store_channel 45.0
-set column_gap 6.0
-set south_strip 5.0
+set column_gap 16.0
+set south_strip 10.0
 set store_bottom [expr {$core_bottom + $south_strip}]
 set store_upper [expr {$store_bottom + $store_height + $column_gap}]
 set west_column [expr {$die_width / 2 - $store_channel / 2 - $store_width}]

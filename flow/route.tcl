@@ -5,7 +5,9 @@ read_sdc $root/constraints/$design.sdc
 
 # global route
 # clock nets keep to M5 and M6 from the layer setting, signals stay on M2 to M7
-set_global_routing_layer_adjustment M2-M7 0.25
+# lighter reductions above M4, where the only horizontal layer over the macros is M6
+set_global_routing_layer_adjustment M2-M4 0.2
+set_global_routing_layer_adjustment M5-M7 0.1
 global_route -congestion_iterations 50 -congestion_report_file $build/route/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_slack_by_corner
