@@ -123,6 +123,14 @@ set_input_delay {*}$ring_outside -min 0 $scan_ring_in
 set_output_delay {*}$ring_outside -max [expr {0.3 * $ring_period}] $scan_ring_out
 set_output_delay {*}$ring_outside -min 0 $scan_ring_out
 
+# The layout flow gives scan_en five core periods and no hold check, since it changes only
+# between shift and capture at test speed. Timed at 1 GHz its buffer tree to 19,000 scan flops
+# set the worst slack, and its zero minimum delay would have drawn hold buffers into that tree.
+if {$mode eq "flow"} {
+  set_max_delay [expr {5 * $clk_period}] -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+}
+
 # crossings between clk and ring_clk
 # The two clocks are asynchronous, so each crossing is bounded to one core period from the
 # launching register to the capturing one, clock latency left out, and has no hold check.

@@ -77,14 +77,18 @@ TS3 next to the running minimum.
 
 The channel width follows from the logic it must hold at no more than 55%
 local density. With 2 um halos on both faces the channel leaves 41 um of rows
-over the cluster height of 99.6 um (two macros of 46.8 um and a 6 um gap),
-which is 4,084 um2. At 55% that takes 2,246 um2 of cells, against about
+over the cluster height of 109.6 um (two macros of 46.8 um and a 16 um gap),
+which is 4,494 um2. At 55% that takes 2,471 um2 of cells, against about
 1,855 um2 for the lanes, the template register, the add and subtract, the
 absolute values and the first tree level, before the twins. A channel of
 30 um would leave 2,490 um2 and run at 75%.
 
-The cluster stands 5 um above the south core edge, which leaves a strip for
-the ring node, the scan ports and the clock entry. The band between its top
+The macros block M1 to M4, so over a store column only M6 runs east. The
+16 um gap between the two macros of a column and the 10 um strip below the
+cluster carry the lane and tree nets that cross the east column on M2 and M4.
+With a 6 um gap and a 5 um strip, global routing overflowed on M6 over the
+east column by about 1,600 (runs/route_trial.rst). The strip also holds the
+ring node, the scan ports and the clock entry. The band between its top
 and the line-buffer row holds the fetch logic and grows with the die (48.0 um
 in the current one).
 
