@@ -18,16 +18,17 @@ if {[check_antennas] > 0} {
   repair_antennas -iterations 5 -ratio_margin 30
 }
 
-# repair on global-route parasitics
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_crit_vt_swap
+# hold repair on global-route parasitics, then a fresh global route
+# Repair inside global_route -start_incremental stopped with GRT-0229 (an edge usage of 65535)
+# on this design, so the repaired placement is routed again from the start. Setup repair
+# waits for the routed database, where it runs as an ECO.
 # the platform bars every xp cell, which leaves hold repair without its delay cells
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 set_dont_use [get_lib_cells */HB*]
 detailed_placement
-global_route -end_incremental
+global_connect
+global_route -congestion_iterations 50 -congestion_report_file $build/route/congestion.rpt -verbose
 global_connect
 estimate_parasitics -global_routing
 report_slack_by_corner

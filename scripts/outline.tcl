@@ -1,0 +1,39 @@
+# Outline at 54% utilization and 1.6:1 from a built database: standard cells with taps,
+# without fill and decap, plus macros, over the core.
+# Usage: CHECK_DB=<odb> openroad -exit scripts/outline.tcl
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow setup.tcl]
+load_design $::env(CHECK_DB)
+
+set utilization 0.54
+set aspect 1.6
+set core_margin 1.08
+
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+  }
+}
+if {$cells == 0} {
+  error "outline: no standard cells in $::env(CHECK_DB)"
+}
+
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set linear [expr {2 * $core_margin * (1 + $aspect)}]
+set constant [expr {4 * $core_margin * $core_margin - $core_target}]
+set height [expr {($linear + sqrt($linear * $linear - 4 * $aspect * $constant)) / (2 * $aspect)}]
+set die_height [expr {ceil($height / 0.5) * 0.5}]
+set die_width [expr {$aspect * $die_height}]
+puts [format "cells %d, %.1f um2 with taps; macros %.1f um2" $cells $cell_area $macro_area]
+puts [format "core at %.0f%%: %.1f um2" [expr {100 * $utilization}] $core_target]
+puts [format "die %.1f x %.1f um, %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
