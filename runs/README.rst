@@ -16,12 +16,21 @@ cut netlist, flops kept         placement        -902        -2,757        -    
 same, timing repair stopped     placement        -319        -             -       -         -      -
 clock tree trial                clock tree       -           -             -       -         -      -
 CI flow, legal global placement  placement        -1,126      -3,441        -       -         -      17,850
+synthesis options (6 variants)  synthesis        -162 (1)    -275 (1)      -       -         -      16,273
+shorter register paths          placement        -57.9       -10.1         -       -         -      19,621
+same, clock tree                clock tree       -23.9       -1.6          +8.4    -         -      20,583
+same, global route              global route     -234        -73           -21.8   0         -      -
+second RTL round (not kept)     placement        -68.5       -19.6         -       -         -      -
 ==============================  ===============  ==========  ============  ======  ========  =====  ========
 
-The last row is ``make ci-flow`` at commit 906f4f7: global placement, scan
+(1) post-synthesis, without wires.
+
+The row ``CI flow`` is ``make ci-flow`` at commit 906f4f7: global placement, scan
 stitching and legalization, no repair, ideal clocks; its area counts cells and
 taps at 54.2% utilization of a 315.2 x 197.0 um die.
 
-Records: function.rst (admission rule and the mutant answers),
+The rows from ``shorter register paths`` on are the flow at commit 14ea27f on the RTL of
+596d42b; hold is the worst of SS and FF. Records: synthesis_options.rst, route_trial.rst,
+full_pass.rst, function.rst (admission rule and the mutant answers),
 first_synthesis.rst (cell counts and the cut), placement.rst
 (outline, merged flops, repair, clock tree trial, scan).

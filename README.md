@@ -12,49 +12,54 @@ Liberty, SDC, netlist and pin order.
 ![placed layout](runs/placed.png)
 
 The design is **not signed off**. The RTL, its reference model and testbench
-are complete and pass, with mutants and coverage in CI. The physical flow
-reaches a legal placement with scan chains on a die derived from the netlist,
-and misses the 1.0 GHz clock there. Clock trees, routing, GDS, the hand-off
-views and the full sign-off run are open. The picture shows the placed die
-(315.2 x 197.0 um) with the M8/M9 grid over it: line buffers along the north
-edge, coefficient banks at the west and the template store at the centre.
+are complete and pass, with mutants and coverage in CI. The flow reaches a
+repaired clock tree and an overflow-free global route on a 320.0 x 200.0 um die
+derived from the netlist; detailed routing, GDS, the hand-off views and the full
+sign-off run have not been made. The picture shows the placed die with the
+M8/M9 grid: line buffers along the north edge, coefficient banks at the west
+and the template store at the centre.
 
 ## Targets and results
 
-Figures are from commit `4f6c342` (`bash .ci/run` and `make ci-flow`) unless a
-row names another run. Timing figures rest on the fake SRAMs' typical-only
-views and are estimates.
+Flow figures are from the flow at commit `14ea27f` on the RTL of `596d42b`
+(runs/full_pass.rst); function figures and CI from `d63d623` (`bash .ci/run`,
+7 steps passed). Timing figures rest on the fake SRAMs' typical-only views and
+are estimates.
 
 | target | limit | result | source |
 |---|---|---|---|
 | block interval, sustained 8x8 blocks, eight candidates | at most 72 cycles | 44 cycles | bench `workload` |
-| sign latency after an 8x8 block's last coefficient beat | at most 144 cycles | 130 cycles | bench `workload` |
-| 8x8 latency behind sparse and full 32x32 blocks | at most 144 cycles | met | bench `latency` |
-| cycles per sample, worst uniform 4:2:0 partition | at most 1.25 | 1.21 (4x16, 16x4, 4x8, 8x4) | bench `workload` |
+| sign latency after an 8x8 block's last coefficient beat | at most 144 cycles | 131 cycles | bench `workload` |
+| 8x8 latency behind sparse and full 32x32 blocks | at most 144 cycles | met (144 in the worst case) | bench `latency` |
+| cycles per sample, worst uniform 4:2:0 partition | at most 1.25 | 1.22 | bench `workload` |
 | bench runs | all pass | 11 of 11 | `signoff run --only design,bench` |
 | four-state reset check | no unknown control output after reset | passes | `scripts/check_reset_x.sh` |
 | early sign-off on the placed database | constraints, exceptions, taps | passes | `signoff run --early` |
-| mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | `signoff run --only mutants` |
-| coverage | 90% lines and branches | 99.6% lines, 99.3% branches | `signoff run --only coverage` |
-| synthesized cells, buffers and ties aside | at most 144,000 (96,000 planned) | 112,240 (121,460 in all, 17,884 flops) | `signoff run --only size` |
-| clock | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | missed: -1,126 ps after global placement with no repair, -319 ps after a partial repair | runs/placement.rst |
-| insertion delay, skew | 350 ps, 80 ps, SS and FF, both modes | open; a tree trial gave 461 ps and 186 ps at SS | runs/placement.rst |
-| hold buffers | under 10% of cell area | open | |
-| SLVT share | at most 32% of instances | 12.3% after global placement (not routed) | `make ci-flow` log |
-| outline | 1.6:1 at 54% utilization | 315.2 x 197.0 um at 54.2%, not frozen | doc/floorplan.rst |
-| static IR drop | 3% per rail | open | |
-| DRC, LVS | clean | open | |
+| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | `signoff run --only mutants` |
+| coverage | 90% lines and branches | 99.7% lines, 99.4% branches | `signoff run --only coverage` |
+| synthesized cells | at most 144,000 (96,000 planned) | 128,547 (17,311 um2) | build/flow/synth/stat.txt |
+| clock, placed | 1.0 GHz at SS, within 50 ps | -57.9 ps after repair and legalization (missed by 7.9 ps) | runs/full_pass.rst |
+| clock, after the tree | 1.0 GHz at SS | -23.9 ps with estimated wires; -234 ps on global-route parasitics | runs/full_pass.rst |
+| insertion delay, skew | 350 ps, 80 ps, SS and FF, both modes | missed: up to 401 ps, skew 133 ps at SS (func only) | runs/full_pass.rst |
+| hold buffers | under 10% of cell area | 3.7% after the tree | `scripts/cell_shares.tcl` |
+| SLVT share | at most 32% of instances | 17.3% after the tree | `scripts/cell_shares.tcl` |
+| global-route overflow | none | none | runs/full_pass.rst |
+| outline | 1.6:1 at 54% utilization | 320.0 x 200.0 um at 55.4% placed, not frozen | doc/floorplan.rst |
+| static IR drop, DRC, LVS | 3% per rail, clean | open | |
 
 ## What is open
 
-- Clock trees, routing, antenna repair, fill and GDS are scripted
-  (flow/cts.tcl, flow/route.tcl, flow/finish.tcl) but have not produced a
-  routed database that meets timing, so the full `signoff run` has not been
-  made. Every check outside the function group is open.
-- Placed timing at SS misses the 1.0 GHz clock (runs/placement.rst).
-- The synthesized design is larger than the plan's estimate of 48,000
-  instances (runs/first_synthesis.rst), so the outline grows from the planned
-  260 x 162.5 um. The outline is not yet frozen.
+- Detailed routing, fill, GDS, the hand-off views and the full `signoff run`
+  have not been made. Global routing has no overflow, but setup on its
+  parasitics is -234 ps at SS and hold -21.8 ps at FF, below the floor at which
+  the route stage starts detailed routing. Incremental repair inside global
+  routing stopped with GRT-0229, so the stage now repairs hold and routes again.
+- Placed timing at SS misses the 5% target by 7.9 ps; the worst path ends at
+  the MAC result store behind long wires. A second round of RTL changes did not
+  improve it (-68.5 ps) and was not kept.
+- Clock insertion and skew miss their limits; the clock gates sit on an early
+  tree of their own and their enables needed repair.
+- RTL freeze is not declared and the outline is not frozen.
 - signoff/pending lists every miss with its figure.
 
 ## Building and testing
@@ -70,6 +75,7 @@ Python 3, and the ASAP7 platform of the OpenROAD flow in `$FLOW_HOME`.
 | `python3 model/gen_cases.py` | regenerates tests/cases |
 | `signoff run signoff/majorca_spe.toml --only design,bench` | the bench on the RTL |
 | `make place` | synthesis, floorplan, pins, grid and placement in build/flow |
+| `make route` | the clock tree and routing after placement |
 | `make signoff` | the whole flow and the full sign-off run |
 | `bash scripts/check_reset_x.sh` | four-state reset check in Icarus |
 
