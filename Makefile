@@ -39,7 +39,7 @@ ROUTE_HOLD_FLOOR_PS ?= 10
 export ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_FLOOR_PS
 
 .PHONY: synth floorplan pins pdn gplace place cts route final gds views ci-flow ci signoff check-floorplan \
-  scan-shift clock-table cell-shares clean-flow FORCE
+  scan-shift clock-table cell-shares outline clean-flow FORCE
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 pins: $(PINS_DB)
@@ -59,7 +59,7 @@ ci:
 
 signoff: $(FINAL_GDS) views
 	signoff run signoff/majorca_spe.toml --out build/signoff/majorca_spe
-	$(MAKE) scan-shift clock-table cell-shares CHECK_STAGE=final
+	$(MAKE) scan-shift clock-table cell-shares outline CHECK_STAGE=final
 	bash scripts/check_reset_x.sh
 
 # A stage reruns when the content of its inputs changes. Each stamp holds a hash
@@ -167,6 +167,9 @@ clock-table: $(FLOW_BUILD)/$(CHECK_STAGE)/$(TOP).odb
 
 cell-shares: $(FLOW_BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	CHECK_DB=$< $(OPENROAD) scripts/cell_shares.tcl
+
+outline: $(FLOW_BUILD)/$(CHECK_STAGE)/$(TOP).odb
+	CHECK_DB=$< $(OPENROAD) scripts/outline.tcl
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/pins $(FLOW_BUILD)/pdn $(FLOW_BUILD)/gplace $(FLOW_BUILD)/place \

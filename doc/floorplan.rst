@@ -34,6 +34,12 @@ core                     257.80 x 160.11 um  313.04 x 194.67 um, 721 rows
 
 The outline follows the netlist until RTL freeze and is fixed then.
 
+``scripts/outline.tcl`` prints these figures for a built database and holds
+the database's own die and core to the targets. It fails when the
+utilization is more than 2 points from 54% or the width over height more
+than 0.05 from 1.6. The tolerance covers the rounding of the die and the
+core and the taps and repair buffers that arrive after the floorplan.
+
 Macro placement
 ---------------
 

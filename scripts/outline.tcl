@@ -37,3 +37,31 @@ set die_width [expr {$aspect * $die_height}]
 puts [format "cells %d, %.1f um2 with taps; macros %.1f um2" $cells $cell_area $macro_area]
 puts [format "core at %.0f%%: %.1f um2" [expr {100 * $utilization}] $core_target]
 puts [format "die %.1f x %.1f um, %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+
+# the database against the targets
+# Two points of utilization and 0.05 of aspect ratio cover the die height rounded up to 0.5 um,
+# the core snapped to whole rows and sites, and the taps and repair buffers added after the floorplan.
+set utilization_tolerance 2.0
+set aspect_tolerance 0.05
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set measured_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set measured_aspect [expr {double([$die dx]) / [$die dy]}]
+puts [format "database die %.1f x %.1f um, %.3f:1; core %.1f um2 at %.1f%%" \
+  [um [$die dx]] [um [$die dy]] $measured_aspect $core_area $measured_utilization]
+
+set failures 0
+if {abs($measured_utilization - 100 * $utilization) > $utilization_tolerance} {
+  puts [format "FAIL utilization %.1f%%, target %.0f%% within %.0f points" $measured_utilization [expr {100 * $utilization}] $utilization_tolerance]
+  incr failures
+}
+if {abs($measured_aspect - $aspect) > $aspect_tolerance} {
+  puts [format "FAIL aspect ratio %.3f:1, target %.1f:1 within %.2f" $measured_aspect $aspect $aspect_tolerance]
+  incr failures
+}
+if {$failures} {
+  error "outline: $failures targets missed"
+}
+puts "outline: utilization and aspect ratio on target"
