@@ -39,7 +39,7 @@ ROUTE_HOLD_FLOOR_PS ?= 10
 export ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_FLOOR_PS
 
 .PHONY: synth floorplan pins pdn gplace place cts route final gds views ci-flow ci signoff check-floorplan \
-  scan-shift clock-table cell-shares outline clean-flow FORCE
+  scan-shift clock-table cell-shares outline check-selftest clean-flow FORCE
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 pins: $(PINS_DB)
@@ -170,6 +170,10 @@ cell-shares: $(FLOW_BUILD)/$(CHECK_STAGE)/$(TOP).odb
 
 outline: $(FLOW_BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	CHECK_DB=$< $(OPENROAD) scripts/outline.tcl
+
+# the scan, clock, cell-share, outline and reset checks on the inputs in tests/cases
+check-selftest:
+	bash scripts/selftest_checks.sh
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/pins $(FLOW_BUILD)/pdn $(FLOW_BUILD)/gplace $(FLOW_BUILD)/place \

@@ -1,0 +1,109 @@
+#!/usr/bin/env bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export FLOW_BUILD=${FLOW_BUILD:-build/flow}
+cases=tests/cases
+work=build/selftest
+rm -rf "$work"
+mkdir -p "$work"
+
+passed=0
+failed=0
+
+# tools and platform
+for tool in openroad yosys iverilog vvp python3 timeout sed cmp; do
+  if ! command -v "$tool" >/dev/null; then
+    echo "missing tool: $tool"
+    failed=$((failed + 1))
+  fi
+done
+if [ ! -d "${FLOW_HOME:-}/platforms/asap7/lef" ]; then
+  echo "missing platform: no asap7 under FLOW_HOME '${FLOW_HOME:-}'"
+  failed=$((failed + 1))
+fi
+if [ "$failed" -ne 0 ]; then
+  echo "selftest: $passed passed, $failed failed"
+  exit 1
+fi
+
+openroad=(openroad -no_init -no_splash -threads 2 -exit)
+
+# A case passes only when the command ends as expected (pass or fail) and its output has a
+# line for every pattern, so a check that stops for another reason never counts.
+run_case() {
+  local name=$1
+  local expect=$2
+  shift 2
+  local patterns=()
+  while [ "$1" != "--" ]; do
+    patterns+=("$1")
+    shift
+  done
+  shift
+  local log=$work/$name.log
+  timeout 600 "$@" >"$log" 2>&1
+  local status=$?
+  local outcome=fail
+  [ "$status" -eq 0 ] && outcome=pass
+  local missing=()
+  local pattern
+  for pattern in "${patterns[@]}"; do
+    grep -Eq -- "$pattern" "$log" || missing+=("$pattern")
+  done
+  if [ "$outcome" = "$expect" ] && [ ${#missing[@]} -eq 0 ]; then
+    passed=$((passed + 1))
+    printf 'ok     %-22s %-5s %s\n' "$name" "$expect" "$(grep -Em1 -- "${patterns[0]}" "$log")"
+  else
+    failed=$((failed + 1))
+    printf 'WRONG  %-22s expected %s, got %s (exit %d)\n' "$name" "$expect" "$outcome" "$status"
+    for pattern in "${missing[@]}"; do
+      printf '       no line matches /%s/\n' "$pattern"
+    done
+    tail -n 12 "$log" | sed 's/^/       /'
+  fi
+}
+
+# test databases from the netlists in tests/cases
+build_db() {
+  local name=$1
+  local netlist=$2
+  local die=$3
+  local placement=${4:-}
+  if env CASE_NETLIST="$netlist" CASE_DIE="$die" CASE_DB="$work/$name.odb" CASE_PLACEMENT="$placement" \
+      timeout 600 "${openroad[@]}" $cases/build_case.tcl >"$work/$name.build.log" 2>&1 && [ -s "$work/$name.odb" ]; then
+    return 0
+  fi
+  failed=$((failed + 1))
+  echo "WRONG  $name: database not built"
+  tail -n 12 "$work/$name.build.log" | sed 's/^/       /'
+}
+
+# a bad input made by sed must differ from its source
+derive() {
+  local source=$1
+  local target=$2
+  local expression=$3
+  mkdir -p "$(dirname "$target")"
+  if ! sed "$expression" "$source" >"$target" || cmp -s "$source" "$target"; then
+    failed=$((failed + 1))
+    echo "WRONG  $target: '$expression' did not apply to $source"
+  fi
+}
+
+# cell shares
+build_db shares_good $cases/cell_shares.v "12 8"
+build_db shares_slvt $cases/cell_shares_slvt.v "12 8"
+build_db shares_hold $cases/cell_shares_hold.v "12 8"
+for name in good slvt hold; do
+  case $name in
+    good) expect=(pass "cell shares: within the limits") ;;
+    slvt) expect=(fail "FAIL SLVT share" "SLVT .* 44\.4% of instances" "cell shares: 1 limits missed") ;;
+    hold) expect=(fail "FAIL hold-buffer area" "hold buffers +3 " "cell shares: 1 limits missed") ;;
+  esac
+  run_case cell_shares_$name "${expect[@]}" -- \
+    env CHECK_DB=$work/shares_$name.odb CHECK_SCRIPT=scripts/cell_shares.tcl "${openroad[@]}" $cases/two_threads.tcl
+done
+
+echo "selftest: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
