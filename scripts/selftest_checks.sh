@@ -105,5 +105,23 @@ for name in good slvt hold; do
     env CHECK_DB=$work/shares_$name.odb CHECK_SCRIPT=scripts/cell_shares.tcl "${openroad[@]}" $cases/two_threads.tcl
 done
 
+# clock table
+# The good tree is the same netlist with flop_14 moved back onto its leaf, off the delay chain.
+derive $cases/clock_tree.v $work/clock_tree_good.v 's/\.CLK(clock_late)/.CLK(clock_leaf[3])/'
+build_db clock_good $work/clock_tree_good.v "215.2 134.5" $cases/clock_tree_place.tcl
+build_db clock_skew $cases/clock_tree.v "215.2 134.5" $cases/clock_tree_place.tcl
+for name in good:func skew:func skew:shift; do
+  tree=${name%:*}
+  mode=${name#*:}
+  if [ "$tree" = good ]; then
+    expect=(pass "clock table: every group within the limits")
+  else
+    expect=(fail "FAIL clk ss: skew [0-9]+ ps over 80" "clock table: 1 limits missed")
+  fi
+  run_case clock_table_${tree}_$mode "${expect[@]}" -- \
+    env CHECK_DB=$work/clock_$tree.odb SIGNOFF_MODE=$mode TABLE=$work/clock_table_${tree}_$mode.txt \
+    CHECK_SCRIPT=scripts/clock_table.tcl "${openroad[@]}" $cases/two_threads.tcl
+done
+
 echo "selftest: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
