@@ -123,5 +123,16 @@ for name in good:func skew:func skew:shift; do
     CHECK_SCRIPT=scripts/clock_table.tcl "${openroad[@]}" $cases/two_threads.tcl
 done
 
+# outline
+# The clock-tree netlist at the formula's die, 48% utilization, and a square of the right area.
+build_db outline_utilization $cases/clock_tree.v "228.0 142.5"
+build_db outline_aspect $cases/clock_tree.v "170.0 170.0"
+run_case outline_good pass "outline: utilization and aspect ratio on target" "die 215\.2 x 134\.5 um" -- \
+  env CHECK_DB=$work/clock_skew.odb CHECK_SCRIPT=scripts/outline.tcl "${openroad[@]}" $cases/two_threads.tcl
+run_case outline_utilization fail "FAIL utilization" "outline: 1 targets missed" -- \
+  env CHECK_DB=$work/outline_utilization.odb CHECK_SCRIPT=scripts/outline.tcl "${openroad[@]}" $cases/two_threads.tcl
+run_case outline_aspect fail "FAIL aspect ratio" "outline: 1 targets missed" -- \
+  env CHECK_DB=$work/outline_aspect.odb CHECK_SCRIPT=scripts/outline.tcl "${openroad[@]}" $cases/two_threads.tcl
+
 echo "selftest: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
