@@ -134,5 +134,15 @@ run_case outline_utilization fail "FAIL utilization" "outline: 1 targets missed"
 run_case outline_aspect fail "FAIL aspect ratio" "outline: 1 targets missed" -- \
   env CHECK_DB=$work/outline_aspect.odb CHECK_SCRIPT=scripts/outline.tcl "${openroad[@]}" $cases/two_threads.tcl
 
+# scan shift
+derive $cases/scan_chains.v $work/scan_cut.v "s/\.SI(link\[9\])/.SI(1'b0)/"
+derive $cases/scan_chains.txt $work/scan_wrong.txt 's/^chain 4 clk 2 noninverting$/chain 4 clk 3 inverting/'
+run_case scan_shift_good pass "scan_shift: all 16 chains shift" -- \
+  python3 scripts/scan_shift.py --netlist $cases/scan_chains.v --chains $cases/scan_chains.txt --work $work/scan_good
+run_case scan_shift_cut fail "scan_shift: 1 chains failed" "^ +9 clk +2 true +broken +FAIL" -- \
+  python3 scripts/scan_shift.py --netlist $work/scan_cut.v --chains $cases/scan_chains.txt --work $work/scan_cut
+run_case scan_shift_chain_file fail "scan_shift: 1 chains failed" "^ +4 clk +3 inv +2 true +FAIL" -- \
+  python3 scripts/scan_shift.py --netlist $cases/scan_chains.v --chains $work/scan_wrong.txt --work $work/scan_wrong
+
 echo "selftest: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
