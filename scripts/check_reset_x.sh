@@ -2,7 +2,7 @@
 # four-state reset check in Icarus on the RTL (or on a netlist given as $1)
 set -euo pipefail
 cd "$(dirname "$0")/.."
-out=build/xcheck
+out=${XCHECK_OUT:-build/xcheck}
 mkdir -p $out
 
 if [ $# -ge 1 ]; then

@@ -144,5 +144,14 @@ run_case scan_shift_cut fail "scan_shift: 1 chains failed" "^ +9 clk +2 true +br
 run_case scan_shift_chain_file fail "scan_shift: 1 chains failed" "^ +4 clk +3 inv +2 true +FAIL" -- \
   python3 scripts/scan_shift.py --netlist $cases/scan_chains.v --chains $work/scan_wrong.txt --work $work/scan_wrong
 
+# reset X
+# sign_valid keeps its old value in reset instead of clearing, so it stays unknown.
+mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+derive rtl/spe_sign_out.sv $work/reset_x/spe_sign_out.sv "s/sign_valid <= 1'b0;/sign_valid <= sign_valid;/"
+run_case reset_x_good pass "RESET X CHECK PASS" -- \
+  env XCHECK_OUT=$work/reset_x_good bash scripts/check_reset_x.sh "${rtl[@]}"
+run_case reset_x_sign_valid fail "RESET X CHECK FAIL" "unknown control output after reset" -- \
+  env XCHECK_OUT=$work/reset_x_bad bash scripts/check_reset_x.sh "${rtl[@]/rtl\/spe_sign_out.sv/$work/reset_x/spe_sign_out.sv}"
+
 echo "selftest: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
