@@ -70,14 +70,15 @@ Python 3, and the ASAP7 platform of the OpenROAD flow in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, model self-test, bench, mutants, synthesis and the flow through placement, early sign-off, floorplan and reset checks |
+| `bash .ci/run` | the test command: lock, model self-test, bench, mutants, reset check, self-test of the checks, synthesis and the flow through placement, early sign-off and floorplan check |
 | `python3 model/test_model.py` | reference model self-test, and that the committed cases equal a fresh generation |
-| `python3 model/gen_cases.py` | regenerates tests/cases |
+| `python3 model/gen_cases.py` | regenerates the bench cases in tests/cases |
 | `signoff run signoff/majorca_spe.toml --only design,bench` | the bench on the RTL |
 | `make place` | synthesis, floorplan, pins, grid and placement in build/flow |
 | `make route` | the clock tree and routing after placement |
 | `make signoff` | the whole flow and the full sign-off run |
 | `bash scripts/check_reset_x.sh` | four-state reset check in Icarus |
+| `make check-selftest` | each project check on a bad input that it must reject and a good one that it must pass |
 
 build/ is a work folder and is not committed; each stage reruns when the
 content of its inputs changes.
@@ -89,11 +90,11 @@ content of its inputs changes.
 | rtl/ | SystemVerilog, one module per file, top `majorca_spe` |
 | model/ | bit-exact reference model, its self-test and the case generator |
 | tb/ | self-checking top-level testbench and a second ring node |
-| tests/cases/ | generated bench cases (model/gen_cases.py) |
+| tests/cases/ | generated bench cases (model/gen_cases.py), and the netlists and scripts of the checks' self-test |
 | sim/ | behavioural models of the SRAM macros and the clock gate |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/ | Tcl flow driven by the Makefile |
 | signoff/ | sign-off configuration and the locked limits |
-| scripts/ | project checks (floorplan, reset, scan, clock table, cell shares) |
+| scripts/ | project checks (floorplan, reset, scan, clock table, cell shares, outline) and their self-test |
 | doc/ | specification, interface, units, floorplan, design review |
 | runs/ | run records and the table of runs |
