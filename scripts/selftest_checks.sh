@@ -60,7 +60,7 @@ run_case() {
     for pattern in "${missing[@]}"; do
       printf '       no line matches /%s/\n' "$pattern"
     done
-    tail -n 12 "$log" | sed 's/^/       /'
+    grep -v '^\[WARNING' "$log" | tail -n 12 | sed 's/^/       /'
   fi
 }
 
@@ -76,7 +76,7 @@ build_db() {
   fi
   failed=$((failed + 1))
   echo "WRONG  $name: database not built"
-  tail -n 12 "$work/$name.build.log" | sed 's/^/       /'
+  grep -v '^\[WARNING' "$work/$name.build.log" | tail -n 12 | sed 's/^/       /'
 }
 
 # a bad input made by sed must differ from its source
