@@ -5,8 +5,14 @@ load_design pdn
 tee -variable sdc_log [list read_sdc $root/constraints/$design.sdc]
 set unmatched [regexp -all -line {^\[WARNING STA-[0-9]+\].*not found} $sdc_log]
 
-# global placement
-global_placement -density 0.60
+# global placement, timing-driven
+# The placed worst path ran through about 120 ps of wire from the MAC accumulators to the
+# result store; net weights from the timer pull such paths together. scan_en (one net to every
+# flop) is kept out of the placer's trial repairs, which would buffer it at each iteration;
+# the repair after placement buffers it once.
+set_dont_touch [get_nets scan_en]
+global_placement -density 0.60 -timing_driven
+unset_dont_touch [get_nets scan_en]
 
 # scan chains
 source $flow_dir/scan.tcl

@@ -16,6 +16,12 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 repair_timing -setup -repair_tns 20 -skip_crit_vt_swap
 detailed_placement
+# Legalization moved the repaired paths' cells and cost about 10 ps; a second pass on the
+# legal placement mends that with fewer moves, and a second legalization settles them.
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+repair_timing -setup -repair_tns 20 -skip_crit_vt_swap
+detailed_placement
 check_placement -verbose
 
 # repair buffers join the supplies
