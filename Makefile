@@ -28,17 +28,21 @@ PDN_DB := $(FLOW_BUILD)/pdn/$(TOP).odb
 GPLACE_DB := $(FLOW_BUILD)/gplace/$(TOP).odb
 PLACE_DB := $(FLOW_BUILD)/place/$(TOP).odb
 CTS_DB := $(FLOW_BUILD)/cts/$(TOP).odb
+GROUTE_DB := $(FLOW_BUILD)/groute/$(TOP).odb
 ROUTE_DB := $(FLOW_BUILD)/route/$(TOP).odb
+ECO_DB := $(FLOW_BUILD)/eco/$(TOP).odb
 FINAL_DB := $(FLOW_BUILD)/final/$(TOP).odb
 FINAL_GDS := $(FLOW_BUILD)/final/$(TOP).gds
 VIEWS_DIR := $(FLOW_BUILD)/views
 
-# detailed routing starts only when global-route slack is above these floors
-ROUTE_SETUP_FLOOR_PS ?= 50
-ROUTE_HOLD_FLOOR_PS ?= 10
+# Detailed routing starts only when global-route slack is above these floors. They stop a
+# run that the ECO on extracted wires cannot mend; slack on global-route parasitics moved by
+# over 100 ps between two global routes of the same placement.
+ROUTE_SETUP_FLOOR_PS ?= 300
+ROUTE_HOLD_FLOOR_PS ?= 50
 export ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_FLOOR_PS
 
-.PHONY: synth floorplan pins pdn gplace place cts route final gds views ci-flow ci signoff check-floorplan \
+.PHONY: synth floorplan pins pdn gplace place cts groute route eco final gds views ci-flow ci signoff check-floorplan \
   scan-shift clock-table cell-shares outline check-selftest clean-flow FORCE
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -47,7 +51,9 @@ pdn: $(PDN_DB)
 gplace: $(GPLACE_DB)
 place: $(PLACE_DB)
 cts: $(CTS_DB)
+groute: $(GROUTE_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 final: $(FINAL_DB) $(FINAL_GDS)
 gds: $(FINAL_GDS)
 views: $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_tt.lib $(VIEWS_DIR)/$(TOP)_ff.lib
@@ -57,10 +63,16 @@ ci-flow: gplace check-floorplan
 ci:
 	bash scripts/ci.sh
 
+# The project's own checks run whatever the command's verdict, and the target fails if any
+# of them, or the command, fails.
 signoff: $(FINAL_GDS) views
-	signoff run signoff/majorca_spe.toml --out build/signoff/majorca_spe
-	$(MAKE) scan-shift clock-table cell-shares outline CHECK_STAGE=final
-	bash scripts/check_reset_x.sh
+	status=0; \
+	signoff run signoff/majorca_spe.toml --out build/signoff/majorca_spe || status=1; \
+	for check in scan-shift clock-table cell-shares outline; do \
+	  $(MAKE) $$check CHECK_STAGE=final || { echo "own check $$check failed"; status=1; }; \
+	done; \
+	bash scripts/check_reset_x.sh || { echo "own check reset_x failed"; status=1; }; \
+	exit $$status
 
 # A stage reruns when the content of its inputs changes. Each stamp holds a hash
 # of the input files and settings, and is rewritten only when that hash differs,
@@ -92,11 +104,17 @@ $(FLOW_BUILD)/place/inputs.sha: $(GPLACE_DB) FORCE
 $(FLOW_BUILD)/cts/inputs.sha: $(PLACE_DB) FORCE
 	$(call content_stamp,$(PLACE_DB) flow/setup.tcl flow/lib.tcl flow/cts.tcl constraints/$(TOP).sdc,)
 
-$(FLOW_BUILD)/route/inputs.sha: $(CTS_DB) FORCE
-	$(call content_stamp,$(CTS_DB) flow/setup.tcl flow/lib.tcl flow/route.tcl constraints/$(TOP).sdc,$(ROUTE_SETUP_FLOOR_PS) $(ROUTE_HOLD_FLOOR_PS))
+$(FLOW_BUILD)/groute/inputs.sha: $(CTS_DB) FORCE
+	$(call content_stamp,$(CTS_DB) flow/setup.tcl flow/lib.tcl flow/groute.tcl constraints/$(TOP).sdc,)
 
-$(FLOW_BUILD)/final/inputs.sha: $(ROUTE_DB) FORCE
-	$(call content_stamp,$(ROUTE_DB) flow/setup.tcl flow/lib.tcl flow/finish.tcl,)
+$(FLOW_BUILD)/route/inputs.sha: $(GROUTE_DB) FORCE
+	$(call content_stamp,$(GROUTE_DB) flow/setup.tcl flow/lib.tcl flow/route.tcl constraints/$(TOP).sdc,$(ROUTE_SETUP_FLOOR_PS) $(ROUTE_HOLD_FLOOR_PS))
+
+$(FLOW_BUILD)/eco/inputs.sha: $(ROUTE_DB) FORCE
+	$(call content_stamp,$(ROUTE_DB) flow/setup.tcl flow/lib.tcl flow/eco.tcl constraints/$(TOP).sdc,)
+
+$(FLOW_BUILD)/final/inputs.sha: $(ECO_DB) FORCE
+	$(call content_stamp,$(ECO_DB) flow/setup.tcl flow/lib.tcl flow/finish.tcl,)
 
 $(VIEWS_DIR)/inputs.sha: $(FINAL_DB) FORCE
 	$(call content_stamp,$(FINAL_DB) flow/setup.tcl flow/lib.tcl flow/views.tcl constraints/$(TOP).sdc,)
@@ -122,8 +140,14 @@ $(PLACE_DB): $(FLOW_BUILD)/place/inputs.sha
 $(CTS_DB): $(FLOW_BUILD)/cts/inputs.sha
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(@D)/cts.log > /dev/null
 
+$(GROUTE_DB): $(FLOW_BUILD)/groute/inputs.sha
+	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(@D)/groute.log > /dev/null
+
 $(ROUTE_DB): $(FLOW_BUILD)/route/inputs.sha
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(@D)/route.log > /dev/null
+
+$(ECO_DB): $(FLOW_BUILD)/eco/inputs.sha
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log > /dev/null
 
 $(FINAL_DB): $(FLOW_BUILD)/final/inputs.sha
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/finish.log > /dev/null
@@ -177,4 +201,4 @@ check-selftest:
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/pins $(FLOW_BUILD)/pdn $(FLOW_BUILD)/gplace $(FLOW_BUILD)/place \
-	  $(FLOW_BUILD)/cts $(FLOW_BUILD)/route $(FLOW_BUILD)/final $(VIEWS_DIR)
+	  $(FLOW_BUILD)/cts $(FLOW_BUILD)/groute $(FLOW_BUILD)/route $(FLOW_BUILD)/eco $(FLOW_BUILD)/final $(VIEWS_DIR)

@@ -1,0 +1,75 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_design route
+set ::clock_tree_built 1
+read_sdc $root/constraints/$design.sdc
+
+# extracted parasitics of the routed wires
+# ASAP7 has one set of extraction rules, so both corners read the same SPEF. Nets that the
+# repair changes fall back to placement estimates.
+estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco/routed.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/eco/routed.spef
+}
+report_slack_by_corner
+
+# cells before the repair
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# setup and hold repair
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_crit_vt_swap
+# the platform bars every xp cell, which leaves hold repair without its delay cells
+unset_dont_use [get_lib_cells */HB*]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+set_dont_use [get_lib_cells */HB*]
+detailed_placement
+global_connect
+
+# wires of every net whose pins were added, resized or moved
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed cells added, resized or moved, [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
+
+# detailed route of the touched nets
+set_thread_count 12
+detailed_route -output_drc $build/eco/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+  -droute_end_iter 64 -verbose 1
+write_db $build/eco/$design.odb
+
+# timing on the patched wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco/patched.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/eco/patched.spef
+}
+report_slack_by_corner
+set report $build/eco/timing.rpt
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $report
+report_checks -path_delay min -group_path_count 10 -fields {fanout cap slew} -digits 1 >> $report
