@@ -22,8 +22,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# setup and hold repair
+# electrical, setup and hold repair
+# Global routing detoured some nets to clear overflow, and a two-fold drive then saw 53 fF, so
+# slew and capacitance are repaired ahead of timing.
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_crit_vt_swap
 # the platform bars every xp cell, which leaves hold repair without its delay cells
 unset_dont_use [get_lib_cells */HB*]
@@ -59,7 +62,7 @@ global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
 
 # detailed route of the touched nets
 set_thread_count 12
-detailed_route -output_drc $build/eco/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route -output_drc $build/eco/drc.rpt \
   -droute_end_iter 64 -verbose 1
 write_db $build/eco/$design.odb
 

@@ -18,6 +18,6 @@ if {$setup < $setup_floor || $hold < $hold_floor} {
 # detailed route
 # the router is the only job running at this point, so it takes twelve threads, pinned
 set_thread_count 12
-detailed_route -output_drc $build/route/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route -output_drc $build/route/drc.rpt \
   -droute_end_iter 64 -verbose 1
 write_db $build/route/$design.odb
