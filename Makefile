@@ -63,11 +63,15 @@ ci-flow: gplace check-floorplan
 ci:
 	bash scripts/ci.sh
 
-# The project's own checks run whatever the command's verdict, and the target fails if any
-# of them, or the command, fails.
-signoff: $(FINAL_GDS) views
+# The hand-off views are built beside the sign-off run, which does not read them. The
+# project's own checks run whatever the command's verdict, and the target fails if any of
+# them, the views or the command fails.
+signoff: $(FINAL_GDS)
 	status=0; \
+	mkdir -p build/signoff; \
+	$(MAKE) views > build/signoff/views.log 2>&1 & views=$$!; \
 	signoff run signoff/majorca_spe.toml --out build/signoff/majorca_spe || status=1; \
+	wait $$views || { echo "hand-off views failed"; status=1; }; \
 	for check in scan-shift clock-table cell-shares outline; do \
 	  $(MAKE) $$check CHECK_STAGE=final || { echo "own check $$check failed"; status=1; }; \
 	done; \
