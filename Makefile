@@ -35,6 +35,10 @@ FINAL_DB := $(FLOW_BUILD)/final/$(TOP).odb
 FINAL_GDS := $(FLOW_BUILD)/final/$(TOP).gds
 VIEWS_DIR := $(FLOW_BUILD)/views
 
+# global placement with the timer; CI turns it off
+GPLACE_TIMING_DRIVEN ?= 1
+export GPLACE_TIMING_DRIVEN
+
 # Detailed routing starts only when global-route slack is above these floors. They stop a
 # run that the ECO on extracted wires cannot mend; slack on global-route parasitics moved by
 # over 100 ps between two global routes of the same placement.
@@ -100,7 +104,7 @@ $(FLOW_BUILD)/pdn/inputs.sha: $(PINS_DB) FORCE
 	$(call content_stamp,$(PINS_DB) flow/setup.tcl flow/pdn.tcl,)
 
 $(FLOW_BUILD)/gplace/inputs.sha: $(PDN_DB) FORCE
-	$(call content_stamp,$(PDN_DB) flow/setup.tcl flow/lib.tcl flow/gplace.tcl flow/place_checks.tcl flow/scan.tcl constraints/$(TOP).sdc,)
+	$(call content_stamp,$(PDN_DB) flow/setup.tcl flow/lib.tcl flow/gplace.tcl flow/place_checks.tcl flow/scan.tcl constraints/$(TOP).sdc,$(GPLACE_TIMING_DRIVEN))
 
 $(FLOW_BUILD)/place/inputs.sha: $(GPLACE_DB) FORCE
 	$(call content_stamp,$(GPLACE_DB) flow/setup.tcl flow/lib.tcl flow/place.tcl flow/place_checks.tcl constraints/$(TOP).sdc,)
@@ -117,8 +121,13 @@ $(FLOW_BUILD)/route/inputs.sha: $(GROUTE_DB) FORCE
 $(FLOW_BUILD)/eco/inputs.sha: $(ROUTE_DB) FORCE
 	$(call content_stamp,$(ROUTE_DB) flow/setup.tcl flow/lib.tcl flow/eco.tcl constraints/$(TOP).sdc,)
 
-$(FLOW_BUILD)/final/inputs.sha: $(ECO_DB) FORCE
-	$(call content_stamp,$(ECO_DB) flow/setup.tcl flow/lib.tcl flow/finish.tcl,)
+# ROUTE_ECO=0 takes the routed database to fill and GDS without the ECO
+ROUTE_ECO ?= 1
+export ROUTE_ECO
+FINAL_SOURCE_DB := $(if $(filter 1,$(ROUTE_ECO)),$(ECO_DB),$(ROUTE_DB))
+
+$(FLOW_BUILD)/final/inputs.sha: $(FINAL_SOURCE_DB) FORCE
+	$(call content_stamp,$(FINAL_SOURCE_DB) flow/setup.tcl flow/lib.tcl flow/finish.tcl,$(ROUTE_ECO))
 
 $(VIEWS_DIR)/inputs.sha: $(FINAL_DB) FORCE
 	$(call content_stamp,$(FINAL_DB) flow/setup.tcl flow/lib.tcl flow/views.tcl constraints/$(TOP).sdc,)

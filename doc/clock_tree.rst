@@ -3,7 +3,7 @@ Majorca-SPE clock tree
 
 Two clocks enter the block at the south edge. ``clk`` runs at 1.0 GHz in
 functional mode and at 100 MHz in scan shift. It clocks every core flop, the
-43 clock gates (``ICGx2_ASAP7_75t_L`` behind ``spe_clock_gate``) and the 16
+62 clock gates (``ICGx2_ASAP7_75t_L`` behind ``spe_clock_gate``) and the 16
 SRAM clock pins. ``ring_clk`` runs at 200 MHz, or 100 MHz in shift, and
 clocks only the ring node. The block has no clock mux, so both modes use the
 same tree, and the modes differ only in the clock periods and in the value
@@ -35,9 +35,11 @@ towards the SLVT share like any other cell. The platform models clock wires
 at 51 ohm/um, but M5 has 19 ohm/um, so the tree is sized with the M5 values.
 
 The tree builder applies no rule of its own (``-apply_ndr none``). The
-``clock_double`` rule is assigned to every clock net once timing repair is
-done, because the repair steps are unreliable on nets that carry a
-non-default rule.
+``clock_double`` rule is assigned after timing repair to the trunk nets, the
+clock nets that drive only clock buffers and clock gates (278 nets). The
+repair steps are unreliable on nets that carry a non-default rule, and with
+the rule on all 1,598 clock nets global routing could not clear its
+overflow.
 
 ============  =============  ===============  ===============
 layer         direction      width (um)       spacing (um)
@@ -45,6 +47,18 @@ layer         direction      width (um)       spacing (um)
 M5            vertical       0.048            0.048
 M6            horizontal     0.064            0.064
 ============  =============  ===============  ===============
+
+Gated branches
+--------------
+
+The tree builder hangs the clock gates on early taps of the tree and
+balances their subtrees only coarsely, so registers behind a gate arrived
+about 15 ps ahead of the free registers on the median and up to 60 ps ahead
+on the MAC result store. After the tree, each gate whose registers arrive on
+average ahead of the median of the free registers gets a chain of
+``BUFx2_ASAP7_75t_SL`` cells (about 16 ps each) ahead of its clock pin, in
+two passes with fresh timing between them. The free registers' median is
+taken over the registers of ``clk`` only.
 
 SRAM clock pins
 ---------------

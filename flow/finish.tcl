@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-load_design eco
+load_design [expr {$::env(ROUTE_ECO) ? "eco" : "route"}]
 
 # fill
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

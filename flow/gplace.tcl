@@ -10,8 +10,14 @@ set unmatched [regexp -all -line {^\[WARNING STA-[0-9]+\].*not found} $sdc_log]
 # result store; net weights from the timer pull such paths together. scan_en (one net to every
 # flop) is kept out of the placer's trial repairs, which would buffer it at each iteration;
 # the repair after placement buffers it once.
+# CI checks the floorplan, the constraints and the scan chains on this stage, not its timing,
+# and places without the timer (GPLACE_TIMING_DRIVEN=0), which saves about 25 minutes.
 set_dont_touch [get_nets scan_en]
-global_placement -density 0.60 -timing_driven
+if {$::env(GPLACE_TIMING_DRIVEN)} {
+  global_placement -density 0.60 -timing_driven
+} else {
+  global_placement -density 0.60
+}
 unset_dont_touch [get_nets scan_en]
 
 # scan chains

@@ -21,6 +21,9 @@ shorter register paths          placement        -57.9       -10.1         -    
 same, clock tree                clock tree       -23.9       -1.6          +8.4    -         -      20,583
 same, global route              global route     -234        -73           -21.8   0         -      -
 second RTL round (not kept)     placement        -68.5       -19.6         -       -         -      -
+timing-driven placement         placement        -5.8        -0.04         -       -         -      19,456
+same, clock tree                clock tree       -28.5       -3.2          +8.7    -         -      20,398
+same, global route              global route     -290        -146          -36.6   0         -      -
 ==============================  ===============  ==========  ============  ======  ========  =====  ========
 
 (1) post-synthesis, without wires.
@@ -29,8 +32,10 @@ The row ``CI flow`` is ``make ci-flow`` at commit 906f4f7: global placement, sca
 stitching and legalization, no repair, ideal clocks; its area counts cells and
 taps at 54.2% utilization of a 315.2 x 197.0 um die.
 
-The rows from ``shorter register paths`` on are the flow at commit 14ea27f on the RTL of
-596d42b; hold is the worst of SS and FF. Records: synthesis_options.rst, route_trial.rst,
+The rows from ``shorter register paths`` to ``second RTL round`` are the flow at commit
+14ea27f on the RTL of 596d42b; hold is the worst of SS and FF. The rows from
+``timing-driven placement`` on are the flow at commit c5f06b7 on the same RTL
+(routed_pass.rst). Records: synthesis_options.rst, route_trial.rst,
 full_pass.rst, function.rst (admission rule and the mutant answers),
 first_synthesis.rst (cell counts and the cut), placement.rst
 (outline, merged flops, repair, clock tree trial, scan).

@@ -29,7 +29,7 @@ step basis_rom python3 model/gen_basis_rom.py --check
 step function signoff run signoff/majorca_spe.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function
 step reset_x bash scripts/check_reset_x.sh
 step selftest make check-selftest
-step flow make ci-flow
+step flow make ci-flow GPLACE_TIMING_DRIVEN=0
 step early signoff run signoff/majorca_spe.toml --early build/flow/gplace/majorca_spe.odb --out build/ci/early
 
 echo "$passed passed, $failed failed"

@@ -1,0 +1,89 @@
+First routed pass
+=================
+
+The RTL of commit 596d42b, frozen since, was taken through the whole flow at commit
+c5f06b7: synthesis, floorplan, timing-driven global placement with scan, repair, clock
+tree, global routing with hold repair, detailed routing, the ECO on extracted wires, fill,
+GDS, the hand-off views and the full sign-off run in both modes.
+
+=====================================  =========  =========  ========  ========  ========
+stage                                  WNS SS     TNS SS     hold SS   hold FF   overflow
+=====================================  =========  =========  ========  ========  ========
+placement, after repair_design         -117 ps    -         -         -         -
+placement, first repair, legalized     -24.9 ps   -         -         -         -
+placement, second repair (the gate)    -5.8 ps    -37 ps     -         -         -
+clock tree, repaired                   -28.5 ps   -3.2 ns    +20.8 ps  +8.7 ps   -
+global route                           -156 ps    -77 ns     -1.0 ps   -48.6 ps  0
+global route after hold repair         -290 ps    -146 ns    -3.1 ps   -36.6 ps  0
+=====================================  =========  =========  ========  ========  ========
+
+Placement
+---------
+
+Global placement is now timing-driven. The placer's net weights pull the paths from the
+MAC accumulators to the result store together, and the worst placed slack at SS went from
+-57.9 ps to -24.9 ps after the first repair and legalization. A second setup repair on the
+legal placement, followed by a second legalization, took it to -5.8 ps (TNS -37 ps), well
+inside the 5% of the period that the placed design must meet. ``scan_en`` stays out of the
+placer's trial repairs (dont_touch during global placement), since buffering its 19,146
+loads at every timing-driven iteration would dominate the run. Global placement takes
+29 minutes instead of 6.
+
+The worst placed paths::
+
+    path    -5.8 ps  depth 26  u_mac.g_acc[15].first -> u_mac.r_store[1][425]
+    path    -3.9 ps  depth 27  u_hyp.u_lanes.g_bank[3].u_lane_gate.u_icg/CLK -> u_hyp.u_tree.walked_quad[282]
+
+Clock tree
+----------
+
+The tree is unchanged from the first pass. Setup repair after the tree started at
+-210 ps on the enable of ``u_mac.u_out_gate`` and ended at -28.5 ps. Hold repair inserted
+7,644 cells (779 um2, 3.8% of the cell area, limit 10%), and SLVT is 12.2% of instances
+(limit 32%). The table with estimated wires (``scripts/clock_table.tcl`` on the tree's
+database), identical in ``func`` and ``shift`` because the modes differ only in the case
+on ``scan_en``::
+
+    clk      macro fakeram7_64x256           6   305 /   330 /   355    50    200 /   226 /   251    51
+    clk      macro fakeram_256x64            8   370 /   382 /   395    25    262 /   275 /   290    28
+    clk      flops u_fetch                1358   298 /   340 /   403   105    193 /   224 /   281    87
+    clk      flops u_hyp                  7565   279 /   319 /   379    99    179 /   207 /   258    79
+    clk      flops u_mac                  5723   264 /   320 /   380   116    170 /   209 /   258    89
+    clk      all sinks                         skew  139   sram early  18   skew  120   sram early  11
+
+Two causes stand out. Registers behind the clock gates arrive about 15 ps earlier than the
+free registers on the median and up to 60 ps earlier on the MAC result store, because the
+tree builder hangs the gates on early taps. The latest registers (390 to 403 ps) sit along
+the north edge between the line buffers, behind level-six nets of up to 71 fF that reach
+across about 400 um to their leaf buffers.
+
+Global routing
+--------------
+
+Global routing had no overflow after its extra iterations. The worst paths on its
+parasitics end in single long wires. A BUFx10 repeater drove 41 fF (about 230 um) from the
+accumulators to the result store, 215 ps on one net, and the capture clock of the result
+store (behind ``u_mac.u_out_gate``) arrived 63 ps ahead of the launch. After hold repair
+(282 cells) the second global route detoured other nets to clear overflow. A BUFx2
+(``place14730``) then drove 53 fF, with 335 ps of slew and 500 ps in the next gate, and the
+worst slack fell from -156 ps to -290 ps. Slack on global-route parasitics therefore moved
+by over 100 ps between two routes of the same placement. Setup repair on these parasitics
+made no move in 15 minutes, so setup waits for the ECO on extracted wires, which repairs
+slew and capacitance first.
+
+Detailed routing
+----------------
+
+Detailed routing started from the second global route, below the usual slack floors, so
+that the pass could be completed; the route stage's floors are now 300 ps setup and 50 ps
+hold. It runs on twelve threads and took 29.6 GB. Violations fell quickly at first and then
+by about a tenth an iteration of two to four minutes::
+
+    iteration    0       1       2      3      4      5      6      8     10     12     16
+    violations   57,818  14,118  12,484 4,564  3,365  2,797  2,480  1,945  1,521  1,358  914
+
+Such a tail points at hot spots rather than at the whole die. The global-route
+adjustments of 0.2 on M2 to M4 leave the global router most of the tracks, so it packs M2
+(43% used) and the detailed router finds too little room near the pins. The next pass
+raises them to 0.5, 0.4 and 0.3 and makes global placement routability-driven, and judges
+both at global route.

@@ -11,20 +11,23 @@ Liberty, SDC, netlist and pin order.
 
 ![placed layout](runs/placed.png)
 
-The design is **not signed off**. The RTL, its reference model and testbench
-are complete and pass, with mutants and coverage in CI. The flow reaches a
-repaired clock tree and an overflow-free global route on a 320.0 x 200.0 um die
-derived from the netlist; detailed routing, GDS, the hand-off views and the full
-sign-off run have not been made. The picture shows the placed die with the
-M8/M9 grid: line buffers along the north edge, coefficient banks at the west
-and the template store at the centre.
+The design is **not signed off**. The RTL is frozen (commit `596d42b`), and
+its reference model and testbench pass with mutants, coverage and the
+self-test of the project's checks in CI. Placement meets its gate: -5.8 ps at
+SS with scan flops, clock gates, OCV and uncertainty in, against -50 ps. The
+first routed pass has been through the clock tree and global routing, and
+detailed routing of it was still converging when these figures were taken;
+the ECO, GDS, the hand-off views and the full sign-off run have not been
+made. The picture shows the placed die of the earlier pass with the M8/M9
+grid: line buffers along the north edge, coefficient banks at the west and
+the template store at the centre.
 
 ## Targets and results
 
-Flow figures are from the flow at commit `14ea27f` on the RTL of `596d42b`
-(runs/full_pass.rst); function figures and CI from `d63d623` (`bash .ci/run`,
-7 steps passed). Timing figures rest on the fake SRAMs' typical-only views and
-are estimates.
+Flow figures are from the flow at commit `c5f06b7` on the RTL of `596d42b`
+(runs/routed_pass.rst); function figures and CI from `c5f06b7`
+(`bash .ci/run`). Timing figures rest on the fake SRAMs' typical-only views
+and are estimates.
 
 | target | limit | result | source |
 |---|---|---|---|
@@ -38,28 +41,29 @@ are estimates.
 | mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | `signoff run --only mutants` |
 | coverage | 90% lines and branches | 99.7% lines, 99.4% branches | `signoff run --only coverage` |
 | synthesized cells | at most 144,000 (96,000 planned) | 128,547 (17,311 um2) | build/flow/synth/stat.txt |
-| clock, placed | 1.0 GHz at SS, within 50 ps | -57.9 ps after repair and legalization (missed by 7.9 ps) | runs/full_pass.rst |
-| clock, after the tree | 1.0 GHz at SS | -23.9 ps with estimated wires; -234 ps on global-route parasitics | runs/full_pass.rst |
-| insertion delay, skew | 350 ps, 80 ps, SS and FF, both modes | missed: up to 401 ps, skew 133 ps at SS (func only) | runs/full_pass.rst |
-| hold buffers | under 10% of cell area | 3.7% after the tree | `scripts/cell_shares.tcl` |
-| SLVT share | at most 32% of instances | 17.3% after the tree | `scripts/cell_shares.tcl` |
-| global-route overflow | none | none | runs/full_pass.rst |
-| outline | 1.6:1 at 54% utilization | 320.0 x 200.0 um at 55.4% placed, not frozen | doc/floorplan.rst |
-| static IR drop, DRC, LVS | 3% per rail, clean | open | |
+| clock, placed | 1.0 GHz at SS, within 50 ps | -5.8 ps (met) | runs/routed_pass.rst |
+| clock, after the tree | 1.0 GHz at SS | -28.5 ps with estimated wires | runs/routed_pass.rst |
+| clock, global route | 1.0 GHz at SS and FF | -156 ps setup, -48.6 ps hold at FF; -290 ps after hold repair and a second route | runs/routed_pass.rst |
+| insertion delay, skew | 350 ps, 80 ps, SS and FF, both modes | missed: up to 403 ps, skew 139 ps at SS, 120 ps at FF (both modes, estimated wires) | runs/routed_pass.rst |
+| hold buffers | under 10% of cell area | 3.8% after the tree | `scripts/cell_shares.tcl` |
+| SLVT share | at most 32% of instances | 12.2% after the tree | `scripts/cell_shares.tcl` |
+| global-route overflow | none | none | runs/routed_pass.rst |
+| outline | 1.6:1 at 54% utilization | 320.0 x 200.0 um at 55.2% placed, not frozen | doc/floorplan.rst |
+| detailed routing, static IR drop, DRC, LVS | clean, 3% per rail | open | |
 
 ## What is open
 
-- Detailed routing, fill, GDS, the hand-off views and the full `signoff run`
-  have not been made. Global routing has no overflow, but setup on its
-  parasitics is -234 ps at SS and hold -21.8 ps at FF, below the floor at which
-  the route stage starts detailed routing. Incremental repair inside global
-  routing stopped with GRT-0229, so the stage now repairs hold and routes again.
-- Placed timing at SS misses the 5% target by 7.9 ps; the worst path ends at
-  the MAC result store behind long wires. A second round of RTL changes did not
-  improve it (-68.5 ps) and was not kept.
-- Clock insertion and skew miss their limits; the clock gates sit on an early
-  tree of their own and their enables needed repair.
-- RTL freeze is not declared and the outline is not frozen.
+- Detailed routing of the first routed pass converged slowly (57,818
+  violations after the first iteration, under 1,000 after sixteen), and the
+  ECO, GDS, hand-off views and the full `signoff run` in both modes were not
+  reached in time. Global routing had no overflow only after it detoured
+  nets, and setup on its parasitics is -156 to -290 ps; the detours and the
+  light layer adjustments on M2 to M4 are the causes being worked on.
+- Clock insertion and skew miss their limits. Registers behind clock gates
+  arrive early, and the latest registers sit along the north edge behind
+  long level-six nets. The flow now balances the gated branches (skew 139 to
+  119 ps at SS), which is not yet in a routed pass.
+- The outline is not frozen, because no routed database exists yet.
 - signoff/pending lists every miss with its figure.
 
 ## Building and testing
@@ -75,8 +79,10 @@ Python 3, and the ASAP7 platform of the OpenROAD flow in `$FLOW_HOME`.
 | `python3 model/gen_cases.py` | regenerates the bench cases in tests/cases |
 | `signoff run signoff/majorca_spe.toml --only design,bench` | the bench on the RTL |
 | `make place` | synthesis, floorplan, pins, grid and placement in build/flow |
-| `make route` | the clock tree and routing after placement |
-| `make signoff` | the whole flow and the full sign-off run |
+| `make groute` | the clock tree, and global routing with hold repair |
+| `make route` | detailed routing, started only above the slack floors `ROUTE_SETUP_FLOOR_PS` and `ROUTE_HOLD_FLOOR_PS` |
+| `make eco` | setup and hold repair on extracted parasitics of the routed wires, and rerouting of the touched nets |
+| `make signoff` | the whole flow to GDS, the hand-off views beside the full sign-off run, then the project's own checks |
 | `bash scripts/check_reset_x.sh` | four-state reset check in Icarus |
 | `make check-selftest` | each project check on a bad input that it must reject and a good one that it must pass |
 
