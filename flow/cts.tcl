@@ -99,6 +99,106 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $root/constraints/$design.sdc
 estimate_parasitics -placement
+
+# gated branches against the register tree
+# The tree builder hangs the clock gates on early taps, and their registers arrived up to 60 ps
+# ahead of the free ones. Each gate gets a chain of buffers ahead of its clock pin that brings
+# the mean arrival of its registers to the median of the free registers.
+set sta_clock_pins [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  dict set sta_clock_pins [sta::sta_to_db_pin $pin] $pin
+}
+
+proc clock_arrival {iterm} {
+  global sta_clock_pins
+  return [get_property [dict get $sta_clock_pins $iterm] arrival_max_rise]
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+proc gated_registers {gate} {
+  set registers {}
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    return {}
+  }
+  set pending [list $output]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
+      } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      }
+    }
+  }
+  return $registers
+}
+
+set gates {}
+set gated [dict create]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set registers [gated_registers $inst]
+    if {[llength $registers]} {
+      lappend gates [list $inst $registers]
+      foreach iterm $registers {
+        dict set gated $iterm 1
+      }
+    }
+  }
+}
+set free_arrivals {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm CLK]
+    if {![dict exists $gated $iterm] && [$iterm getNet] ne "NULL"} {
+      set arrival [clock_arrival $iterm]
+      # ring_clk registers arrive far earlier and stay out of the median
+      if {$arrival > 150} {
+        lappend free_arrivals $arrival
+      }
+    }
+  }
+}
+set target [median $free_arrivals]
+set delay_buffer BUFx2_ASAP7_75t_SL
+set step 16
+set inserted 0
+foreach pass {1 2} {
+  foreach entry $gates {
+    lassign $entry gate registers
+    set arrivals [lmap iterm $registers {clock_arrival $iterm}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set count [expr {int(round(($target - $mean) / $step))}]
+    if {$count <= 0} {
+      continue
+    }
+    lassign [$gate getLocation] x y
+    set clock_pin [dict get $sta_clock_pins [$gate findITerm CLK]]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $delay_buffer -load_pins $clock_pin -location [list [um $x] [um $y]] \
+        -buffer_name gate_delay_$inserted -net_name gate_delay_net_$inserted
+      incr inserted
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts [format "gated branches: %d delay buffers, free registers' median arrival %.1f ps" $inserted $target]
 report_clock_skew -setup
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

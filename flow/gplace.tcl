@@ -5,7 +5,7 @@ load_design pdn
 tee -variable sdc_log [list read_sdc $root/constraints/$design.sdc]
 set unmatched [regexp -all -line {^\[WARNING STA-[0-9]+\].*not found} $sdc_log]
 
-# global placement, timing-driven
+# global placement, timing- and routability-driven
 # The placed worst path ran through about 120 ps of wire from the MAC accumulators to the
 # result store; net weights from the timer pull such paths together. scan_en (one net to every
 # flop) is kept out of the placer's trial repairs, which would buffer it at each iteration;
@@ -14,7 +14,7 @@ set unmatched [regexp -all -line {^\[WARNING STA-[0-9]+\].*not found} $sdc_log]
 # and places without the timer (GPLACE_TIMING_DRIVEN=0), which saves about 25 minutes.
 set_dont_touch [get_nets scan_en]
 if {$::env(GPLACE_TIMING_DRIVEN)} {
-  global_placement -density 0.60 -timing_driven
+  global_placement -density 0.60 -timing_driven -routability_driven
 } else {
   global_placement -density 0.60
 }

@@ -5,8 +5,13 @@ read_sdc $root/constraints/$design.sdc
 
 # global route
 # clock nets keep to M5 and M6 from the layer setting, signals stay on M2 to M7
-# lighter reductions above M4, where the only horizontal layer over the macros is M6
-set_global_routing_layer_adjustment M2-M4 0.2
+# With 0.2 on M2 to M4 the global router packed M2 and detailed routing still had several
+# hundred violations after thirty iterations, so the lower layers keep more room for pin
+# access. Above M4 the reductions stay light, because M6 is the only horizontal layer over
+# the macros.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4 0.3
 set_global_routing_layer_adjustment M5-M7 0.1
 global_route -congestion_iterations 50 -congestion_report_file $build/groute/congestion.rpt -verbose
 estimate_parasitics -global_routing

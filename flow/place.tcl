@@ -10,8 +10,10 @@ set unmatched [regexp -all -line {^\[WARNING STA-[0-9]+\].*not found} $sdc_log]
 # tree. The rest waits for the repair after the tree, where the clock arrivals are known.
 # The critical Vt-swap pass is skipped in every setup repair, because on this netlist it ran
 # over 15 minutes without finishing its first endpoint. Vt swaps stay among the path moves.
+# Wires over 100 um get repeaters. A single repeater drove 230 um from the MAC accumulators
+# to the result store, which read 215 ps on global-route parasitics.
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length 100
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 repair_timing -setup -repair_tns 20 -skip_crit_vt_swap

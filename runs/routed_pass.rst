@@ -87,3 +87,43 @@ adjustments of 0.2 on M2 to M4 leave the global router most of the tracks, so it
 (43% used) and the detailed router finds too little room near the pins. The next pass
 raises them to 0.5, 0.4 and 0.3 and makes global placement routability-driven, and judges
 both at global route.
+
+Changes judged at global route
+------------------------------
+
+While the pass was routed, four changes were taken through placement, the tree and global
+routing from the same synthesis and floorplan: global placement routability-driven as well
+as timing-driven, repeaters on every wire over 100 um (``repair_design
+-max_wire_length 100``), delay buffers ahead of the clock gates whose registers arrive
+early, and global-route adjustments of 0.5, 0.4 and 0.3 on M2, M3 and M4. The flow now
+holds all four.
+
+=================================  ==================  ===================
+figure                             routed pass         with the changes
+=================================  ==================  ===================
+placed WNS / TNS at SS             -5.8 ps / -37 ps    -0.7 ps / -1.1 ps
+after the tree, WNS / TNS at SS    -28.5 ps / -3.2 ns  -38.3 ps / -1.2 ns
+after the tree, hold at FF         +8.7 ps             -22.8 ps
+clock skew at SS / FF (1)          139 / 120 ps        119 / 109 ps
+global route, WNS / TNS at SS      -156 ps / -77 ns    -337 ps / -27 ns
+same, hold at FF                   -48.6 ps            -72.5 ps
+after hold repair and a second     -290 ps / -146 ns   -214 ps / -43 ns
+global route, WNS / TNS at SS
+same, hold at FF                   -36.6 ps            -57.1 ps
+=================================  ==================  ===================
+
+(1) estimated wires after the tree; the right-hand figure was taken with the gate buffers
+and the repeaters in, before the placer was made routability-driven.
+
+The total negative slack on global-route parasitics fell to a third. The gate buffers (25)
+took 20 ps off the skew at SS. The worst paths are still single nets of 200 to 400 ps. One
+of them (``net9003``, from a BUFx10 at x = 182 um to loads at x = 288 to 303 um, all at
+y = 69 um) was routed 327 um long: its guides climb 58 um north, around the east column of
+the template store, and back, changing layer about forty times. The macros block M1 to M4,
+and M6 is the only horizontal layer over them, so nets that cross the template store east
+to west detour around it. The cure lies in the floorplan and in keeping the MAC result
+logic on one side of the store, and is the first item of the next pass.
+
+Hold repair after the tree stopped with RSZ-0064 at -22.8 ps at FF on a scan input
+(``u_mac.g_acc[0].first``, pin SI) after 141 cells, where the routed pass had needed 816
+and met hold. Its cause has not been read yet.
