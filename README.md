@@ -16,7 +16,7 @@ its reference model and testbench pass with mutants, coverage and the
 self-test of the project's checks in CI. Placement meets its gate: -5.8 ps at
 SS with scan flops, clock gates, OCV and uncertainty in, against -50 ps. The
 first routed pass has been through the clock tree and global routing, and
-detailed routing of it was still converging when these figures were taken;
+its detailed routing was still converging when these figures were taken;
 the ECO, GDS, the hand-off views and the full sign-off run have not been
 made. The picture shows the placed die of the earlier pass with the M8/M9
 grid: line buffers along the north edge, coefficient banks at the west and
@@ -25,8 +25,8 @@ the template store at the centre.
 ## Targets and results
 
 Flow figures are from the flow at commit `c5f06b7` on the RTL of `596d42b`
-(runs/routed_pass.rst); function figures and CI from `c5f06b7`
-(`bash .ci/run`). Timing figures rest on the fake SRAMs' typical-only views
+(runs/routed_pass.rst); function figures and CI from `b8827f0`
+(`bash .ci/run`, 8 steps passed in about 23 minutes). Timing figures rest on the fake SRAMs' typical-only views
 and are estimates.
 
 | target | limit | result | source |
@@ -53,16 +53,22 @@ and are estimates.
 
 ## What is open
 
-- Detailed routing of the first routed pass converged slowly (57,818
-  violations after the first iteration, under 1,000 after sixteen), and the
-  ECO, GDS, hand-off views and the full `signoff run` in both modes were not
-  reached in time. Global routing had no overflow only after it detoured
-  nets, and setup on its parasitics is -156 to -290 ps; the detours and the
-  light layer adjustments on M2 to M4 are the causes being worked on.
-- Clock insertion and skew miss their limits. Registers behind clock gates
-  arrive early, and the latest registers sit along the north edge behind
-  long level-six nets. The flow now balances the gated branches (skew 139 to
-  119 ps at SS), which is not yet in a routed pass.
+- The first routed pass (flow of commit `c5f06b7`) was not finished. Its
+  detailed routing converged slowly (57,818 violations after the first
+  iteration, about 600 after thirty), and the ECO, GDS, the hand-off views
+  and the full `signoff run` in both modes were not reached.
+- Setup on global-route parasitics misses by 150 to 340 ps. The worst paths
+  are single nets that the global router detours around the east column of
+  the template store, since M6 is the only horizontal layer over the macros.
+  The floorplan and the placement of the MAC result logic are the next step.
+- The flow at this commit adds routability-driven placement, repeaters on
+  wires over 100 um, delay ahead of early clock gates and heavier
+  global-route reductions on M2 to M4. Judged at global route, they cut the
+  total negative slack to a third and the clock skew from 139 to 119 ps, but
+  left hold after the tree at -22.8 ps at FF (RSZ-0064). They have not been
+  through detailed routing.
+- Clock insertion and skew miss their limits; the latest registers sit
+  along the north edge behind long level-six nets.
 - The outline is not frozen, because no routed database exists yet.
 - signoff/pending lists every miss with its figure.
 
