@@ -126,4 +126,9 @@ logic on one side of the store, and is the first item of the next pass.
 
 Hold repair after the tree stopped with RSZ-0064 at -22.8 ps at FF on a scan input
 (``u_mac.g_acc[0].first``, pin SI) after 141 cells, where the routed pass had needed 816
-and met hold. Its cause has not been read yet.
+and met hold. The failing path runs straight from ``u_mac.acc[0][5]``, behind the clock
+gate ``u_mac.u_acc_gate``, to the scan input of a free register, whose clock arrives 43 ps
+later at FF. That gate got no delay buffer, because the mean arrival of its registers was
+not ahead of the free registers' median: its branch spreads too widely for one delay at the
+gate. Why the hold repair gave up on a path with over 800 ps of setup slack has not been
+read yet.
