@@ -25,11 +25,11 @@ height. Taps come later and add about 0.5% of cell area.
 =======================  ==================  =====================================
 quantity                 plan                current netlist
 =======================  ==================  =====================================
-standard cells           7,600 um2           17,617 um2 (121,478 cells)
+standard cells           7,600 um2           18,707 um2 (128,547 cells)
 macros                   15,189 um2          6 x 1,556.1 + 8 x 702.24 + 234.08
-core at 54%              42,200 um2          60,750 um2
-die                      260.0 x 162.5 um    315.2 x 197.0 um
-core                     257.80 x 160.11 um  313.04 x 194.67 um, 721 rows
+core at 54%              42,200 um2          62,770 um2
+die                      260.0 x 162.5 um    320.0 x 200.0 um
+core                     257.80 x 160.11 um  317.79 x 197.64 um, 732 rows
 =======================  ==================  =====================================
 
 The outline follows the netlist until RTL freeze and is fixed then.
@@ -51,24 +51,24 @@ corners after the placer has put the pins on the M4 track grid.
 ======================  ==================  ==============  ===========  ================
 macro                   instance            x, y (um)       orientation  pins face
 ======================  ==================  ==============  ===========  ================
-template store 0 (TS0)  ``u_tmpl_store``    101.85, 58.90   FN           channel (east)
-template store 1 (TS1)  ``u_tmpl_store``    101.85, 6.10    FN           channel (east)
-template store 2 (TS2)  ``u_tmpl_store``    180.10, 58.90   N            channel (west)
-template store 3 (TS3)  ``u_tmpl_store``    180.10, 6.10    N            channel (west)
-coefficient bank 0      ``u_coef_bank``     7.08, 58.90     FN           MAC array (east)
-coefficient bank 1      ``u_coef_bank``     7.08, 6.10      FN           MAC array (east)
-line buffer 0           ``u_fetch.g_line``  1.08, 153.74    FN           pair channel
-line buffer 1           ``u_fetch.g_line``  31.80, 153.74   N            pair channel
-line buffer 2           ``u_fetch.g_line``  77.25, 153.74   FN           pair channel
-line buffer 3           ``u_fetch.g_line``  107.97, 153.74  N            pair channel
-left buffer             ``u_fetch.u_left``  153.42, 167.71  N            west gap
-line buffer 4           ``u_fetch.g_line``  190.51, 153.74  FN           pair channel
-line buffer 5           ``u_fetch.g_line``  221.23, 153.74  N            pair channel
-line buffer 6           ``u_fetch.g_line``  266.68, 153.74  FN           pair channel
-line buffer 7           ``u_fetch.g_line``  297.40, 153.74  N            pair channel
+template store 0 (TS0)  ``u_tmpl_store``    104.25, 73.92   FN           channel (east)
+template store 1 (TS1)  ``u_tmpl_store``    104.25, 11.09   FN           channel (east)
+template store 2 (TS2)  ``u_tmpl_store``    182.50, 73.92   N            channel (west)
+template store 3 (TS3)  ``u_tmpl_store``    182.50, 11.09   N            channel (west)
+coefficient bank 0      ``u_coef_bank``     16.08, 73.92    FN           MAC array (east)
+coefficient bank 1      ``u_coef_bank``     16.08, 11.09    FN           MAC array (east)
+line buffer 0           ``u_fetch.g_line``  1.08, 156.67    FN           pair channel
+line buffer 1           ``u_fetch.g_line``  31.80, 156.67   N            pair channel
+line buffer 2           ``u_fetch.g_line``  78.44, 156.67   FN           pair channel
+line buffer 3           ``u_fetch.g_line``  109.16, 156.67  N            pair channel
+left buffer             ``u_fetch.u_left``  155.79, 170.69  N            west gap
+line buffer 4           ``u_fetch.g_line``  194.07, 156.67  FN           pair channel
+line buffer 5           ``u_fetch.g_line``  224.79, 156.67  N            pair channel
+line buffer 6           ``u_fetch.g_line``  271.43, 156.67  FN           pair channel
+line buffer 7           ``u_fetch.g_line``  302.15, 156.67  N            pair channel
 ======================  ==================  ==============  ===========  ================
 
-The positions are those of the current 315.2 x 197.0 um die.
+The positions are those of the current 320.0 x 200.0 um die.
 
 Template store
 ~~~~~~~~~~~~~~
@@ -244,11 +244,11 @@ than the plan's.
 =====================================  ================  ================  ================
 quantity                               planned           first synthesis   current RTL
 =====================================  ================  ================  ================
-standard-cell instances                48,000            168,786           121,478
-of which buffers from synthesis        -                 13,373            9,218
-flops                                  not planned       18,081            17,884
-standard-cell area from synthesis      7,600 um2         20,990 um2        16,313 um2
-die                                    260.0 x 162.5 um  336 x 210 um      315.2 x 197.0 um
+standard-cell instances                48,000            168,786           128,547
+of which buffers from synthesis        -                 13,373            8,843
+flops                                  not planned       18,081            19,146
+standard-cell area from synthesis      7,600 um2         20,990 um2        17,311 um2
+die                                    260.0 x 162.5 um  336 x 210 um      320.0 x 200.0 um
 =====================================  ================  ================  ================
 
 The die for the first synthesis was a scratch outline for placement trials.

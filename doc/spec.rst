@@ -455,8 +455,11 @@ Floorplan
 The macro is a rectangle of 1.6:1 at 54% utilization, counted as standard
 cells with taps (no fill or decap) plus macros over the core. The plan's first
 estimate was 7,600 um2 of cells and 15,189 um2 of macros, about
-260 x 162.5 um. The synthesized netlist holds 17,617 um2 of cells, so the die
-follows it at 315.2 x 197.0 um until RTL freeze fixes it. The macro
+260 x 162.5 um. The synthesized netlist holds 18,707 um2 of cells with its
+scan flops, so the die follows it at 320.0 x 200.0 um. The RTL is frozen at
+commit 596d42b, because placement met its timing gate without a further RTL
+change and the worst paths after it are wires rather than logic. The outline
+is fixed from the first routed database. The macro
 placement, the template channel, the pin edges, the power grid and their
 derivations are given in the floorplan document (Majorca-SPE floorplan).
 
