@@ -131,4 +131,6 @@ gate ``u_mac.u_acc_gate``, to the scan input of a free register, whose clock arr
 later at FF. That gate got no delay buffer, because the mean arrival of its registers was
 not ahead of the free registers' median: its branch spreads too widely for one delay at the
 gate. Why the hold repair gave up on a path with over 800 ps of setup slack has not been
-read yet.
+read yet. A likely cause, not checked, is that ``u_mac.acc[0][5]`` also drives the
+setup-critical result-store logic, so a delay at its output would break setup there; a
+delay cell on the scan input alone (``insert_buffer -load_pins``) would not.
