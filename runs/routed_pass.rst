@@ -1,10 +1,11 @@
 First routed pass
 =================
 
-The RTL of commit 596d42b, frozen since, was taken through the whole flow at commit
-c5f06b7: synthesis, floorplan, timing-driven global placement with scan, repair, clock
-tree, global routing with hold repair, detailed routing, the ECO on extracted wires, fill,
-GDS, the hand-off views and the full sign-off run in both modes.
+The RTL of commit 596d42b, frozen since, was taken through the flow at commit c5f06b7:
+synthesis, floorplan, timing-driven global placement with scan, repair, clock tree, global
+routing with hold repair and detailed routing. Detailed routing did not converge in three
+hours and was stopped, so the ECO on extracted wires, fill, GDS, the hand-off views and the
+full sign-off run were not reached.
 
 =====================================  =========  =========  ========  ========  ========
 stage                                  WNS SS     TNS SS     hold SS   hold FF   overflow
@@ -77,14 +78,17 @@ Detailed routing
 Detailed routing started from the second global route, below the usual slack floors, so
 that the pass could be completed; the route stage's floors are now 300 ps setup and 50 ps
 hold. It runs on twelve threads and took 29.6 GB. Violations fell quickly at first and then
-by about a tenth an iteration of two to four minutes::
+by about a tenth an iteration of two to four minutes, with jumps back up at iterations 17,
+25 and 33::
 
-    iteration    0       1       2      3      4      5      6      8     10     12     16
-    violations   57,818  14,118  12,484 4,564  3,365  2,797  2,480  1,945  1,521  1,358  914
+    iteration    0       1       2      3      4      6      8      11     15   20   30   38
+    violations   57,818  14,118  12,484 4,564  3,365  2,480  1,945  1,358  914  764  612  556
 
-Such a tail points at hot spots rather than at the whole die. The global-route
+After thirty-eight iterations (three hours) the count was still between 556 and 805,
+and the run was stopped unfinished, so the pass has no routed database, GDS, views or
+sign-off run. Such a tail points at hot spots rather than at the whole die. The global-route
 adjustments of 0.2 on M2 to M4 leave the global router most of the tracks, so it packs M2
-(43% used) and the detailed router finds too little room near the pins. The next pass
+(42% used) and the detailed router finds too little room near the pins. The next pass
 raises them to 0.5, 0.4 and 0.3 and makes global placement routability-driven, and judges
 both at global route.
 

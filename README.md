@@ -18,9 +18,10 @@ SS with scan flops, clock gates, OCV and uncertainty in, against -50 ps. The
 first routed pass has been through the clock tree and global routing, and
 its detailed routing was still converging when these figures were taken;
 the ECO, GDS, the hand-off views and the full sign-off run have not been
-made. The picture shows the placed die of the earlier pass with the M8/M9
-grid: line buffers along the north edge, coefficient banks at the west and
-the template store at the centre.
+made. The picture shows the placed die of the routed pass, after the clock tree
+and global routing, with the M8/M9 grid: line buffers along the north edge,
+coefficient banks at the west and the two template-store columns at the
+centre.
 
 ## Targets and results
 
