@@ -15,10 +15,9 @@ The design is **not signed off**. The RTL is frozen (commit `596d42b`), and
 its reference model and testbench pass with mutants, coverage and the
 self-test of the project's checks in CI. Placement meets its gate: -5.8 ps at
 SS with scan flops, clock gates, OCV and uncertainty in, against -50 ps. The
-first routed pass has been through the clock tree and global routing, and
-its detailed routing was still converging when these figures were taken;
-the ECO, GDS, the hand-off views and the full sign-off run have not been
-made. The picture shows the placed die of the routed pass, after the clock tree
+first routed pass has been through the clock tree and global routing. Its
+detailed routing did not converge in three hours and was stopped, so the
+ECO, GDS, the hand-off views and the full sign-off run have not been made. The picture shows the placed die of the routed pass, after the clock tree
 and global routing, with the M8/M9 grid: line buffers along the north edge,
 coefficient banks at the west and the two template-store columns at the
 centre.
@@ -55,9 +54,10 @@ and are estimates.
 ## What is open
 
 - The first routed pass (flow of commit `c5f06b7`) was not finished. Its
-  detailed routing converged slowly (57,818 violations after the first
-  iteration, about 600 after thirty), and the ECO, GDS, the hand-off views
-  and the full `signoff run` in both modes were not reached.
+  detailed routing did not converge (57,818 violations after the first
+  iteration, 556 after thirty-eight, in three hours) and was stopped. The
+  ECO, GDS, the hand-off views and the full `signoff run` in both modes were
+  not reached.
 - Setup on global-route parasitics misses by 150 to 340 ps. The worst paths
   are single nets that the global router detours around the east column of
   the template store, since M6 is the only horizontal layer over the macros.
