@@ -15,7 +15,7 @@ cut netlist, flops merged       placement        -1,249      -             -    
 cut netlist, flops kept         placement        -902        -2,757        -       -         -      -
 same, timing repair stopped     placement        -319        -             -       -         -      -
 clock tree trial                clock tree       -           -             -       -         -      -
-CI flow, legal global placement  placement        -1,126      -3,441        -       -         -      17,850
+CI flow, legal placement        placement        -1,126      -3,441        -       -         -      17,850
 synthesis options (6 variants)  synthesis        -162 (1)    -275 (1)      -       -         -      16,273
 shorter register paths          placement        -57.9       -10.1         -       -         -      19,621
 same, clock tree                clock tree       -23.9       -1.6          +8.4    -         -      20,583
@@ -24,18 +24,21 @@ second RTL round (not kept)     placement        -68.5       -19.6         -    
 timing-driven placement         placement        -5.8        -0.04         -       -         -      19,456
 same, clock tree                clock tree       -28.5       -3.2          +8.7    -         -      20,398
 same, global route              global route     -290        -146          -36.6   0         -      -
+same, detailed route (stopped)  detailed route   -           -             -       -         556    -
+four changes at global route    global route     -214        -43           -57.1   0         -      -
 ==============================  ===============  ==========  ============  ======  ========  =====  ========
 
 (1) post-synthesis, without wires.
 
-The row ``CI flow`` is ``make ci-flow`` at commit 906f4f7: global placement, scan
+The row ``CI flow, legal placement`` is ``make ci-flow`` at commit 906f4f7: global placement, scan
 stitching and legalization, no repair, ideal clocks; its area counts cells and
 taps at 54.2% utilization of a 315.2 x 197.0 um die.
 
 The rows from ``shorter register paths`` to ``second RTL round`` are the flow at commit
 14ea27f on the RTL of 596d42b; hold is the worst of SS and FF. The rows from
-``timing-driven placement`` on are the flow at commit c5f06b7 on the same RTL
-(routed_pass.rst). Records: synthesis_options.rst, route_trial.rst,
+``timing-driven placement`` to ``detailed route (stopped)`` are the flow at commit
+c5f06b7 on the same RTL, where DRC counts the router's violations at the last iteration;
+the last row adds the four changes judged at global route (routed_pass.rst). Records: synthesis_options.rst, route_trial.rst,
 full_pass.rst, function.rst (admission rule and the mutant answers),
 first_synthesis.rst (cell counts and the cut), placement.rst
 (outline, merged flops, repair, clock tree trial, scan).
