@@ -127,18 +127,16 @@ Neighbor writes
 A neighbor write replaces one buffer word: four columns of the row above, or
 four rows of the column to the left, of one component.
 
-===========  ============================================================
-bits         field
-===========  ============================================================
-1:0          component: 0 luma, 1 Cb, 2 Cr, 3 illegal (write ignored)
-2            side: 0 above (line buffer), 1 left (left buffer)
-12:3         index: column group for above, row group within the CTU for left
-31:13        reserved, ignored
-32+32i+15    nearest sample ``s1`` of column or row ``i`` (i = 0..3)
- .. 32+32i
-32+32i+31    next sample ``s2`` of column or row ``i``
- .. 32+32i+16
-===========  ============================================================
+=============  ============================================================
+bits           field
+=============  ============================================================
+1:0            component: 0 luma, 1 Cb, 2 Cr, 3 illegal (write ignored)
+2              side: 0 above (line buffer), 1 left (left buffer)
+12:3           index: column group for above, row group within the CTU for left
+31:13          reserved, ignored
+32i+47:32i+32  nearest sample ``s1`` of column or row ``i`` (i = 0..3)
+32i+63:32i+48  next sample ``s2`` of column or row ``i``
+=============  ============================================================
 
 Samples are 10-bit values in the low bits of each 16-bit field, and the upper
 six bits are ignored. The stored value is ``2*s1 - s2``. An above index selects

@@ -480,15 +480,15 @@ The clock period is 1,000 ps at SS. Setup uncertainty (30 ps) and the 5% late
 derate leave about 920 ps for a register-to-register path. The budgets below
 set the pipeline of the units that the review named.
 
-=============================================  ===========================================
-path                                           budget
-=============================================  ===========================================
-template store read (typical view, +10%)       about 250 ps clock to output, then a register
-hypothesis update: lane, add or subtract, lane  one 18-bit adder and a select, about 350 ps
-running minimum: compare, select, register      one 23-bit compare and a select, about 300 ps
-input port to its register                      1,000 - 450 (coefficients) = 550 ps
-output register to port                         1,000 - 400 (signs) = 600 ps
-=============================================  ===========================================
+================================================  ===========================================
+path                                              budget
+================================================  ===========================================
+template store read (typical view, +10%)          about 250 ps clock to output, then a register
+hypothesis update: lane, add or subtract, lane    one 18-bit adder and a select, about 350 ps
+running minimum: compare, select, register        one 23-bit compare and a select, about 300 ps
+input port to its register                        1,000 - 450 (coefficients) = 550 ps
+output register to port                           1,000 - 400 (signs) = 600 ps
+================================================  ===========================================
 
 Hold is closed at FF with 10 ps of uncertainty. The fake SRAM inputs need
 about 50 ps of hold at every corner, which buffers on the SRAM inputs must

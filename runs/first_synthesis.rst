@@ -10,8 +10,7 @@ expected about 48,000 instances for the whole macro, and the locked ceiling is
 ===========================  ==============  ============================================
 unit                         generic cells   main contents
 ===========================  ==============  ============================================
-spe_hyp_engine               55,498          64 lanes, twin adders, two trees, 7,244 flops
-                             (47,681 mapped)
+spe_hyp_engine               55,498          64 lanes, twin adders, two trees, 7,244 flops, 47,681 mapped
 spe_template_gen             40,531          20 multipliers of 23 x 8 bits, basis lookups
 spe_mac_array (16 lanes)     39,079          16 multipliers, accumulators, basis lookups
 spe_mac_array (8 lanes)      24,726

@@ -7,16 +7,16 @@ routing with hold repair and detailed routing. Detailed routing did not converge
 hours and was stopped, so the ECO on extracted wires, fill, GDS, the hand-off views and the
 full sign-off run were not reached.
 
-=====================================  =========  =========  ========  ========  ========
-stage                                  WNS SS     TNS SS     hold SS   hold FF   overflow
-=====================================  =========  =========  ========  ========  ========
-placement, after repair_design         -117 ps    -         -         -         -
-placement, first repair, legalized     -24.9 ps   -         -         -         -
-placement, second repair (the gate)    -5.8 ps    -37 ps     -         -         -
-clock tree, repaired                   -28.5 ps   -3.2 ns    +20.8 ps  +8.7 ps   -
-global route                           -156 ps    -77 ns     -1.0 ps   -48.6 ps  0
-global route after hold repair         -290 ps    -146 ns    -3.1 ps   -36.6 ps  0
-=====================================  =========  =========  ========  ========  ========
+===================================  ========  =======  ========  ========  ========
+stage                                WNS SS    TNS SS   hold SS   hold FF   overflow
+===================================  ========  =======  ========  ========  ========
+placement, after repair_design       -117 ps   -        -         -         -
+placement, first repair, legalized   -24.9 ps  -        -         -         -
+placement, second repair (the gate)  -5.8 ps   -37 ps   -         -         -
+clock tree, repaired                 -28.5 ps  -3.2 ns  +20.8 ps  +8.7 ps   -
+global route                         -156 ps   -77 ns   -1.0 ps   -48.6 ps  0
+global route after hold repair       -290 ps   -146 ns  -3.1 ps   -36.6 ps  0
+===================================  ========  =======  ========  ========  ========
 
 Placement
 ---------
