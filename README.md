@@ -25,8 +25,9 @@ centre.
 ## Targets and results
 
 Flow figures are from the flow at commit `c5f06b7` on the RTL of `596d42b`
-(runs/routed_pass.rst); function figures and CI from `b8827f0`
-(`bash .ci/run`, 8 steps passed in about 23 minutes). Timing figures rest on the fake SRAMs' typical-only views
+(runs/routed_pass.rst); function figures and CI from `faa2c81`
+(`bash .ci/run`, 8 steps passed in about 21 minutes; later commits change
+documents only). Timing figures rest on the fake SRAMs' typical-only views
 and are estimates.
 
 | target | limit | result | source |
