@@ -44,7 +44,10 @@ export GPLACE_TIMING_DRIVEN
 # over 100 ps between two global routes of the same placement.
 ROUTE_SETUP_FLOOR_PS ?= 300
 ROUTE_HOLD_FLOOR_PS ?= 50
-export ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_FLOOR_PS
+# the detailed router's last iteration; the first routed pass still had 556 violations at
+# iteration 38 after three hours, oscillating since iteration 20
+ROUTE_END_ITER ?= 64
+export ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_FLOOR_PS ROUTE_END_ITER
 
 .PHONY: synth floorplan pins pdn gplace place cts groute route eco final gds views ci-flow ci signoff check-floorplan \
   scan-shift clock-table cell-shares outline check-selftest clean-flow FORCE
@@ -110,16 +113,16 @@ $(FLOW_BUILD)/place/inputs.sha: $(GPLACE_DB) FORCE
 	$(call content_stamp,$(GPLACE_DB) flow/setup.tcl flow/lib.tcl flow/place.tcl flow/place_checks.tcl constraints/$(TOP).sdc,)
 
 $(FLOW_BUILD)/cts/inputs.sha: $(PLACE_DB) FORCE
-	$(call content_stamp,$(PLACE_DB) flow/setup.tcl flow/lib.tcl flow/cts.tcl constraints/$(TOP).sdc,)
+	$(call content_stamp,$(PLACE_DB) flow/setup.tcl flow/lib.tcl flow/hold.tcl flow/cts.tcl constraints/$(TOP).sdc,)
 
 $(FLOW_BUILD)/groute/inputs.sha: $(CTS_DB) FORCE
-	$(call content_stamp,$(CTS_DB) flow/setup.tcl flow/lib.tcl flow/groute.tcl constraints/$(TOP).sdc,)
+	$(call content_stamp,$(CTS_DB) flow/setup.tcl flow/lib.tcl flow/hold.tcl flow/groute.tcl constraints/$(TOP).sdc,)
 
 $(FLOW_BUILD)/route/inputs.sha: $(GROUTE_DB) FORCE
-	$(call content_stamp,$(GROUTE_DB) flow/setup.tcl flow/lib.tcl flow/route.tcl constraints/$(TOP).sdc,$(ROUTE_SETUP_FLOOR_PS) $(ROUTE_HOLD_FLOOR_PS))
+	$(call content_stamp,$(GROUTE_DB) flow/setup.tcl flow/lib.tcl flow/route.tcl constraints/$(TOP).sdc,$(ROUTE_SETUP_FLOOR_PS) $(ROUTE_HOLD_FLOOR_PS) $(ROUTE_END_ITER))
 
 $(FLOW_BUILD)/eco/inputs.sha: $(ROUTE_DB) FORCE
-	$(call content_stamp,$(ROUTE_DB) flow/setup.tcl flow/lib.tcl flow/eco.tcl constraints/$(TOP).sdc,)
+	$(call content_stamp,$(ROUTE_DB) flow/setup.tcl flow/lib.tcl flow/eco.tcl constraints/$(TOP).sdc,$(ROUTE_END_ITER))
 
 # ROUTE_ECO=0 takes the routed database to fill and GDS without the ECO
 ROUTE_ECO ?= 1

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/hold.tcl
 load_design place
 read_sdc $root/constraints/$design.sdc
 
@@ -210,7 +211,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_crit_vt_swap
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 set_dont_use [get_lib_cells */HB*]
-detailed_placement
+mend_hold_inputs
 check_placement -verbose
 global_connect
 

@@ -63,7 +63,7 @@ global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
 # detailed route of the touched nets
 set_thread_count 12
 detailed_route -output_drc $build/eco/drc.rpt \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
 write_db $build/eco/$design.odb
 
 # timing on the patched wires

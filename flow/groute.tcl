@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/hold.tcl
 load_design cts
 set ::clock_tree_built 1
 read_sdc $root/constraints/$design.sdc
@@ -36,7 +37,7 @@ if {[check_antennas] > 0} {
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 set_dont_use [get_lib_cells */HB*]
-detailed_placement
+mend_hold_inputs -global_routing
 global_connect
 global_route -congestion_iterations 50 -congestion_report_file $build/groute/congestion.rpt -verbose
 global_connect

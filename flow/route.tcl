@@ -18,6 +18,8 @@ if {$setup < $setup_floor || $hold < $hold_floor} {
 # detailed route
 # the router is the only job running at this point, so it takes twelve threads, pinned
 set_thread_count 12
+# The router's last iteration is a setting (ROUTE_END_ITER): a pass that must end in a
+# database stops there, and the violations left stand in the sign-off run's routing and drc.
 detailed_route -output_drc $build/route/drc.rpt \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
 write_db $build/route/$design.odb
