@@ -2,7 +2,10 @@ source [file join [file dirname [info script]] setup.tcl]
 load_design [expr {$::env(ROUTE_ECO) ? "eco" : "route"}]
 
 # fill
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The filler cells carry their flavor's implant, and the placer fills each gap with the
+# flavor of its neighbors (DPL-0050 with L fillers alone), so all three flavors are offered.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
