@@ -82,6 +82,15 @@ from the register that sits at the mean clock arrival. Setup and hold are
 repaired at SS and FF together with 10 ps margins, and the repaired cells
 are legalized by detailed placement.
 
+Hold repair buffers a driver for all of its loads. Where that would break
+setup on another load it gives up (RSZ-0064), as on ``u_mac.acc[0][5]``,
+which feeds the setup-critical result store and, behind the clock gate
+``u_mac.u_acc_gate``, the scan input of a free register whose clock arrives
+43 ps later at FF. ``mend_hold_inputs`` (``flow/hold.tcl``) then puts an
+``HB4xp67`` delay cell ahead of each input pin that still fails hold, as long
+as that pin's own setup slack is at least 150 ps, for up to four rounds. It
+runs after the hold repair of the tree stage and of the global-route stage.
+
 Limits and measurement
 ----------------------
 
