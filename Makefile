@@ -45,8 +45,9 @@ export GPLACE_TIMING_DRIVEN
 ROUTE_SETUP_FLOOR_PS ?= 300
 ROUTE_HOLD_FLOOR_PS ?= 50
 # the detailed router's last iteration; the first routed pass still had 556 violations at
-# iteration 38 after three hours, oscillating since iteration 20
-ROUTE_END_ITER ?= 64
+# iteration 38 after three hours, oscillating since iteration 20, so the pass ends at 24 with
+# its violations left for the sign-off run to count
+ROUTE_END_ITER ?= 24
 export ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_FLOOR_PS ROUTE_END_ITER
 
 .PHONY: synth floorplan pins pdn gplace place cts groute route eco final gds views ci-flow ci signoff check-floorplan \
@@ -124,8 +125,9 @@ $(FLOW_BUILD)/route/inputs.sha: $(GROUTE_DB) FORCE
 $(FLOW_BUILD)/eco/inputs.sha: $(ROUTE_DB) FORCE
 	$(call content_stamp,$(ROUTE_DB) flow/setup.tcl flow/lib.tcl flow/eco.tcl constraints/$(TOP).sdc,$(ROUTE_END_ITER))
 
-# ROUTE_ECO=0 takes the routed database to fill and GDS without the ECO
-ROUTE_ECO ?= 1
+# ROUTE_ECO=1 puts the ECO on extracted wires between routing and fill. It has not yet run on
+# a routed database of this design, so the default takes the routed database to fill and GDS.
+ROUTE_ECO ?= 0
 export ROUTE_ECO
 FINAL_SOURCE_DB := $(if $(filter 1,$(ROUTE_ECO)),$(ECO_DB),$(ROUTE_DB))
 

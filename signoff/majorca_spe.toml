@@ -1,5 +1,7 @@
 include = "signoff/majorca_spe.limits.toml"
 design = "design.json"
+# 128,000 cells and a 320 x 200 um die: every tool gets four times its usual time
+patience = 4
 
 [files]
 synth = "build/flow/synth/majorca_spe.v"
