@@ -74,7 +74,7 @@ ci:
 # The hand-off views are built beside the sign-off run, which does not read them. The
 # project's own checks run whatever the command's verdict, and the target fails if any of
 # them, the views or the command fails.
-signoff: $(FINAL_GDS)
+signoff: $(FINAL_GDS) $(SYNTH_PORTS_NETLIST)
 	status=0; \
 	mkdir -p build/signoff; \
 	$(MAKE) views > build/signoff/views.log 2>&1 & views=$$!; \
@@ -132,13 +132,24 @@ export ROUTE_ECO
 FINAL_SOURCE_DB := $(if $(filter 1,$(ROUTE_ECO)),$(ECO_DB),$(ROUTE_DB))
 
 $(FLOW_BUILD)/final/inputs.sha: $(FINAL_SOURCE_DB) FORCE
-	$(call content_stamp,$(FINAL_SOURCE_DB) flow/setup.tcl flow/lib.tcl flow/finish.tcl,$(ROUTE_ECO))
+	$(call content_stamp,$(FINAL_SOURCE_DB) flow/setup.tcl flow/lib.tcl flow/ports.tcl flow/finish.tcl,$(ROUTE_ECO))
 
 $(VIEWS_DIR)/inputs.sha: $(FINAL_DB) FORCE
 	$(call content_stamp,$(FINAL_DB) flow/setup.tcl flow/lib.tcl flow/views.tcl constraints/$(TOP).sdc,)
 
 $(SYNTH_NETLIST): $(FLOW_BUILD)/synth/inputs.sha
 	SYNTH_DIR=$(@D) yosys -q -l $(@D)/synth.log -c flow/synth.tcl > /dev/null
+
+# the same netlist with the RTL's bus ports, which the sign-off command reads
+SYNTH_PORTS_NETLIST := $(FLOW_BUILD)/synth/$(TOP)_ports.v
+$(FLOW_BUILD)/synth/ports.sha: $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(SYNTH_NETLIST) flow/setup.tcl flow/lib.tcl flow/ports.tcl flow/synth_ports.tcl,)
+
+$(SYNTH_PORTS_NETLIST): $(FLOW_BUILD)/synth/ports.sha
+	rm -f $(FLOW_BUILD)/synth/$(TOP)_ports.odb
+	$(OPENROAD) flow/synth_ports.tcl > $(@D)/synth_ports.log 2>&1
+	$(OPENROAD) flow/synth_ports.tcl >> $(@D)/synth_ports.log 2>&1
+	test -s $@
 
 $(FLOORPLAN_DB): $(FLOW_BUILD)/floorplan/inputs.sha
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log > /dev/null

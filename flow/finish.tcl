@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/ports.tcl
 load_design [expr {$::env(ROUTE_ECO) ? "eco" : "route"}]
 
 # fill
@@ -10,6 +11,7 @@ global_connect
 check_placement -verbose
 
 # final views
+rename_bus_ports
 write_db $build/final/$design.odb
 write_def $build/final/$design.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $build/final/$design.v

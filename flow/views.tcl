@@ -15,7 +15,8 @@ if {$corner eq "tt"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $views/$design.spef
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
-  file copy -force $build/final/$design.v $views/$design.v
+  # written afresh, so that the ports are the RTL's buses (flow/ports.tcl)
+  write_verilog -remove_cells {FILLER* TAPCELL*} $views/$design.v
   write_sdc -no_timestamp $views/$design.sdc
   write_pin_order $views/$design.pins
 } else {

@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/synth/majorca_spe.v"
+synth = "build/flow/synth/majorca_spe_ports.v"
 odb = "build/flow/final/majorca_spe.odb"
 gds = "build/flow/final/majorca_spe.gds"
 
@@ -33,3 +33,48 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the chains after placement; scan_en also opens the clock gates, so functional mode holds it low"
+
+# clock-domain crossings between the core (clk) and the register ring (ring_clk)
+# (interface: Register ring; units: spe_reg_ring)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.access_req", "u_ring.access_done", "u_ring.access_stale"]
+reason = "the request and its answer are levels that the ring node and the core each take through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.access_addr", "u_ring.access_write", "u_ring.access_wdata"]
+reason = "the ring node holds the command from the request until the core's done is seen; the core reads it only when its synchronized request starts an access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.access_resp", "u_ring.access_rdata"]
+reason = "the core holds the answer while done is high; the ring node reads it only once its synchronized done is seen"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_rst_sync.meta_n"]
+reason = "the core reset is asserted asynchronously and released through a two-stage reset synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_rst_sync.meta_n"]
+reason = "the ring reset is asserted asynchronously and released through a two-stage reset synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_rst_sync.sync_n", "u_ring_rst_sync.sync_n"]
+reason = "each domain's synchronized reset reaches the other domain only through that domain's own synchronizer, so that the ring answers with an error while the core is in reset"
+
+# the upper six bits of each 16-bit sample field of a neighbor write are ignored (interface:
+# Neighbor writes); the structure check finds these six, the top bits of the last field,
+# without a reader in the netlist
+[[allow]]
+what = "unread_input"
+names = ["nbr_data[154]", "nbr_data[155]", "nbr_data[156]", "nbr_data[157]", "nbr_data[158]", "nbr_data[159]"]
+reason = "upper bits of sample s2 of column 3 in a neighbor write, which the interface defines as ignored"
