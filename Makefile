@@ -74,11 +74,15 @@ ci:
 # The hand-off views are built beside the sign-off run, which does not read them. The
 # project's own checks run whatever the command's verdict, and the target fails if any of
 # them, the views or the command fails.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, after a change that
+# moves them
+SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 8
 signoff: $(FINAL_GDS) $(SYNTH_PORTS_NETLIST)
 	status=0; \
 	mkdir -p build/signoff; \
 	$(MAKE) views > build/signoff/views.log 2>&1 & views=$$!; \
-	signoff run signoff/majorca_spe.toml --out build/signoff/majorca_spe || status=1; \
+	signoff run signoff/majorca_spe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/majorca_spe || status=1; \
 	wait $$views || { echo "hand-off views failed"; status=1; }; \
 	for check in scan-shift clock-table cell-shares outline; do \
 	  $(MAKE) $$check CHECK_STAGE=final || { echo "own check $$check failed"; status=1; }; \
