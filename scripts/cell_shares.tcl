@@ -6,7 +6,8 @@ set slvt_limit 32.0
 set hold_limit 10.0
 
 # Standard cells count without taps, fill and decap. Hold buffers are the cells that
-# repair_timing -hold inserts, which it names hold followed by a number.
+# repair_timing -hold inserts, which it names hold followed by a number, and the delay cells
+# of flow/hold.tcl, named hold_mend_ followed by a number.
 set cells 0
 set slvt 0
 set cell_area 0.0
@@ -24,7 +25,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[string match *_ASAP7_75t_SL $name]} {
     incr slvt
   }
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {^hold(_mend_)?[0-9]+$} [$inst getName]]} {
     incr hold_cells
     set hold_area [expr {$hold_area + $area}]
   }

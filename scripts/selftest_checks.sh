@@ -95,11 +95,14 @@ derive() {
 build_db shares_good $cases/cell_shares.v "12 8"
 build_db shares_slvt $cases/cell_shares_slvt.v "12 8"
 build_db shares_hold $cases/cell_shares_hold.v "12 8"
-for name in good slvt hold; do
+# the same delay cells under the names that flow/hold.tcl gives them
+derive $cases/cell_shares_hold.v $work/cell_shares_mend.v 's/ hold\([0-9]\) (/ hold_mend_\1 (/'
+build_db shares_mend $work/cell_shares_mend.v "12 8"
+for name in good slvt hold mend; do
   case $name in
     good) expect=(pass "cell shares: within the limits") ;;
     slvt) expect=(fail "FAIL SLVT share" "SLVT .* 44\.4% of instances" "cell shares: 1 limits missed") ;;
-    hold) expect=(fail "FAIL hold-buffer area" "hold buffers +3 " "cell shares: 1 limits missed") ;;
+    hold|mend) expect=(fail "FAIL hold-buffer area" "hold buffers +3 " "cell shares: 1 limits missed") ;;
   esac
   run_case cell_shares_$name "${expect[@]}" -- \
     env CHECK_DB=$work/shares_$name.odb CHECK_SCRIPT=scripts/cell_shares.tcl "${openroad[@]}" $cases/two_threads.tcl
