@@ -78,3 +78,22 @@ reason = "each domain's synchronized reset reaches the other domain only through
 what = "unread_input"
 names = ["nbr_data[154]", "nbr_data[155]", "nbr_data[156]", "nbr_data[157]", "nbr_data[158]", "nbr_data[159]"]
 reason = "upper bits of sample s2 of column 3 in a neighbor write, which the interface defines as ignored"
+
+# hand-off views: the committed copies equal the ones that make views builds from the final
+# database (flow/views.tcl, one corner a session); the netlist, SPEF and GDS are built, not
+# committed, for their size
+[[rebuilt]]
+committed = "views/majorca_spe.lef"
+built = "build/flow/views/majorca_spe.lef"
+
+[[rebuilt]]
+committed = "views/majorca_spe_*.lib"
+built = "build/flow/views/majorca_spe_*.lib"
+
+[[rebuilt]]
+committed = "views/majorca_spe.sdc"
+built = "build/flow/views/majorca_spe.sdc"
+
+[[rebuilt]]
+committed = "views/majorca_spe.pins"
+built = "build/flow/views/majorca_spe.pins"
