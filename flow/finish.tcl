@@ -11,8 +11,12 @@ global_connect
 check_placement -verbose
 
 # final views
+# The netlist is written before the bus ports are renamed: in the session that renames them,
+# the ports keep their split names while their nets take the bus-bit ones, and the written
+# netlist left every port unconnected (the scan shift check saw only z). Sessions that read
+# the renamed database write buses (flow/views.tcl).
+write_verilog -remove_cells {FILLER* TAPCELL*} $build/final/$design.v
 rename_bus_ports
 write_db $build/final/$design.odb
 write_def $build/final/$design.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $build/final/$design.v
 save_image -width 800 -display_option {Nets/Power false} $build/final/$design.png
