@@ -1,38 +1,46 @@
 Majorca-SPE floorplan
 =====================
 
-The block is a rectangle of 1.6:1 whose size follows from the synthesized
-netlist at 54% utilization. Its core is inset by 1.08 um (four rows) on every
-side. The fifteen SRAM macros are placed by ``flow/floorplan.tcl`` from the
-data flow of the engine: the template store sits in the middle with the
-hypothesis lanes between its pin faces, the coefficient banks sit at the
-west next to the intake and the MAC array, and the line buffers stand along
-the north edge above the neighbor fetch. The script finds each macro by its
-master and its place in the hierarchy, and every position is taken from the
-core edges or the die's vertical axis, so the rules below hold for any size.
+The block is a rectangle of 1.6:1 at 54% utilization. Its core is inset by
+1.08 um (four rows) on every side. The fifteen SRAM macros are placed by
+``flow/floorplan.tcl`` from the data flow of the engine: the template store
+sits in the middle with the hypothesis lanes between its pin faces, the
+coefficient banks sit at the west next to the intake and the MAC array, and
+the line buffers stand along the north edge above the neighbor fetch. The
+script finds each macro by its master and its place in the hierarchy, and
+every position is taken from the core edges or the die's vertical axis, so
+the rules below hold for any size.
 
 Outline
 -------
 
 Utilization counts the standard cells (taps included, fill and decap
-excluded) and the macros over the core. The floorplan step sums the area of
-the netlist's cells after the scan flops are swapped in, adds the macros and
-divides by 0.54. The die height ``h`` then solves
+excluded) and the macros over the core. The die height ``h`` solves
 ``(1.6 h - 2 m)(h - 2 m) = A`` for the core margin ``m`` of 1.08 um and the
-core area ``A``, and is rounded up to 0.5 um. The width is 1.6 times the
-height. Taps come later and add about 0.5% of cell area.
+core area ``A = (cells + macros) / 0.54``, and is rounded up to 0.5 um. The
+width is 1.6 times the height.
 
-=======================  ==================  =====================================
-quantity                 plan                current netlist
-=======================  ==================  =====================================
-standard cells           7,600 um2           18,707 um2 (128,547 cells)
-macros                   15,189 um2          6 x 1,556.1 + 8 x 702.24 + 234.08
-core at 54%              42,200 um2          62,770 um2
-die                      260.0 x 162.5 um    320.0 x 200.0 um
-core                     257.80 x 160.11 um  317.79 x 197.64 um, 732 rows
-=======================  ==================  =====================================
+Until RTL freeze the floorplan step took the cell area from the synthesized
+netlist. At RTL freeze the outline was fixed from the routed design of the
+second routed pass (runs/signoff_pass.rst), whose repair, hold and clock
+buffers the netlist does not hold. ``scripts/outline.tcl`` printed the
+figures from that routed database:
 
-The outline follows the netlist until RTL freeze and is fixed then.
+=======================  ==================  ==============================  ==========================
+quantity                 plan                routed design, second pass      fixed outline
+=======================  ==================  ==============================  ==========================
+standard cells           7,600 um2           20,907.2 um2 (150,833 cells,    -
+                                             taps included)
+macros                   15,189 um2          15,188.6 um2                    -
+core at 54%              42,200 um2          66,844.0 um2                    -
+die                      260.0 x 162.5 um    320.0 x 200.0 um (from the      330.4 x 206.5 um,
+                                             synthesized netlist)            68,227.6 um2
+utilization of the die   54%                 57.5% of a 62,808 um2 core      54% (target)
+=======================  ==================  ==============================  ==========================
+
+The floorplan now sets the die to 330.4 x 206.5 um. The second routed pass
+itself ran on the 320.0 x 200.0 um die of the netlist, so its layout and
+figures are of that die; the fixed outline applies from the next pass on.
 
 ``scripts/outline.tcl`` prints these figures for a built database and holds
 the database's own die and core to the targets. It fails when the
@@ -162,6 +170,7 @@ layer    direction      width (um)  pitch (um)  use
 M1, M2   rails          0.018       0.54        standard-cell rails
 M5       vertical       0.12        5.4         straps over the logic
 M6       horizontal     0.288       10.8        straps over the logic and the macros
+M7       vertical       0.544       21.6        joins M6 to M8
 M8       horizontal     1.6         21.6        mesh
 M9       vertical       1.6         21.6        mesh and block supply pins
 =======  =============  ==========  ==========  ==========================================
@@ -169,10 +178,19 @@ M9       vertical       1.6         21.6        mesh and block supply pins
 The macros are reached through their M4 supply pins, which run across the
 whole macro. A macro grid for each master places M5 straps over the macro
 body, starting 3 um inside the body on both sides, and connects them down to
-M4 and up to M6 and M8. No strap runs over the pin edge, so the M4 pin escapes
-are free to climb. The core grid keeps out of the 2 um halo. Vias from M5 to
-M8 use a cut pitch of 0.078 um and vias from M8 to M9 one of 0.114 um, because
-the default via arrays break the V6 spacing rule and the M9 wire rules.
+M4 and up to M6. No strap runs over the pin edge, so the M4 pin escapes are
+free to climb. The core grid keeps out of the 2 um halo. M6 reaches M8
+through the M7 straps. Vias from M6 to M7 use a cut pitch of 0.078 um and
+vias from M8 to M9 one of 0.114 um, because the default via arrays break the
+V6 spacing rule and the M9 wire rules.
+
+The second routed pass had no M7 straps: its M5 straps climbed to M8 in one
+stack of vias. The stack's M6 and M7 pads were as tall as an M8 strap is
+wide (1.6 um), and the sign-off DRC deck found 256 breaks of the M6 width
+limit of 0.64 um (M6.W.2) and 54 of the V7 enclosure rule (V7.M7.EN.1) on a
+filled copy of the placed database. The same deck found neither on the grid
+with M7 straps, filled and without logic. The fix applies from the next
+pass on.
 
 The platform gives M8 and M9 no resistance, so the flow sets them to
 8.4e-3 and 8.9e-3 ohm a square for its own grid checks.
