@@ -30,31 +30,18 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: $swapped"
 
-# outline from the netlist's area
-# The core holds the standard cells and the macros at 54% utilization and the die is 1.6 times
-# as wide as it is high. The height solves (1.6 h - 2 m)(h - 2 m) = area for the core margin m
-# and is rounded up to 0.5 um. Taps come later and add about 0.5%.
-set utilization 0.54
-set aspect 1.6
+# outline, fixed at RTL freeze
+# The die is 1.6 times as wide as it is high, and the core holds the standard cells (taps
+# included, fill and decap excluded) and the macros at 54% utilization. The height solves
+# (1.6 h - 2 m)(h - 2 m) = A for the core margin m and the core area A = (cells + macros)
+# / 0.54, and is rounded up to 0.5 um. The areas are those of the routed design of the second
+# routed pass (runs/signoff_pass.rst): 20,907.2 um2 of cells with taps and 15,188.6 um2 of
+# macros, so A = 66,844.0 um2, h = 206.5 um and the die is 330.4 x 206.5 um (68,227.6 um2).
+# scripts/outline.tcl computes the same figures from any built database.
 set core_margin 1.08
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set linear [expr {2 * $core_margin * (1 + $aspect)}]
-set constant [expr {4 * $core_margin * $core_margin - $core_target}]
-set height [expr {($linear + sqrt($linear * $linear - 4 * $aspect * $constant)) / (2 * $aspect)}]
-set die_height [expr {ceil($height / 0.5) * 0.5}]
-set die_width [expr {$aspect * $die_height}]
-puts [format "outline %.1f x %.1f um from %.0f um2 of cells and %.0f um2 of macros" $die_width $die_height $cell_area $macro_area]
+set die_width 330.4
+set die_height 206.5
+puts [format "outline %.1f x %.1f um, fixed at RTL freeze" $die_width $die_height]
 
 # rows
 initialize_floorplan -site asap7sc7p5t \

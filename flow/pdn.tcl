@@ -14,14 +14,19 @@ add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}
 
-# the stacked vias from M5 to M8 need the wider cut pitch, or V6 breaks its spacing rule
-add_pdn_connect -grid core_grid -layers {M5 M8} -cut_pitch {0.078 0.078}
+# M6 reaches M8 through M7 straps. A stack straight from M5 to M8 left M6 and M7 pads as
+# tall as an M8 strap is wide, which the deck's M6 width limit of 0.64 um and its V7
+# enclosure rule reject. The vias from M6 to M7 need the wider cut pitch, or V6 breaks its
+# spacing rule.
+add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core_grid -layers {M7 M8}
 add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macro hookup
@@ -38,7 +43,6 @@ foreach {master pitch} {fakeram7_64x256 5.4 fakeram_256x64 4.8 fakeregfile_64x64
     -offset $pin_clearance -number_of_straps $count
   add_pdn_connect -grid ${master}_grid -layers {M4 M5}
   add_pdn_connect -grid ${master}_grid -layers {M5 M6}
-  add_pdn_connect -grid ${master}_grid -layers {M5 M8} -cut_pitch {0.078 0.078}
 }
 
 pdngen
