@@ -455,11 +455,18 @@ Floorplan
 The macro is a rectangle of 1.6:1 at 54% utilization, counted as standard
 cells with taps (no fill or decap) plus macros over the core. The plan's first
 estimate was 7,600 um2 of cells and 15,189 um2 of macros, about
-260 x 162.5 um. The synthesized netlist holds 18,707 um2 of cells with its
-scan flops, so the die follows it at 320.0 x 200.0 um. The RTL is frozen at
-commit 596d42b, because placement met its timing gate without a further RTL
-change and the worst paths after it are wires rather than logic. The outline
-is fixed from the first routed database. The macro
+260 x 162.5 um. The RTL is frozen at commit 596d42b, because placement met
+its timing gate without a further RTL change and the worst paths after it are
+wires rather than logic.
+
+The outline is fixed at RTL freeze from the routed design of the second routed
+pass, which holds 20,907.2 um2 of standard cells with taps (150,833 cells) and
+15,188.6 um2 of macros. The core area is A = (20,907.2 + 15,188.6) / 0.54 =
+66,844.0 um2. The die height h solves (1.6 h - 2 m)(h - 2 m) = A for the core
+margin m = 1.08 um, which gives 206.1 um, rounded up to 206.5 um. The die is
+therefore 330.4 x 206.5 um, 68,227.6 um2. Until then the die followed the
+synthesized netlist (18,707 um2 of cells with scan flops) at 320.0 x 200.0 um,
+on which the second routed pass ran at 57.5%. The macro
 placement, the template channel, the pin edges, the power grid and their
 derivations are given in the floorplan document (Majorca-SPE floorplan).
 
