@@ -30,7 +30,7 @@ second pass, placement          placement        -0.7        -0.001        -    
 same, clock tree                clock tree       -38.4       -1.16         +6.8    -         -      -
 same, global route              global route     -220        -46.9         -27.5   0         -      -
 same, detailed route (24 it.)   detailed route   -           -             -       -         670    20,907
-same, sign-off run              sign-off         SIGNOFF_WNS  SIGNOFF_TNS  SIGNOFF_HOLD  -   SIGNOFF_DRC  -
+same, sign-off run              sign-off         -149.5      -25.65        -20.0   -         547    20,652
 store corridors (not kept)      global route     -679        -148          -70.2   0         -      -
 ==============================  ===============  ==========  ============  ======  ========  =====  ========
 
@@ -44,11 +44,13 @@ The rows from ``shorter register paths`` to ``second RTL round`` are the flow at
 14ea27f on the RTL of 596d42b; hold is the worst of SS and FF. The rows from
 ``timing-driven placement`` to ``detailed route (stopped)`` are the flow at commit
 c5f06b7 on the same RTL, where DRC counts the router's violations at the last iteration;
-the last of them adds the four changes judged at global route (routed_pass.rst). The rows
+the row ``four changes at global route`` adds the four changes judged at global route
+(routed_pass.rst). The rows
 from ``second pass, placement`` to ``store corridors`` are the flow at commit 27066bc on the
 same RTL, from an empty build folder; DRC counts the router's violations after its last
 iteration and, for the sign-off run, the DRC deck's markers; the area of the routed row
-counts cells and taps without fill (signoff_pass.rst). Records: signoff_pass.rst, routed_pass.rst, synthesis_options.rst, route_trial.rst,
+counts cells and taps without fill, that of the sign-off run the command's cell area
+(signoff_pass.rst). Records: signoff_pass.rst, routed_pass.rst, synthesis_options.rst, route_trial.rst,
 full_pass.rst, function.rst (admission rule and the mutant answers),
 first_synthesis.rst (cell counts and the cut), placement.rst
 (outline, merged flops, repair, clock tree trial, scan).

@@ -4,9 +4,10 @@ Second routed pass, to the sign-off run
 The RTL of commit 596d42b was taken through the whole flow from an empty build folder:
 synthesis, floorplan, timing- and routability-driven global placement with scan, repair,
 clock tree, global routing with hold repair, detailed routing ended at iteration 24, fill,
-GDS, the hand-off views and a complete ``signoff run`` in both modes. The flow is that of
-commit 27066bc; later commits change only documents and the sign-off configuration's
-records. The timing figures rest on the fake SRAMs' typical-only views and are estimates.
+GDS, the hand-off views and a complete ``signoff run`` in both modes. The stages ran with
+the flow of commit 27066bc; commit 342ec5a writes the final netlist before the port renaming
+and left the final database the same (equal hash). The fixed outline and the power grid with
+M7 straps came after this pass. The timing figures rest on the fake SRAMs' typical-only views and are estimates.
 
 Changes since the first routed pass
 -----------------------------------
@@ -141,8 +142,9 @@ clock table            skew 115 ps at SS and 95 ps at FF (limit 80 ps);         
                        insertion up to 398 ps at SS (limit 350 ps); the same
                        in ``func`` and ``shift``
 outline                57.5% of the 320.0 x 200.0 um core (54% within 2 points)  fail
-scan shift             SCAN_RESULT                                               SCAN_VERDICT
-four-state reset       RESET_RESULT                                              RESET_VERDICT
+scan shift             all 16 chains shift with their lengths and inversions     pass
+                       (1,471 cycles) on the routed netlist
+four-state reset       no unknown control output after reset (RTL)               pass
 =====================  ========================================================  ======
 
 The first scan shift on the final netlist saw only ``z`` on all 16 chains: the netlist had

@@ -63,7 +63,7 @@ not further.
 | insertion delay, skew | 350 ps, 80 ps, SS and FF, both modes | missed: up to 398 ps at SS; skew 115 ps at SS, 95 ps at FF (both modes alike) | `make clock-table` |
 | hold buffers | under 10% of cell area | 4.4% (8,971 cells, 914 um2) | `scripts/cell_shares.tcl` |
 | SLVT share | at most 32% of instances | 12.0% | `scripts/cell_shares.tcl` |
-| scan shift through 16 chains | every chain's length and inversion | SCAN_CELL | `scripts/scan_shift.py` |
+| scan shift through 16 chains | every chain's length and inversion | all 16 shift (1,270 or 1,271 flops, chain 15 90), on the routed netlist | `scripts/scan_shift.py` |
 | global-route overflow | none | none | runs/signoff_pass.rst |
 | detailed routing | no violation | 670 after iteration 24 (654 on clock trunks) | runs/signoff_pass.rst |
 | DRC, LVS | clean | DRC: 5 rules (grid vias, clock wire widths); LVS passes | `signoff run` (drc, lvs) |
