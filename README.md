@@ -14,18 +14,17 @@ Liberty, SDC, netlist and pin order.
 The design is **not signed off**. The RTL is frozen (commit `596d42b`), and
 its reference model and testbench pass with mutants, coverage and the
 self-test of the project's checks in CI. The second routed pass took it from
-an empty build folder through placement, clock trees, global and detailed
-routing, fill and GDS to the hand-off views and a complete `signoff run` in
-both modes (`make signoff`). Its verdict was SIGNOFF FAIL: besides the seven
+an empty build folder, with `make` stage by stage and then `make signoff`,
+through placement, clock trees, global and detailed routing, fill and GDS to
+the hand-off views and a complete `signoff run` in both modes. Its verdict was SIGNOFF FAIL: besides the seven
 open items, ten checks that passed still had pending rows written before any
 routed run, and the command fails a pending row with nothing under it. Those
 rows are gone and signoff/pending lists every miss with its figure; no run
 has been made with the new list yet. Function, gate-level simulation,
 equivalence, structure, crossings, placement, macros, the grid, power, LVS,
 antennas, parasitics, corners, the hand-off views and the constraint checks
-pass. Timing misses
-by 150 ps of setup at SS and 20 ps of hold at FF on extracted wires, the
-router stopped at iteration 24 with 670 violations (654 of them on the
+pass. Timing misses by 150 ps of setup at SS and 20 ps of hold at FF on
+extracted wires, the router stopped at iteration 24 with 670 violations (654 of them on the
 clock trunks), and the DRC deck rejects the power grid's via stacks and the
 double-width clock wires. The picture shows the routed die with the M8/M9
 grid: line buffers along the north edge, coefficient banks at the west and
