@@ -36,8 +36,10 @@ Flow and sign-off figures are from the flow at commit `342ec5a` on the RTL
 of `596d42b` (runs/signoff_pass.rst, `make signoff` with `--record`;
 runs/signoff.csv); that commit differs from the one that ran the stages only
 in writing the final netlist before the port renaming, and the final database
-is the same. Function figures are from the same sign-off run, and CI last
-passed at `faa2c81` (`bash .ci/run`, 8 steps in about 21 minutes). Timing
+is the same. Function figures are from the same sign-off run. CI passed at
+`7110075` from a fresh clone with an empty HOME (`bash .ci/run`, 8 steps, 0
+failed, 21 minutes), with the fixed outline and the new grid in its flow to
+global placement; later commits change documents only. Timing
 figures rest on the fake SRAMs' typical-only views and are estimates. The
 commits after `342ec5a` fix the outline and change the power grid (below);
 they have been through CI's flow to global placement and the early sign-off,
