@@ -15,104 +15,135 @@ foreach corner $corners {
 }
 report_slack_by_corner
 
-# cells before the repair
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# one ECO round: repairs on the wires read last, legalization of the changed cells, an
+# incremental global route, and a detailed route of the whole design along the kept guides
+proc eco_round {round repairs} {
+  global build design
+  set block [ord::get_db_block]
+
+  # cells before the repair
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  # incremental global routing from the stored guides
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.4
+  set_global_routing_layer_adjustment M4 0.3
+  set_global_routing_layer_adjustment M5-M7 0.1
+  global_route -start_incremental
+
+  uplevel #0 $repairs
+
+  # only new and resized cells move in legalization
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+
+  # wires of every net whose pins were added, resized or moved
+  set touched [dict create]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  puts "eco round $round: $changed cells added, resized or moved, [dict size $touched] nets with changed pins"
+
+  global_route -end_incremental -congestion_report_file $build/eco/congestion_$round.rpt
+  write_db $build/eco/pre_route_$round.odb
+
+  # every signal wire goes, the guides stay
+  # The detailed router routes every net that has a guide. With only the changed nets' wires
+  # removed it routed the whole design again over the wires that stayed and found 3.65 million
+  # violations in its first iteration, and with the other nets' guides cleared it found 1.6
+  # million (runs/eco_trial.rst). The whole design is therefore routed again along the guides,
+  # which the incremental global route changed only for the changed nets.
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco round $round: $destroyed signal wires removed"
+
+  # detailed route along the kept guides
+  # twelve threads when the ECO runs alone in the chain; ECO_THREADS sets fewer beside other runs
+  set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 12}]
+  detailed_route -output_drc $build/eco/drc_$round.rpt \
+    -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
+  set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
+
+  # timing on the patched wires
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $build/eco/patched_$round.spef
+  foreach corner $::corners {
+    read_spef -corner $corner $build/eco/patched_$round.spef
+  }
+  report_slack_by_corner
+  set slew [sta::max_slew_violation_count]
+  set cap [sta::max_capacitance_violation_count]
+  puts "eco round $round: $slew slew and $cap capacitance violations on the patched wires"
+  return [expr {$slew + $cap}]
 }
 
-# incremental global routing from the stored guides
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4 0.3
-set_global_routing_layer_adjustment M5-M7 0.1
-global_route -start_incremental
-
-# electrical, setup and hold repair
+# round 1: electrical, setup and hold repair
 # Global routing detoured some nets to clear overflow, and a two-fold drive then saw 53 fF, so
 # slew and capacitance are repaired ahead of timing. The incremental router stops with GRT-0703
 # when a move removes a buffer and it merges the two nets' routes, so setup repair keeps every
-# buffer.
+# buffer. Setup repair buffers nets on estimated wires, so the electrical repair runs again
+# after it.
 # The margins cover the step to the rerouted wires: on the fourth pass 19 pins at SS, on 60 to
 # 80 um nets driven by a flop or a BUFx2, came out of the reroute over the 320 ps slew limit.
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_crit_vt_swap -skip_buffer_removal
-# the platform bars every xp cell, which leaves hold repair without its delay cells
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 5
-set_dont_use [get_lib_cells */HB*]
+set violations [eco_round 1 {
+  repair_design -slew_margin 20 -cap_margin 10
+  repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_crit_vt_swap -skip_buffer_removal
+  # the platform bars every xp cell, which leaves hold repair without its delay cells
+  unset_dont_use [get_lib_cells */HB*]
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+  set_dont_use [get_lib_cells */HB*]
+  repair_design -slew_margin 20 -cap_margin 10
+}]
 
-# only new and resized cells move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# round 2, only where the reroute left an electrical miss
+# The repair now sees the routed wires of the nets that the reroute lengthened; hold is
+# repaired again for any path that a resized driver made faster.
+if {$violations > 0} {
+  eco_round 2 {
+    repair_design -slew_margin 20 -cap_margin 10
+    unset_dont_use [get_lib_cells */HB*]
+    repair_timing -hold -hold_margin 10 -max_buffer_percent 1
+    set_dont_use [get_lib_cells */HB*]
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-global_connect
-
-# wires of every net whose pins were added, resized or moved
-set touched [dict create]
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-puts "eco: $changed cells added, resized or moved, [dict size $touched] nets with changed pins"
-
-global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
-write_db $build/eco/pre_route.odb
-
-# every signal wire goes, the guides stay
-# The detailed router routes every net that has a guide. With only the changed nets' wires
-# removed it routed the whole design again over the wires that stayed and found 3.65 million
-# violations in its first iteration, and with the other nets' guides cleared it found 1.6
-# million (runs/eco_trial.rst). The whole design is therefore routed again along the guides,
-# which the incremental global route changed only for the changed nets.
-set destroyed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "eco: $destroyed signal wires removed"
-
-# detailed route along the kept guides
-# twelve threads when the ECO runs alone in the chain; ECO_THREADS sets fewer beside other runs
-set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 12}]
-detailed_route -output_drc $build/eco/drc.rpt \
-  -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
 write_db $build/eco/$design.odb
 
-# timing on the patched wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco/patched.spef
-foreach corner $corners {
-  read_spef -corner $corner $build/eco/patched.spef
-}
-report_slack_by_corner
+# reports on the patched wires of the last round
 set report $build/eco/timing.rpt
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 > $report
 report_checks -path_delay min -group_path_count 10 -fields {fanout cap slew} -digits 1 >> $report
