@@ -35,6 +35,8 @@ ECO_DB := $(FLOW_BUILD)/eco/$(TOP).odb
 FINAL_DB := $(FLOW_BUILD)/final/$(TOP).odb
 FINAL_GDS := $(FLOW_BUILD)/final/$(TOP).gds
 VIEWS_DIR := $(FLOW_BUILD)/views
+TT_VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),_tt.lib .lef _func.sdc .v .spef .pins)
+VIEWS := $(TT_VIEWS) $(addprefix $(VIEWS_DIR)/$(TOP),_ss.lib _ff.lib _shift.sdc _ss.spef _ff.spef .gds)
 
 # global placement with the timer; CI turns it off
 GPLACE_TIMING_DRIVEN ?= 1
@@ -65,7 +67,7 @@ route: $(ROUTE_DB)
 eco: $(ECO_DB)
 final: $(FINAL_DB) $(FINAL_GDS)
 gds: $(FINAL_GDS)
-views: $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_tt.lib $(VIEWS_DIR)/$(TOP)_ff.lib
+views: $(VIEWS)
 ci-flow: gplace check-floorplan
 
 # the test command's steps, and the whole sign-off outside CI
@@ -138,7 +140,7 @@ $(FLOW_BUILD)/final/inputs.sha: $(FINAL_SOURCE_DB) FORCE
 	$(call content_stamp,$(FINAL_SOURCE_DB) flow/setup.tcl flow/lib.tcl flow/ports.tcl flow/finish.tcl,$(ROUTE_ECO))
 
 $(VIEWS_DIR)/inputs.sha: $(FINAL_DB) FORCE
-	$(call content_stamp,$(FINAL_DB) flow/setup.tcl flow/lib.tcl flow/views.tcl constraints/$(TOP).sdc,)
+	$(call content_stamp,$(FINAL_DB) flow/setup.tcl flow/lib.tcl flow/views.tcl constraints/$(TOP).sdc $(PLATFORM_DIR)/rcx_patterns.rules,)
 
 $(SYNTH_NETLIST): $(FLOW_BUILD)/synth/inputs.sha
 	SYNTH_DIR=$(@D) yosys -q -l $(@D)/synth.log -c flow/synth.tcl > /dev/null
@@ -199,11 +201,24 @@ $(FINAL_GDS): $(FINAL_DB)
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log > /dev/null
 
 # hand-off views, one corner a session
-$(VIEWS_DIR)/$(TOP)_tt.lib: $(VIEWS_DIR)/inputs.sha
-	FLOW_CORNERS=tt $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/views_tt.log > /dev/null
+# A Liberty view written with several corners loaded gets a wrong clock-to-output, so each
+# corner has a session of its own. The TT session also extracts and writes the other views.
+$(TT_VIEWS) &: $(VIEWS_DIR)/inputs.sha
+	FLOW_CORNERS=tt SIGNOFF_MODE=func $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views_tt.log > /dev/null
 
 $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ff.lib: $(VIEWS_DIR)/$(TOP)_%.lib: $(VIEWS_DIR)/$(TOP)_tt.lib
-	FLOW_CORNERS=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/views_$*.log > /dev/null
+	FLOW_CORNERS=$* SIGNOFF_MODE=func $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/views_$*.log > /dev/null
+
+$(VIEWS_DIR)/$(TOP)_shift.sdc: $(VIEWS_DIR)/inputs.sha
+	FLOW_CORNERS=tt SIGNOFF_MODE=shift $(OPENROAD) flow/views.tcl 2>&1 | tee $(@D)/views_shift.log > /dev/null
+
+# ASAP7 has one extraction model, so the slow and fast SPEF are links to the one extraction
+$(VIEWS_DIR)/$(TOP)_ss.spef $(VIEWS_DIR)/$(TOP)_ff.spef: $(VIEWS_DIR)/$(TOP).spef
+	ln -f $< $@
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+	mkdir -p $(@D)
+	ln -f $< $@
 
 check-floorplan: $(GPLACE_DB)
 	CHECK_DB=$(GPLACE_DB) $(OPENROAD) scripts/check_floorplan.tcl
@@ -217,8 +232,6 @@ scan-shift: $(FLOW_BUILD)/$(CHECK_STAGE)/$(TOP).odb
 # both modes are tabled before the target fails
 # The routed database is timed on the extracted wires of the views. Placement estimates put
 # the fourth pass's clock 25 to 90 ps later than its extraction.
-$(VIEWS_DIR)/$(TOP).spef: $(VIEWS_DIR)/$(TOP)_tt.lib ;
-
 CLOCK_TABLE_SPEF := $(if $(filter final,$(CHECK_STAGE)),$(VIEWS_DIR)/$(TOP).spef)
 clock-table: $(FLOW_BUILD)/$(CHECK_STAGE)/$(TOP).odb $(CLOCK_TABLE_SPEF)
 	status=0; \

@@ -81,7 +81,7 @@ reason = "upper bits of sample s2 of column 3 in a neighbor write, which the int
 
 # hand-off views: the committed copies equal the ones that make views builds from the final
 # database (flow/views.tcl, one corner a session); the netlist, SPEF and GDS are built, not
-# committed, for their size
+# committed
 [[rebuilt]]
 committed = "views/majorca_spe.lef"
 built = "build/flow/views/majorca_spe.lef"
@@ -91,8 +91,12 @@ committed = "views/majorca_spe_*.lib"
 built = "build/flow/views/majorca_spe_*.lib"
 
 [[rebuilt]]
-committed = "views/majorca_spe.sdc"
-built = "build/flow/views/majorca_spe.sdc"
+committed = "views/majorca_spe_func.sdc"
+built = "build/flow/views/majorca_spe_func.sdc"
+
+[[rebuilt]]
+committed = "views/majorca_spe_shift.sdc"
+built = "build/flow/views/majorca_spe_shift.sdc"
 
 [[rebuilt]]
 committed = "views/majorca_spe.pins"

@@ -119,7 +119,7 @@ Python 3, and the ASAP7 platform of the OpenROAD flow in `$FLOW_HOME`.
 | `make route` | detailed routing to iteration `ROUTE_END_ITER` (24), started only above the slack floors `ROUTE_SETUP_FLOOR_PS` and `ROUTE_HOLD_FLOOR_PS` |
 | `make eco` | slew, setup and hold repair on extracted parasitics of the routed wires, then a detailed route of the whole design along the kept guides; `ROUTE_ECO=0` leaves it out of the final database |
 | `make signoff` | the whole flow to GDS and the hand-off views, then the full sign-off run (`SIGNOFF_ARGS=--record` to record its figures) and the project's own checks |
-| `make views` | hand-off views: LEF, Liberty at SS, TT and FF (a session each), SDC, netlist, SPEF and pin order; the small ones are committed in views/ |
+| `make views` | hand-off views in build/flow/views: LEF, Liberty at SS, TT and FF (a session each), SDC of both modes, netlist, SPEF, pin order and a link to the GDS; the small ones are committed in views/ (views/README.rst) |
 | `bash scripts/check_reset_x.sh` | four-state reset check in Icarus |
 | `make check-selftest` | each project check on a bad input that it must reject and a good one that it must pass |
 
