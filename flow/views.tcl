@@ -10,6 +10,18 @@ proc label_view {file prefix} {
   exec sed -i "1i $prefix $::label" $file
 }
 
+proc replace_in_view {file pattern replacement} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regsub $pattern $text $replacement text]} {
+    error "$file: nothing matches $pattern"
+  }
+  set channel [open $file w]
+  puts -nonewline $channel $text
+  close $channel
+}
+
 # The views are timed without the port drivers of the constraints, because the parent block
 # adds its own. With them, every arc would carry the driving cell once more.
 set ::clock_tree_built 1
@@ -39,19 +51,12 @@ if {$corner eq "tt"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   set die [[ord::get_db_block] getDieArea]
   set outline [format "%g %g %g %g" [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
-  set lef [open $views/$design.lef]
-  set abstract [read $lef]
-  close $lef
   set obstruction "  OBS\n"
   foreach layer {M1 M2 M3 M4 M5 M6 M7 M8} {
     append obstruction "    LAYER $layer ;\n     RECT  $outline ;\n"
   }
-  if {![regsub {\n  OBS\n.*?\n  END\n} $abstract "\n$obstruction  END\n" abstract]} {
-    error "no OBS section in $views/$design.lef"
-  }
-  set lef [open $views/$design.lef w]
-  puts -nonewline $lef "# $label\n$abstract"
-  close $lef
+  replace_in_view $views/$design.lef {\n  OBS\n.*?\n  END\n} "\n$obstruction  END\n"
+  label_view $views/$design.lef #
 
   # written afresh, so that the ports are the RTL's buses (flow/ports.tcl)
   write_verilog -remove_cells {FILLER* TAPCELL*} $views/$design.v
@@ -66,4 +71,4 @@ if {$corner eq "tt"} {
 }
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
-exec sed -i "s|^  comment  *: \"\";|  comment : \"$label\";|" $views/${design}_$corner.lib
+replace_in_view $views/${design}_$corner.lib {\n  comment +: "";} "\n  comment : \"$label\";"
