@@ -311,6 +311,17 @@ shape          first stage cycles   second stage    total
 
 The coefficient bank is released when the first stage has read its last word.
 
+The lane count was measured on the frozen RTL at 16 and 8 lanes (run record
+MAC lane count). Eight lanes take 1,908 um2 (11%) off the synthesized cell
+area and keep the 44-cycle interval, but the sustained 8x8 sign latency rises
+from 131 to 156 cycles and the 4x32 and 32x4 partitions need 1.32 cycles a
+sample, because their MAC work then exceeds their store cycles. Eight lanes
+therefore miss two bench goals. The RTL cannot be built with 24 lanes, because
+it divides one 16-coefficient bank word among the lanes. The frozen design
+keeps 16 lanes for this release, since the outline was fixed on it. A smaller
+engine would be a derivative with its own outline, and halving the lanes alone
+does not meet the goals.
+
 Template generator
 ~~~~~~~~~~~~~~~~~~
 

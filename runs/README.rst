@@ -54,6 +54,9 @@ clock tree trial, base (4)      clock tree       -28.5       -0.09         +9.0 
 same, SRAM clock buffers        clock tree       -8.1        -0.03         +9.0    -         -      20,526
 same, gates and SRAMs on taps   clock tree       -6.8        -0.02         +6.8    -         -      20,518
 same, gates on taps             clock tree       -0.7        -0.001        +7.1    -         -      20,498
+MAC lanes 16 (baseline)         synthesis        +140.4 (1)  0 (1)         -       -         -      17,405
+MAC lanes 8                     synthesis        +166.6 (1)  0 (1)         -       -         -      15,497
+MAC lanes 24                    elaboration      -           -             -       -         -      -
 ==============================  ===============  ==========  ============  ======  ========  =====  ========
 
 (1) post-synthesis, without wires.
@@ -93,3 +96,7 @@ setup_trial.rst, eco_trial.rst, clock_leaves.rst, rtl_names.rst, signoff_pass.rs
 full_pass.rst, function.rst (admission rule and the mutant answers),
 first_synthesis.rst (cell counts and the cut), placement.rst
 (outline, merged flops, repair, clock tree trial, scan).
+
+The three ``MAC lanes`` rows are the flow's synthesis on the RTL of 9e8617c with the top's
+lane count changed in a copy, without layout. With 24 lanes the synthesis stops in
+elaboration (mac_lanes.rst, which also gives the bench figures).

@@ -40,6 +40,7 @@ Decisions that followed:
   stages, with ``MAC_LANES`` kept at 16 unless the budget cannot be met,
   because eight lanes add about 13 cycles to the 8x8 sign latency, which stood
   at 129 of 144 cycles.
+  Measured on the frozen RTL, eight lanes add 25 cycles (run record MAC lane count).
 * The hypothesis engine is to close its lane-load path (-63 ps at SS in a
   placement of the engine alone) and trim its adders within the architecture.
 

@@ -151,22 +151,21 @@ eight errors, one for each lane above 15::
 
 Verilator builds it with the same eight selections reported as warnings (``SELRANGE``), and
 every bench run that sends a block fails with no sign word after 5,000 cycles without a
-transfer. A bank
-word holds 16 coefficients and is split over ``HALVES = 16 / MAC_LANES`` passes, which is 0
-for 24 lanes. ``last_half`` then never rises, and the sequencer stays on word 0 of the
-first block. A 24-lane array would need the following changes, none of which is a
+transfer. A bank word holds 16 coefficients and is split over ``HALVES = 16 / MAC_LANES``
+passes, which is 0 for 24 lanes. ``last_half`` then never rises, and the sequencer stays on
+word 0 of the first block. A 24-lane array would need the following changes, none of which is a
 parameter:
 
 * a first stage that still reads one 16-coefficient word a cycle, since the bank gives no
   more, and a second stage in passes of 24 boundary outputs, which do not divide the 64
-  positions evenly;
+  positions evenly
 * accumulators for every lane (``acc`` and ``g_acc`` have 16 slots), and lane indices
-  within a word wider than 4 bits (``coef_index``, ``reverse``);
+  within a word wider than 4 bits (``coef_index``, ``reverse``)
 * an adder tree and fold depth that do not assume a power of two (levels ``ML / 2`` and
-  ``ML / 4`` apart, ``LOG_ML`` taps, passes counted by a shift);
+  ``ML / 4`` apart, ``LOG_ML`` taps, passes counted by a shift)
 * in ``spe_coef_intake``, MAC cycles that do not scale by ``16 / MAC_LANES``, which is 0
-  for 24 lanes and would admit blocks as if the MAC work took no time;
-* in the reference model, a cycle count for 24 lanes (``mac_cycles`` accepts only 8 and 16).
+  for 24 lanes and would admit blocks as if the MAC work took no time
+* in the reference model, a cycle count for 24 lanes (``mac_cycles`` accepts only 8 and 16)
 
 No local change was tried, since it would be a new MAC sequencer rather than a measurement
 of this one.
