@@ -121,8 +121,9 @@ at 1.22, because the store bounds them. The interval of sustained 8x8 blocks sta
 cycles, set by the store.
 
 The sustained 8x8 latency rises by 25 cycles, against the estimate of about 13. The MAC
-work of an 8x8 block alone grows by 16 cycles (16 to 32). The ``latency`` run stays at 144
-with both lane counts, because admission behind 32x32 blocks holds it to its limit.
+work of an 8x8 block alone grows by 16 cycles (16 to 32), and the bench does not break the
+rest down. The ``latency`` run, whose 8x8 blocks follow sparse and full 32x32 blocks, gives
+144 cycles with both lane counts.
 
 ==========================  ========  ========  ==========================================
 run                         16 lanes  8 lanes   24 lanes
