@@ -39,6 +39,9 @@ unchanged, after a ``hierarchy`` command that also marks the units::
     }
     source flow/synth.tcl
 
+The procedure stands in for the imported command, because ``yosys -import`` leaves a Tcl
+command that already exists alone.
+
 The bench is built as the sign-off command builds it, Verilator with ``--binary --timing``
 and a 1 ns/1 ps time scale, from the macro models in sim/, the design files and the two
 bench files. Each of the eleven plusargs entries of ``design.json`` was run from the
@@ -53,7 +56,7 @@ flat netlist                     16 lanes        8 lanes         24 lanes
 ===============================  ==============  ==============  ==================
 cells (15 macros included)       129,813         113,162         elaboration fails
 cell area                        17,405.0 um2    15,497.1 um2    -
-of which flops                   5,580.6 um2     5,234.8 um2     -
+of which sequential cells        5,580.6 um2     5,234.8 um2     -
 flops                            19,138          17,952          -
 worst slack at SS, no wires      +140.4 ps       +166.6 ps       -
 total negative slack             0               0               -
