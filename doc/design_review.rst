@@ -185,9 +185,12 @@ Each change was checked against the cases that the reviews had raised.
      - covered by
    * - C1
      - A template generator that computes a whole 1,024-bit word a cycle
-       (20 multipliers) took 40,000 of the 96,000 planned cells. With reads
-       always first, a slower generator could write only between two walks,
-       and a 4x16 block would then exceed its store budget.
+       (20 multipliers) took about 40,000 generic cells, most of the
+       specification's estimate of about 48,000 instances for the whole
+       engine. (The sign-off ceiling is 144,000 synthesized cells, 1.5 times
+       the 96,000 of the limits, and the frozen RTL synthesizes to 129,813.)
+       With reads always first, a slower generator could write only between
+       two walks, and a 4x16 block would then exceed its store budget.
      - high
      - Four multiply lanes, one word every ``ceil(P/4)`` cycles. A write takes
        the store when offered and the walk holds its read for that cycle, so

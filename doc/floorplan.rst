@@ -283,22 +283,24 @@ Measured size
 -------------
 
 The first synthesis of the complete RTL gave 168,786 cells (20,990 um2) and
-did not fit the planned outline. The current RTL gives the figures below,
-still 2.3 times the planned cell area, which is why the derived die is larger
-than the plan's.
+did not fit the planned outline. The frozen RTL (9e8617c) gives the figures
+below, 2.7 times the specification's estimate of about 48,000 instances and
+2.3 times the planned cell area, which is why the die is larger than the
+plan's. The sign-off ceiling is 144,000 synthesized cells. The count by unit
+and its causes are given in the specification, section Cell count.
 
-=====================================  ================  ================  ================
-quantity                               planned           first synthesis   current RTL
-=====================================  ================  ================  ================
-standard-cell instances                48,000            168,786           128,547
-of which buffers from synthesis        -                 13,373            8,843
-flops                                  not planned       18,081            19,146
-standard-cell area from synthesis      7,600 um2         20,990 um2        17,311 um2
-die                                    260.0 x 162.5 um  336 x 210 um      320.0 x 200.0 um
-=====================================  ================  ================  ================
+=====================================  ================  ================  ==================
+quantity                               planned           first synthesis   frozen RTL
+=====================================  ================  ================  ==================
+standard-cell instances                about 48,000      168,786           129,813
+of which buffers from synthesis        -                 13,373            8,833
+flops                                  not planned       18,081            19,138
+standard-cell area from synthesis      7,600 um2         20,990 um2        17,405 um2
+die                                    260.0 x 162.5 um  336 x 210 um      330.4 x 206.5 um
+=====================================  ================  ================  ==================
 
 The die for the first synthesis was a scratch outline for placement trials.
-The current die is the one derived by the floorplan step.
+The die of the frozen RTL is the outline fixed at RTL freeze (Outline).
 
 Checks
 ------

@@ -490,6 +490,73 @@ east                   ``sign_*``, the end of the cost trees and the running min
 south                  ``ring_*``, ``scan_*``, clocks and resets
 =====================  ==========================================================
 
+Cell count
+~~~~~~~~~~
+
+The estimate for the engine is about 48,000 standard-cell instances. The
+sign-off limits set 96,000 cells, and the size check of the sign-off command
+allows 1.5 times that, so the ceiling is 144,000 synthesized cells. The
+frozen RTL (9e8617c) synthesizes with the flow's settings to 129,813 cells
+and 17,405 um2, 2.7 times the estimate and within the ceiling. The size
+check, which leaves out buffers and ties, counted 120,960 cells on that
+netlist (run record Register names for the RTL check, section Constant bits).
+
+The table divides the count by unit. It comes from a synthesis of the same
+RTL with the same settings that keeps the boundary of each unit, so no logic
+is shared or folded across units, and it has 9.6% more cells than the flat
+synthesis (run record Cell count per unit). Cells include the 15 SRAM macros
+and the 62 clock gates, and the area leaves the macros out.
+
+=====================  ======================  ========  ========  ===========
+unit                   module                  cells     flops     area (um2)
+=====================  ======================  ========  ========  ===========
+coefficient intake     ``spe_coef_intake``     6,650     1,127     832.8
+candidate select       ``spe_cand_select``     6,999     573       831.9
+coefficient banks      ``spe_coef_bank``       608       1         58.8
+MAC array              ``spe_mac_array``       53,864    6,118     6,583.9
+template generator     ``spe_template_gen``    7,631     1,583     1,104.9
+template store         ``spe_template_store``  19        0         1.3
+neighbor fetch         ``spe_nbr_fetch``       9,563     2,197     1,252.8
+walk control           ``spe_walk_ctrl``       460       64        55.7
+hypothesis lanes       ``spe_hyp_lanes``       25,899    4,274     3,586.7
+cost trees             ``spe_cost_tree``       25,309    2,650     3,593.4
+running minimum        ``spe_run_min``         3,521     611       465.5
+sign output            ``spe_sign_out``        293       67        40.5
+register ring          ``spe_reg_ring``        1,399     267       187.7
+top level              ``majorca_spe``         7         4         1.4
+total                                          142,222   19,536    18,597.4
+=====================  ======================  ========  ========  ===========
+
+The engine is larger than the estimate for the reasons below. Figures by
+unit are from the table above, the others from the flat netlist of 9e8617c.
+
+* The registers alone are 19,138 flops, 14.7% of the cells and 32% of the
+  area (5,581 um2). Every flop is kept as the RTL writes it, so the per-lane
+  copies of the hypothesis controls are not merged. The MAC array holds 6,118
+  flops, the lanes 4,274, the cost trees 2,650 and the fetch 2,197.
+* The MAC array has 16 lanes, each with a multiplier, an accumulator and a
+  basis lookup, and takes 53,864 cells, 38% of the table. The first
+  synthesis counted 39,079 generic cells for 16 lanes against 24,726 for 8
+  (run record First synthesis).
+* The hypothesis lanes, their twins, the two cost trees and the running
+  minimum take 55,189 cells, more than the estimate for the whole engine.
+  Their contents are those that the architecture sets.
+* Adders are built as Sklansky prefix networks and mapped in one
+  timing-driven ABC run at the slow corner over LVT, RVT and SLVT cells. ABC
+  maps to cells with one output, so the kit's full adder is never used.
+  Before mapping the design holds 1,221 adders and comparators of 13,781 bits
+  and 86 multiply-accumulate cells. After it the netlist has 20,830 XOR and
+  XNOR cells and 6,955 majority cells, 21% of all cells.
+* The timing-driven mapping adds 8,833 buffers and 9,628 inverters, 14% of
+  the cells.
+
+Scan and hold add nothing to this count. The floorplan step swaps each flop
+for a scan flop of the same size, one for one, which raised the cell area of
+the RTL of 596d42b from 17,311 to 18,707 um2. Hold buffers, clock buffers,
+repair buffers and taps arrive in layout, so the routed design of the fourth
+pass holds 151,865 cells, 17% more than its synthesis (129,343), among them
+8,997 hold buffers (run record Fourth pass).
+
 Timing budgets
 ~~~~~~~~~~~~~~
 

@@ -54,6 +54,7 @@ clock tree trial, base (4)      clock tree       -28.5       -0.09         +9.0 
 same, SRAM clock buffers        clock tree       -8.1        -0.03         +9.0    -         -      20,526
 same, gates and SRAMs on taps   clock tree       -6.8        -0.02         +6.8    -         -      20,518
 same, gates on taps             clock tree       -0.7        -0.001        +7.1    -         -      20,498
+cell count per unit             synthesis        -           -             -       -         -      18,597
 ==============================  ===============  ==========  ============  ======  ========  =====  ========
 
 (1) post-synthesis, without wires.
@@ -61,6 +62,9 @@ same, gates on taps             clock tree       -0.7        -0.001        +7.1 
 (3) after repair, before the reroute of the changed nets, with placement estimates for them.
 (4) the clock tree stage alone on the third pass's placed database, hold the worst of SS and FF,
 area the standard cells without taps. The record is the clock tree trial.
+
+The row ``cell count per unit`` is the synthesis of the RTL of 9e8617c with the boundary of each
+unit kept, whose area is 6.9% above the 17,405 um2 of the flat synthesis (cell_count.rst).
 
 The row ``CI flow, legal placement`` is ``make ci-flow`` at commit 906f4f7: global placement, scan
 stitching and legalization, no repair, ideal clocks; its area counts cells and
@@ -88,7 +92,7 @@ on the third pass's routed database, routing the whole design again and routing 
 changed nets (eco_trial.rst). The rows from ``fourth pass, placement`` to ``same, sign-off
 run`` are the fourth pass, ``make signoff`` at commit 12ab625 on the RTL of 596d42b from an
 empty build folder, whose slack after the detailed route and the ECO is the stages' own
-extraction (fourth_pass.rst). Records: fourth_pass.rst, cts_trial.rst, third_pass.rst,
+extraction (fourth_pass.rst). Records: fourth_pass.rst, cell_count.rst, cts_trial.rst, third_pass.rst,
 setup_trial.rst, eco_trial.rst, clock_leaves.rst, rtl_names.rst, signoff_pass.rst, routed_pass.rst, synthesis_options.rst, route_trial.rst,
 full_pass.rst, function.rst (admission rule and the mutant answers),
 first_synthesis.rst (cell counts and the cut), placement.rst

@@ -4,8 +4,8 @@ First synthesis: cell counts per unit
 The first complete RTL was synthesized unit by unit with Yosys (generic
 ``synth -flatten``, SRAM and clock-gate cells as black boxes) and, for the
 hypothesis engine, mapped to ASAP7 by the project's synthesis script. The plan
-expected about 48,000 instances for the whole macro, and the locked ceiling is
-96,000 synthesized instances.
+expected about 48,000 instances for the whole macro. The locked limits set 96,000 cells,
+and the size check allows 1.5 times that, 144,000 synthesized cells.
 
 ===========================  ==============  ============================================
 unit                         generic cells   main contents
