@@ -1,7 +1,8 @@
 Majorca-SPE integration
 =======================
 
-The camera and video codec carries two Majorca-SPE engines, one per 4K60 pipe.
+The codec of the camera and video SoC carries two Majorca-SPE engines, one per
+4K60 pipe.
 Each is the same flat hard macro ``majorca_spe`` on ASAP7, with its own data
 ports, clocks, resets and scan ports. The two engines share only the register
 ring, which addresses a node by its hop count, so they are identical and need
@@ -190,11 +191,11 @@ and in ``shift`` every port takes 30% of the 10 ns period, 3,000 ps. An input
 delay of 450 ps means that a producer must deliver each bit to the engine's
 pin within 450 ps of the clock edge at the engine's registers, the parent's
 wire included. The minimum of 0 means that a change launched at an edge must
-not reach the pin before that edge. An output delay of 450 ps leaves the
-consumer 450 ps of the period, its setup included. The neighbors build to the
-same clock limits as the engine (insertion at most 350 ps, skew at most
-80 ps), so their registers see the edge in the same window and these budgets
-hold across the boundary.
+not reach the pin before that edge reaches the engine's registers. An output
+delay of 450 ps leaves the consumer 450 ps of the period, its setup included.
+The neighbors build to the same clock limits as the engine (insertion at most
+350 ps, skew at most 80 ps), so their registers see the edge in the same
+window and these budgets hold across the boundary.
 
 Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output carries
 5 fF in the block's constraints. The views are written without the drivers,
@@ -234,13 +235,13 @@ Each domain's reset is also synchronized into the other domain.
 pin             clock         synchronizer                also seen by
 ==============  ============  ==========================  =================================================
 ``rst_n``       ``clk``       ``u_rst_sync``              the ring node, through ``u_ring.u_node.u_core_rst_sync``
-``ring_rst_n``  ``ring_clk``  ``u_ring_rst_sync``         the register file, through ``u_ring.u_regs.u_ring_rst_sync``
+``ring_rst_n``  ``ring_clk``  ``u_ring_rst_sync``         the core's register file, through ``u_ring.u_regs.u_ring_rst_sync``
 ==============  ============  ==========================  =================================================
 
 A reset acts only while its clock runs, since the pin is sampled on the
 clock. The specification sets no minimum pulse width. A pulse that covers
-two rising edges of its own clock is certain to act (2 ns for ``rst_n`` and 10 ns
-for ``ring_rst_n`` in ``func``). A shorter pulse may be missed, which the
+two rising edges of its own clock is certain to act (2 ns for ``rst_n`` and
+10 ns for ``ring_rst_n`` in ``func``). A shorter pulse may be missed, which the
 engine tolerates: design review finding S1 covers a 4 ns core reset that
 ``ring_clk`` never sees. The shortest pulses in the testbench are 4 ns of
 ``rst_n`` (run ``ring``) and three ``ring_clk`` cycles of ``ring_rst_n`` (run
@@ -329,17 +330,18 @@ chains             clock         flops   end to end
 15                 ``ring_clk``  86      straight
 =================  ============  ======  ===========
 
-``scan_en`` selects the mode. At 0 every scan flop takes D and every clock gate
-follows its enable. At 1 the chains shift and every clock gate is open, since
-``scan_en`` is the gates' test enable. The test program must hold ``scan_en``
-at 1 through every shift cycle, clock both ``clk`` and ``ring_clk`` at no more
-than 100 MHz, and drive ``scan_in`` and sample ``scan_out`` within the 30% of
-the period that the ``shift`` mode gives every port. A full load takes 1,271 shift cycles,
-those of the longest chain. Capture, with ``scan_en`` at 0, is timed by the
-``func`` mode at up to 1.0 GHz on ``clk`` and 200 MHz on ``ring_clk``. The
-change of ``scan_en`` between shift and capture is timed only by the layout
-flow's bound of 5,000 ps and not at sign-off, so the program should change it
-at least 5 ns ahead of the next clock edge.
+``scan_en`` selects the mode. At 0 every scan flop takes D and every clock
+gate follows its enable. At 1 the chains shift and every clock gate is open,
+since ``scan_en`` is the gates' test enable. The test program must hold
+``scan_en`` at 1 through every shift cycle, clock both ``clk`` and
+``ring_clk`` at no more than 100 MHz, and drive ``scan_in`` and sample
+``scan_out`` within the 30% of the period that the ``shift`` mode gives every
+port. A full load takes 1,271 shift cycles, those of the longest chain.
+Capture, with ``scan_en`` at 0, is timed by the ``func`` mode at up to 1.0 GHz
+on ``clk`` and 200 MHz on ``ring_clk``. The change of ``scan_en`` between
+shift and capture is timed only by the layout flow's bound of 5,000 ps and not
+at sign-off, so the program should change it at least 5 ns ahead of the next
+clock edge.
 
 ``scripts/scan_shift.py`` shifted a random pattern through all 16 chains of the
 routed netlist of the fourth pass for 1,471 cycles (200 more than the longest
