@@ -554,8 +554,9 @@ Scan and hold add nothing to this count. The floorplan step swaps each flop
 for a scan flop of the same size, one for one, which raised the cell area of
 the RTL of 596d42b from 17,311 to 18,707 um2. Hold buffers, clock buffers,
 repair buffers and taps arrive in layout, so the routed design of the fourth
-pass holds 151,865 cells, 17% more than its synthesis (129,343), among them
-8,997 hold buffers (run record Fourth pass).
+pass holds 151,865 cells (``scripts/outline.tcl``), 17% more than its
+synthesis (129,343), among them 8,997 hold buffers (``scripts/cell_shares.tcl``,
+run record Fourth pass).
 
 Timing budgets
 ~~~~~~~~~~~~~~
