@@ -373,8 +373,7 @@ data inputs                         ``setup_rising`` and ``hold_rising`` on ever
                                     ``scan_in[15]``, as scalars
 outputs                             ``rising_edge`` arcs, delay and transition over loads of
                                     1.44 to 92.16 fF, against the same clocks
-resets                              ``setup_rising`` on ``rst_n`` and ``ring_rst_n``, from the
-                                    one-period bound
+resets                              ``setup_rising`` only, on ``rst_n`` and ``ring_rst_n``
 scan ports                          ``scan_in`` and ``scan_out`` arcs of the ``func`` mode,
                                     ``scan_en`` at 0
 pin capacitance                     on every pin
