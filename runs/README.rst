@@ -57,6 +57,7 @@ same, gates on taps             clock tree       -0.7        -0.001        +7.1 
 MAC lanes 16 (baseline)         synthesis        +140.4 (1)  0 (1)         -       -         -      17,405
 MAC lanes 8                     synthesis        +166.6 (1)  0 (1)         -       -         -      15,497
 MAC lanes 24                    elaboration      -           -             -       -         -      -
+cell count per unit             synthesis        -           -             -       -         -      18,597
 ==============================  ===============  ==========  ============  ======  ========  =====  ========
 
 (1) post-synthesis, without wires.
@@ -64,6 +65,9 @@ MAC lanes 24                    elaboration      -           -             -    
 (3) after repair, before the reroute of the changed nets, with placement estimates for them.
 (4) the clock tree stage alone on the third pass's placed database, hold the worst of SS and FF,
 area the standard cells without taps. The record is the clock tree trial.
+
+The row ``cell count per unit`` is the synthesis of the RTL of 9e8617c with the boundary of each
+unit kept, whose area is 6.9% above the 17,405 um2 of the flat synthesis (cell_count.rst).
 
 The row ``CI flow, legal placement`` is ``make ci-flow`` at commit 906f4f7: global placement, scan
 stitching and legalization, no repair, ideal clocks; its area counts cells and
@@ -91,7 +95,7 @@ on the third pass's routed database, routing the whole design again and routing 
 changed nets (eco_trial.rst). The rows from ``fourth pass, placement`` to ``same, sign-off
 run`` are the fourth pass, ``make signoff`` at commit 12ab625 on the RTL of 596d42b from an
 empty build folder, whose slack after the detailed route and the ECO is the stages' own
-extraction (fourth_pass.rst). Records: fourth_pass.rst, cts_trial.rst, third_pass.rst,
+extraction (fourth_pass.rst). Records: fourth_pass.rst, cell_count.rst, cts_trial.rst, third_pass.rst,
 setup_trial.rst, eco_trial.rst, clock_leaves.rst, rtl_names.rst, signoff_pass.rst, routed_pass.rst, synthesis_options.rst, route_trial.rst,
 full_pass.rst, function.rst (admission rule and the mutant answers),
 first_synthesis.rst (cell counts and the cut), placement.rst
