@@ -52,7 +52,7 @@ ROUTE_END_ITER ?= 24
 export ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_FLOOR_PS ROUTE_END_ITER
 
 .PHONY: synth floorplan pins pdn gplace place cts groute route eco final gds views ci-flow ci signoff check-floorplan \
-  scan-shift clock-table cell-shares outline check-selftest clean-flow FORCE
+  scan-shift clock-table cell-shares outline picture check-selftest clean-flow FORCE
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 pins: $(PINS_DB)
@@ -185,9 +185,10 @@ $(FINAL_DB): $(FLOW_BUILD)/final/inputs.sha
 
 # GDS by KLayout from the final DEF and the cells' own GDS; the fake SRAMs have none
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+MACRO_MASTERS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))')
 LAYOUT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(foreach macro,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["macros"]))'),$(PLATFORM_DIR)/lef/$(macro).lef)
+  $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(FINAL_GDS): $(FINAL_DB)
@@ -197,6 +198,20 @@ $(FINAL_GDS): $(FINAL_DB)
 	  -rd in_def=$(@D)/$(TOP).def -rd in_files="$(CELL_GDS)" -rd seal_file= -rd layer_map= \
 	  -rd tech_file=$(@D)/klayout.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log > /dev/null
+
+# floorplan picture, drawn by scripts/floorplan_picture.py from the final DEF and the LEFs
+# The picture holds the die and core, the macros by role with their pin edges, the density of
+# the standard cells and the M8 and M9 straps, and no signal routing. runs/floorplan.png is a
+# copy from the fourth pass.
+FLOORPLAN_PICTURE := $(FLOW_BUILD)/final/floorplan.png
+picture: $(FLOORPLAN_PICTURE)
+
+$(FLOW_BUILD)/final/$(TOP).def: $(FINAL_DB) ;
+
+$(FLOORPLAN_PICTURE): $(FLOW_BUILD)/final/$(TOP).def scripts/floorplan_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$< -rd lef_files="$(LAYOUT_LEFS)" \
+	  -rd macros="$(MACRO_MASTERS)" -rd out_file=$@ -r scripts/floorplan_picture.py 2>&1 \
+	  | tee $(@D)/floorplan_picture.log | grep -v '^Warning'
 
 # hand-off views, one corner a session
 $(VIEWS_DIR)/$(TOP)_tt.lib: $(VIEWS_DIR)/inputs.sha
