@@ -11,6 +11,16 @@ script finds each macro by its master and its place in the hierarchy, and
 every position is taken from the core edges or the die's vertical axis, so
 the rules below hold for any size.
 
+The picture below is drawn by ``make picture``
+(``scripts/floorplan_picture.py``) from the DEF of the final database of the
+fourth pass, run with the flow of commit 12ab625 (run record Fourth pass),
+and shows the macros by role with their pin edges in dark grey, the standard
+cells shaded by density and the M8 and M9 supply straps, without signal
+routing.
+
+.. image:: ../runs/floorplan.png
+   :alt: floorplan of the fourth pass with the macros named by role
+
 Outline
 -------
 
