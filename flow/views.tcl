@@ -43,6 +43,9 @@ if {$corner eq "tt"} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $views/$design.spef
   exec sed -i -e {s/^\*DATE .*/*DATE ""/} -e "1a // $label" $views/$design.spef
+  # extraction alone leaves the timer on ideal wires, so the typical view reads the file back
+  # like the other two
+  read_spef $views/$design.spef
 
   # abstract
   # write_abstract_lef covers every occupied layer, implants and M9 included, and an M9
