@@ -211,3 +211,49 @@ Each change was checked against the cases that the reviews had raised.
        would then wait at most ``ADMIT_LIMIT`` cycles (reset value 40).
      - ``latency`` (sparse and full 32x32 blocks ahead), and ``workload`` over
        every partition.
+
+Findings on the delivered design
+--------------------------------
+
+The fourth pass and its documents were read against the requirements once
+the layout had closed timing. These findings changed documents and added
+runs, not the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The README's layout picture drew every routing layer over the macros,
+       so the macros' roles, the 45 um template channel and the north
+       line-buffer row could not be read from it.
+     - low
+     - ``make picture`` (``scripts/floorplan_picture.py``) draws the final
+       DEF with the macros outlined and named by role, the standard-cell
+       density, the channel width as measured and the M8 and M9 straps,
+       without signal routing.
+     - runs/floorplan.png, regenerated from each pass's final database.
+   * - D2
+     - The documents called 96,000 the planned cell count. The
+       specification's estimate is about 48,000 instances, and 96,000 is
+       the sign-off ceiling's base (144,000 with its ratio).
+     - low
+     - The specification states the estimate, the ceiling, the measured
+       count per unit at the frozen RTL and why the design is larger
+       (Cell count).
+     - runs/cell_count.rst (hierarchical synthesis of the frozen RTL).
+   * - D3
+     - The choice of 16 MAC lanes rested on an estimate of about 13 more
+       cycles of 8x8 latency with eight lanes.
+     - medium
+     - Synthesis and the bench at 8 and 24 lanes. Eight lanes save 11% of
+       cell area but add 25 cycles of 8x8 latency (156 against the limit of
+       144) and miss the sample rate (1.32 cycles a sample), and 24 lanes do
+       not elaborate. The frozen design keeps 16 lanes.
+     - runs/mac_lanes.rst (``workload``, ``latency`` and the synthesis at
+       each lane count).
