@@ -84,7 +84,7 @@ signoff: $(FINAL_GDS) $(SYNTH_PORTS_NETLIST) views
 	mkdir -p build/signoff; \
 	signoff run signoff/majorca_spe.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/majorca_spe || status=1; \
 	for check in scan-shift clock-table cell-shares outline; do \
-	  $(MAKE) $$check CHECK_STAGE=final || { echo "own check $$check failed"; status=1; }; \
+	  $(MAKE) $$check CHECK_STAGE=final PASS_NAME='$(PASS_NAME)' || { echo "own check $$check failed"; status=1; }; \
 	done; \
 	bash scripts/check_reset_x.sh || { echo "own check reset_x failed"; status=1; }; \
 	exit $$status
@@ -217,16 +217,24 @@ scan-shift: $(FLOW_BUILD)/$(CHECK_STAGE)/$(TOP).odb
 # both modes are tabled before the target fails
 # The routed database is timed on the extracted wires of the views. Placement estimates put
 # the fourth pass's clock 25 to 90 ps later than its extraction.
+# On the final database the target also writes the committed table views/clock_table.rst,
+# whose header names PASS_NAME; on earlier stages that table stays in the build folder.
 $(VIEWS_DIR)/$(TOP).spef: $(VIEWS_DIR)/$(TOP)_tt.lib ;
 
+PASS_NAME ?= unnamed run
 CLOCK_TABLE_SPEF := $(if $(filter final,$(CHECK_STAGE)),$(VIEWS_DIR)/$(TOP).spef)
+CLOCK_TABLE_RST := $(if $(filter final,$(CHECK_STAGE)),views/clock_table.rst,$(FLOW_BUILD)/$(CHECK_STAGE)/clock_table.rst)
 clock-table: $(FLOW_BUILD)/$(CHECK_STAGE)/$(TOP).odb $(CLOCK_TABLE_SPEF)
 	status=0; \
 	for mode in func shift; do \
+	  rm -f $(FLOW_BUILD)/$(CHECK_STAGE)/clock_table_$$mode.records; \
 	  CHECK_DB=$< $(if $(CLOCK_TABLE_SPEF),CHECK_SPEF=$(CLOCK_TABLE_SPEF)) SIGNOFF_MODE=$$mode \
 	    TABLE=$(FLOW_BUILD)/$(CHECK_STAGE)/clock_table_$$mode.txt \
+	    TABLE_RECORDS=$(FLOW_BUILD)/$(CHECK_STAGE)/clock_table_$$mode.records \
 	    $(OPENROAD) scripts/clock_table.tcl || status=1; \
 	done; \
+	PASS_NAME='$(PASS_NAME)' tclsh scripts/clock_table_rst.tcl $(CLOCK_TABLE_RST) \
+	  $(FLOW_BUILD)/$(CHECK_STAGE)/clock_table_func.records $(FLOW_BUILD)/$(CHECK_STAGE)/clock_table_shift.records || status=1; \
 	exit $$status
 
 cell-shares: $(FLOW_BUILD)/$(CHECK_STAGE)/$(TOP).odb

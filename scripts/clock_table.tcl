@@ -62,13 +62,44 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
   dict lappend sinks "flops $unit" $pin
 }
 
+proc median {values} {
+  set sorted [lsort -real $values]
+  set count [llength $sorted]
+  set middle [expr {$count / 2}]
+  if {$count % 2} {
+    return [lindex $sorted $middle]
+  }
+  return [expr {([lindex $sorted [expr {$middle - 1}]] + [lindex $sorted $middle]) / 2.0}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# groups in a fixed order: the SRAM kinds, then the flops unit by unit
+set groups [lsort [lsearch -all -inline [dict keys $sinks] "macro *"]]
+foreach unit [list {*}$units top] {
+  if {[dict exists $sinks "flops $unit"]} {
+    lappend groups "flops $unit"
+  }
+}
+
+# records for the committed table, written once every figure is known
+set records [list [list mode $mode] [list database $::env(CHECK_DB)] [list corners $corners]]
+if {[info exists ::env(CHECK_SPEF)]} {
+  lappend records [list parasitics extracted $::env(CHECK_SPEF)]
+} else {
+  lappend records [list parasitics estimated placement]
+}
+
 # table
 set table [open $::env(TABLE) w]
 set failures {}
-puts $table "mode $mode, insertion delay in ps (min / mean / max) and skew within each group"
+puts $table "mode $mode, insertion delay in ps (min / median / max) and skew within each group"
 puts $table [format "%-8s %-26s %6s %-28s %-28s" clock group sinks "ss" "ff"]
 foreach clock {clk ring_clk} {
-  dict for {group pins} $sinks {
+  foreach group $groups {
+    set pins [dict get $sinks $group]
     set times [dict create]
     foreach pin $pins {
       set found [arrivals $pin]
@@ -83,23 +114,30 @@ foreach clock {clk ring_clk} {
       continue
     }
     set cells {}
+    set figures {}
     foreach corner $corners {
       set values [dict get $times $corner]
       set low [tcl::mathfunc::min {*}$values]
+      set middle [median $values]
       set high [tcl::mathfunc::max {*}$values]
-      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-      lappend cells [format "%5.0f / %5.0f / %5.0f  %4.0f" $low $mean $high [expr {$high - $low}]]
+      lappend cells [format "%5.0f / %5.0f / %5.0f  %4.0f" $low $middle $high [expr {$high - $low}]]
+      lappend figures $corner [format %.1f $low] [format %.1f $middle] [format %.1f $high]
       lappend all_sinks($clock,$corner) $low $high
       if {[string match flops* $group]} {
         lappend flop_sinks($clock,$corner) {*}$values
       } else {
-        lappend macro_sinks($clock,$corner) $low
+        lappend macro_sinks($clock,$corner) $low $high
       }
+      set verdict pass
       if {$high > $insertion_limit} {
         lappend failures "$clock $group $corner: insertion $high ps over $insertion_limit"
+        set verdict fail
       }
+      lappend records [list limit $clock $corner insertion $group [format %.1f $high] $insertion_limit $verdict]
     }
-    puts $table [format "%-8s %-26s %6d %-28s %-28s" $clock $group [llength [dict get $times [lindex $corners 0]]] {*}$cells]
+    set count [llength [dict get $times [lindex $corners 0]]]
+    puts $table [format "%-8s %-26s %6d %-28s %-28s" $clock $group $count {*}$cells]
+    lappend records [list group $clock {*}$group $count {*}$figures]
   }
 }
 
@@ -107,6 +145,7 @@ foreach clock {clk ring_clk} {
 foreach clock {clk ring_clk} {
   if {![info exists all_sinks($clock,[lindex $corners 0])]} {
     lappend failures "$clock reaches no sink with a propagated clock"
+    lappend records [list unreached $clock]
   }
 }
 foreach clock {clk ring_clk} {
@@ -118,23 +157,40 @@ foreach clock {clk ring_clk} {
     set values $all_sinks($clock,$corner)
     set skew [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
     lappend cells [format "skew %4.0f" $skew]
+    set verdict pass
     if {$skew > $skew_limit} {
       lappend failures [format "%s %s: skew %.0f ps over %.0f" $clock $corner $skew $skew_limit]
+      set verdict fail
     }
+    lappend records [list skew $clock $corner [format %.1f $skew]]
+    lappend records [list limit $clock $corner skew "all sinks" [format %.1f $skew] $skew_limit $verdict]
     if {[info exists macro_sinks($clock,$corner)]} {
-      set flops $flop_sinks($clock,$corner)
-      set mean [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
-      set early [expr {$mean - [tcl::mathfunc::min {*}$macro_sinks($clock,$corner)]}]
+      set flops [mean $flop_sinks($clock,$corner)]
+      set first [tcl::mathfunc::min {*}$macro_sinks($clock,$corner)]
+      set last [tcl::mathfunc::max {*}$macro_sinks($clock,$corner)]
+      set early [expr {$flops - $first}]
       lappend cells [format "sram early %3.0f" $early]
+      set verdict pass
       if {$early > $early_limit} {
         lappend failures [format "%s %s: an SRAM clock pin %.0f ps before the mean flop" $clock $corner $early]
+        set verdict fail
       }
+      lappend records [list sram $clock $corner [format %.1f $flops] [format %.1f $first] [format %.1f $last] [format %.1f $early]]
+      lappend records [list limit $clock $corner early "SRAM clock pins" [format %.1f $early] $early_limit $verdict]
     }
   }
   puts $table [format "%-8s %-26s %6s %s" $clock "all sinks" "" [join $cells "   "]]
 }
 close $table
 puts [read [open $::env(TABLE)]]
+
+# records last, so that a run that stops early leaves none
+if {[info exists ::env(TABLE_RECORDS)]} {
+  lappend records [list end [llength $failures]]
+  set out [open $::env(TABLE_RECORDS) w]
+  puts $out [join $records \n]
+  close $out
+}
 
 if {[llength $failures]} {
   foreach failure $failures {

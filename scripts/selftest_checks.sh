@@ -12,7 +12,7 @@ passed=0
 failed=0
 
 # tools and platform
-for tool in openroad yosys iverilog vvp python3 timeout sed cmp; do
+for tool in openroad yosys iverilog vvp python3 tclsh git timeout sed cmp; do
   if ! command -v "$tool" >/dev/null; then
     echo "missing tool: $tool"
     failed=$((failed + 1))
@@ -113,7 +113,7 @@ done
 derive $cases/clock_tree.v $work/clock_tree_good.v 's/\.CLK(clock_late)/.CLK(clock_leaf[3])/'
 build_db clock_good $work/clock_tree_good.v "215.2 134.5" $cases/clock_tree_place.tcl
 build_db clock_skew $cases/clock_tree.v "215.2 134.5" $cases/clock_tree_place.tcl
-for name in good:func skew:func skew:shift; do
+for name in good:func good:shift skew:func skew:shift; do
   tree=${name%:*}
   mode=${name#*:}
   if [ "$tree" = good ]; then
@@ -123,8 +123,29 @@ for name in good:func skew:func skew:shift; do
   fi
   run_case clock_table_${tree}_$mode "${expect[@]}" -- \
     env CHECK_DB=$work/clock_$tree.odb SIGNOFF_MODE=$mode TABLE=$work/clock_table_${tree}_$mode.txt \
+    TABLE_RECORDS=$work/clock_table_${tree}_$mode.records \
     CHECK_SCRIPT=scripts/clock_table.tcl "${openroad[@]}" $cases/two_threads.tcl
 done
+
+# the committed table from both modes' records, and records that a run cut short or garbled
+run_case clock_rst_good pass "clock table: .* all [0-9]+ limit checks met" -- \
+  env PASS_NAME="self-test" tclsh scripts/clock_table_rst.tcl $work/clock_table_good.rst \
+  $work/clock_table_good_func.records $work/clock_table_good_shift.records
+run_case clock_rst_content pass "^pass +self-test$" "^commit +\`\`[0-9a-f]{40}" "must not be edited" "^Every limit is met" \
+  "^\`\`clk\`\` +SRAM clock pins +\`\`fakeram7_64x256\`\` +6 " -- \
+  cat $work/clock_table_good.rst
+run_case clock_rst_skew fail "FAIL func, clk at SS: skew [0-9.]+ ps over all sinks" "FAIL shift, clk at SS: skew" \
+  "clock table: .* 2 of [0-9]+ limit checks missed" -- \
+  tclsh scripts/clock_table_rst.tcl $work/clock_table_skew.rst \
+  $work/clock_table_skew_func.records $work/clock_table_skew_shift.records
+derive $work/clock_table_good_func.records $work/clock_table_cut_func.records '/^end /d'
+run_case clock_rst_cut fail "no end record, so the run stopped early" -- \
+  tclsh scripts/clock_table_rst.tcl $work/clock_table_cut.rst \
+  $work/clock_table_cut_func.records $work/clock_table_good_shift.records
+derive $work/clock_table_good_shift.records $work/clock_table_garbled_shift.records 's/^skew clk ss .*/skew clk ss late/'
+run_case clock_rst_garbled fail "line [0-9]+: no figure at word 3 of 'skew clk ss late'" -- \
+  tclsh scripts/clock_table_rst.tcl $work/clock_table_garbled.rst \
+  $work/clock_table_good_func.records $work/clock_table_garbled_shift.records
 
 # outline
 # The clock-tree netlist at the formula's die, 48% utilization, and a square of the right area.
