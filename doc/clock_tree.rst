@@ -142,14 +142,25 @@ skew of a clock over all its sinks     at most 80 ps
 SRAM clock pin before the flop mean    at most 30 ps
 =====================================  ============================
 
-The limits hold at SS and FF in both modes. ``scripts/clock_table.tcl``
-writes the table of insertion delay and skew for each sink group (each SRAM
-kind, and the flops of each unit by its hierarchy prefix) and fails when a
-limit is missed. It is run by ``make clock-table`` for one stage
-(``CHECK_STAGE``, the final layout by default). On the final layout it reads
-the extracted wires of the hand-off views (``CHECK_SPEF``); on earlier stages
-it estimates the wires from placement, which on the fourth pass's routed
-database put every clock pin 25 to 90 ps later than the extraction.
+The limits hold at SS and FF in both modes. ``scripts/clock_table.tcl`` times
+every sink of one mode by group (each SRAM kind, and the flops of each unit by
+its hierarchy prefix) and fails when a limit is missed. ``make clock-table``
+runs it in both modes on one stage (``CHECK_STAGE``, the final layout by
+default), and ``scripts/clock_table_rst.tcl`` then joins the two modes into
+the hand-off table ``views/clock_table.rst``. That table gives the minimum,
+median and maximum insertion delay of each group at SS and FF, the skew over
+all sinks of each clock, and the SRAM clock pins' arrival against the mean of
+the flops, and marks each limit met or missed. Its header names the commit of
+the checkout, the pass (``PASS_NAME``, which ``make signoff`` passes on) and
+the database and SPEF that were read. The target fails after the table is
+written when a limit is missed, and also when a mode's run left no complete
+records. The table is committed after each pass and is not edited by hand.
+
+On the final layout the target reads the extracted wires of the hand-off
+views (``CHECK_SPEF``). On earlier stages it estimates the wires from
+placement and leaves the joined table in the stage's build folder. Placement
+estimates put every clock pin of the fourth pass's routed database 25 to
+90 ps later than the extraction.
 
 OpenSTA passes no clock edge through a clock gate whose ``SE`` is held at 1.
 In shift mode the table therefore lifts the case analysis on ``scan_en``.
@@ -186,8 +197,9 @@ ring_clk   ``u_ring``                73      98 / 102 / 118    20     63 / 66 / 
 
 Over all sinks of ``clk`` the skew is 79 ps at SS and 63 ps at FF, and the
 SRAMs arrive 27 ps (SS) and 17 ps (FF) ahead of the mean of the flops. The
-latest sink, a ``u_fetch.write_data`` register at 352 ps, misses the
-insertion limit by 2 ps. The sign-off run of that pass passed its clock
+latest sink, ``u_fetch.left_addr[3]`` at 352 ps (with eight more
+``u_fetch`` registers within 1.5 ps of it), misses the insertion limit by
+2 ps. The table of this pass is committed as ``views/clock_table.rst``. The sign-off run of that pass passed its clock
 slew (32 ps at TT) and port skew (45 ps at SS) limits.
 
 On the third pass's placed database with estimated wires, the present tree
