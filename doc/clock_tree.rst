@@ -199,10 +199,108 @@ Over all sinks of ``clk`` the skew is 79 ps at SS and 63 ps at FF, and the
 SRAMs arrive 27 ps (SS) and 17 ps (FF) ahead of the mean of the flops. The
 latest sink, ``u_fetch.left_addr[3]`` at 352 ps (with eight more
 ``u_fetch`` registers within 1.5 ps of it), misses the insertion limit by
-2 ps. The table of this pass is committed as ``views/clock_table.rst``. The sign-off run of that pass passed its clock
-slew (32 ps at TT) and port skew (45 ps at SS) limits.
+2 ps. The table of this pass is committed as ``views/clock_table.rst``.
+The sign-off run of that pass passed its clock slew (32 ps at TT) and port
+skew (45 ps at SS) limits.
 
 On the third pass's placed database with estimated wires, the present tree
 stage gave 343 ps of insertion and 78 ps of skew at SS, and 240 ps and 69 ps
 at FF, against 460, 134, 320 and 106 ps for the tree of the fourth pass
 (runs/cts_trial.rst). It has not yet been routed.
+
+What sets the insertion delay
+-----------------------------
+
+The figures in this section were read with OpenSTA at SS in the ``func``
+mode, with the constraints' late derate, at every pin along the clock path
+of each sink. A cell's share is the delay from its input to its output pin
+and a wire's share is the rest. Two databases were read. The fourth pass's
+final database, with the SPEF of its views, holds the tree that the clock
+table above measures. The fifth pass's clock tree stage database holds the
+present tree (gates on the register tree, taps, SRAM clock buffers and moved
+trunk buffers). It is not routed, so its wires are estimated from placement,
+and its figures are estimates; on the fourth pass the estimates put every
+clock pin 25 to 90 ps later than the extraction.
+
+The clock port ``clk`` is on the south edge at (155.0, 0.0) um. The die
+centre, (165.2, 103.2) um, is 113 um from the port, measured along the axes.
+The tree builder puts the root buffer at the centre of the sinks, so every
+path starts with about 112 um of unbuffered wire, driven by the port's
+modelled driver (``BUFx4_ASAP7_75t_L``). That first wire and the root buffer
+take 82 ps of the present tree's 302 ps median, before the first branch.
+
+=====================================  ======================  ======================
+figure                                 fourth pass, final,     fifth pass, tree
+                                       extracted wires         stage, estimated
+=====================================  ======================  ======================
+flops, min / median / max (ps)         273 / 304 / 352         258 / 302 / 343
+SRAM clock pins, min / median / max    278 / 312 / 322         286 / 314 / 339
+skew over all sinks (ps)               79                      85
+farthest flop, SRAM pin from the port  306 um, 362 um          314 um, 362 um
+buffers from port to flop, min /       8 / 11 / 13             5 / 8 / 9
+median / max
+clock gates on a flop's path           0 or 1                  0 or 1
+buffers to a free register             11                      8
+arrival after the first branch         117 ps (four buffers)   82 ps
+buffer
+cell and wire share, mean over flops   233 ps and 72 ps        213 ps and 89 ps
+tree path to a flop, median            321 um, 1.8 times the   319 um, 1.8 times the
+                                       direct distance         direct distance
+latest flop                            ``u_fetch.left_addr``   ``u_hyp.u_tree.``
+                                       ``[3]``, 352 ps         ``first_pipe[0]``,
+                                                               343 ps
+=====================================  ======================  ======================
+
+A free register of the present tree is eight buffers deep: the root, six
+levels of the builder's H-tree and a leaf. Of the 19,052 flops, 9,311 are
+free and the rest sit below one clock gate, reached through the root, one or
+two trunk levels, a ``BUFx4`` or ``BUFx8`` tap, up to three ``BUFx2`` delay
+buffers, the gate and two or three buffers below it. No path crosses two
+gates. Each SRAM clock pin is eight buffers deep, its own ``BUFx12f``
+included. The stages of the free registers split as follows (fifth pass, mean
+over the 9,311 free registers).
+
+=====  =============================  ===========  ===========
+stage  cell                           wire (ps)    cell (ps)
+=====  =============================  ===========  ===========
+0      root, ``BUFx12f``, 18 loads    49.1         32.5
+1      ``BUFx12f``                    5.7          23.7
+2      ``BUFx12f``                    8.4          25.3
+3      ``BUFx12f``                    8.3          22.8
+4      ``BUFx12f``                    7.3          21.9
+5      ``BUFx12f``                    4.2          23.5
+6      ``BUFx12f``                    5.8          26.2
+7      leaf, ``BUFx8``, 16 flops      3.5          32.5
+sink   flop clock pin                 0.7          -
+total                                 92.3         208.4
+=====  =============================  ===========  ===========
+
+The cells take about 70% of the delay, at 22 to 33 ps a stage, so the depth
+of the tree sets the median. Apart from the first wire, each wire adds 4 to
+8 ps. The flow times clock nets with ``set_wire_rc -clock -layer M5``
+(``load_design`` in ``flow/lib.tcl``, which the tree stage calls), 19.3 ohm
+and 0.172 fF per um, and the clock nets are routed on M5 and M6. On the
+fourth pass's latest path the router laid 285 um of M5, 303 um of M6 and
+48 um of M7, and the port's net 93 um of M5 and 30 um of M6. M6 has 11.9 and
+M7 12.5 ohm per um. The ``clock_double`` spacing is seen only by the
+extraction.
+
+All 62 gate taps hang on the top three levels of the register tree: 16 on
+the root's net (beside its two tree buffers), 42 on the four nets of the
+first level and 4 on the second. Their pins and tap wires load the stages
+that every register passes through. With the taps disconnected, the free
+registers' mean arrival falls from 301 to 280 ps, so the taps cost every
+register about 21 ps.
+
+The latest sinks of the present tree are 16 control registers of
+``u_hyp`` (``u_tree``, ``u_walk``, ``u_min``) on one leaf,
+``clkbuf_leaf_383_clk``, at 343 ps. Their tree path is 457 um long for a
+direct distance of 227 um: the H-tree runs east to x = 261 um, back west and
+north to the last trunk buffer at (191, 184) um, and then 82 um back south to
+the leaf buffer, which stands at its flops at (231, 142) um. The last two wires take 35.5 ps against about 10 ps on a
+typical path. In the fourth pass the latest sinks were ``u_fetch`` registers
+below ``clkbuf_leaf_209_clk_regs``, whose input net
+(``clknet_6_31_0_clk_regs``, 11 leaves) also carried both clock pins of the
+register file ``u_fetch.u_left.u_macro`` (25 fF each). That leaf's input wire took 37 ps for
+31 um and the leaf itself 44 ps. The present tree gives each SRAM clock pin
+a buffer of its own, which removes this cause.
