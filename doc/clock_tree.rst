@@ -304,3 +304,63 @@ below ``clkbuf_leaf_209_clk_regs``, whose input net
 register file ``u_fetch.u_left.u_macro`` (25 fF each). That leaf's input wire took 37 ps for
 31 um and the leaf itself 44 ps. The present tree gives each SRAM clock pin
 a buffer of its own, which removes this cause.
+
+Proposals for the next tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The changes below were tried one at a time on the fifth pass's tree stage
+database in a session of its own, by editing the tree in memory and timing
+it again on estimated wires at SS. None of them is in the flow. The gains are
+the measured differences, and each is an estimate.
+
+=========================================  ==========  ==========  ==========
+change, fifth pass tree stage              median      latest      skew
+                                           flop (ps)   sink (ps)   (ps)
+=========================================  ==========  ==========  ==========
+present tree                               302.0       343.4       85.1
+taps behind seven side buffers, one        290.3       337.9       91.2
+delay buffer fewer at 55 gates
+clock wires timed with the RC of M6        287.5       316.4       73.0
+level 3 of the H-tree taken out            300.4       335.8       77.6
+``BUFx16f`` at the port                    297.9       339.2       85.2
+leaf buffers as ``BUFx12f``                301.3       344.3       82.1
+11 far leaves on the nearest trunk         301.9       340.7       82.5
+=========================================  ==========  ==========  ==========
+
+Three changes are proposed for the next tree.
+
+1. Take the gate taps off the register tree's trunk. Each trunk net that
+   carries taps gets one ``BUFx12f`` beside its driver, and the taps hang on
+   that buffer's net, so the stages that every register passes keep only
+   their tree loads. The extra stage on the gated branches replaces one
+   ``BUFx2`` delay buffer. Tried with seven side buffers and 55 delay buffers
+   removed, the median fell by 12 ps and the latest sink by 5 ps. The gated
+   branches were not balanced again in that trial, so the earliest sink
+   moved 12 ps earlier and the skew rose. The tree stage's own balancing of the
+   gated branches follows the tap step, so about 12 ps on the median and
+   5 ps on the latest sink are expected. The bound is the 21 ps that the
+   free registers gain with the taps disconnected.
+
+2. Route the long trunk wires on M6 and M7 instead of M5 and M6. M6 and M7
+   have 11.9 and 12.5 ohm per um against 19.3 on M5, and the first wire from
+   the port to the root (112 um, vertical) is the longest in the tree. Timing
+   every clock wire with M6's resistance and capacitance lowered the median
+   by 15 ps and the latest sink by 27 ps. The router already lays about half
+   of the trunk on M6, so about half of that, 7 ps on the median and 13 ps on
+   the latest sink, is expected on routed wires. M7 also carries the grid's
+   straps every 5.4 um, so its free tracks must be checked first.
+
+3. Take out level 3 of the H-tree. Its eight ``BUFx12f`` drive two loads
+   each and cost about 22 ps of cell and 7 ps of wire. With their loads moved to
+   the level above, the latest sink fell by 8 ps and the skew from 85 to
+   78 ps, back under the limit, while the median moved by 2 ps. The loads
+   above grow, so the gain is expected on the latest sinks only, about
+   8 ps.
+
+The others gained less than 5 ps. A ``BUFx16f`` at the port saves 4 ps,
+because the first wire's own resistance and capacitance (2.2 kohm and 19 fF
+over 112 um of M5) stay as they are. Larger leaf buffers load the trunk as much as they speed the
+leaf. Moving the 11 leaves of the free tree that stand more than 40 um from their
+driver, and have a nearer last-level trunk buffer, to that buffer saves
+3 ps. The trials did not route, and none of them ran
+hold or setup repair.
