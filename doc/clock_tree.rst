@@ -226,30 +226,32 @@ The clock port ``clk`` is on the south edge at (155.0, 0.0) um. The die
 centre, (165.2, 103.2) um, is 113 um from the port, measured along the axes.
 The tree builder puts the root buffer at the centre of the sinks, so every
 path starts with about 112 um of unbuffered wire, driven by the port's
-modelled driver (``BUFx4_ASAP7_75t_L``). That first wire and the root buffer
+modeled driver (``BUFx4_ASAP7_75t_L``). That first wire and the root buffer
 take 82 ps of the present tree's 302 ps median, before the first branch.
 
-=====================================  ======================  ======================
-figure                                 fourth pass, final,     fifth pass, tree
-                                       extracted wires         stage, estimated
-=====================================  ======================  ======================
-flops, min / median / max (ps)         273 / 304 / 352         258 / 302 / 343
-SRAM clock pins, min / median / max    278 / 312 / 322         286 / 314 / 339
-skew over all sinks (ps)               79                      85
-farthest flop, SRAM pin from the port  306 um, 362 um          314 um, 362 um
-buffers from port to flop, min /       8 / 11 / 13             5 / 8 / 9
-median / max
-clock gates on a flop's path           0 or 1                  0 or 1
-buffers to a free register             11                      8
-arrival after the first branch         117 ps (four buffers)   82 ps
-buffer
-cell and wire share, mean over flops   233 ps and 72 ps        213 ps and 89 ps
-tree path to a flop, median            321 um, 1.8 times the   319 um, 1.8 times the
-                                       direct distance         direct distance
-latest flop                            ``u_fetch.left_addr``   ``u_hyp.u_tree.``
-                                       ``[3]``, 352 ps         ``first_pipe[0]``,
-                                                               343 ps
-=====================================  ======================  ======================
+=====================================  ==========================  ==========================
+figure                                 fourth pass, final,         fifth pass, tree stage,
+                                       extracted wires             estimated wires
+=====================================  ==========================  ==========================
+flops, min / median / max (ps)         273 / 304 / 352             258 / 302 / 343
+SRAM clock pins, min / median / max    278 / 312 / 322             286 / 314 / 339
+skew over all sinks (ps)               79                          85
+farthest flop, SRAM pin from the port  306 um, 362 um              314 um, 362 um
+buffers to a flop, min / median / max  8 / 11 / 13                 5 / 8 / 9
+clock gates on a flop's path           0 or 1                      0 or 1
+buffers to a free register             11                          8
+arrival after the first branch buffer  117 ps (four buffers)       82 ps
+cell and wire share, mean over flops   233 ps and 72 ps            213 ps and 89 ps
+tree path to a flop, median            321 um, 1.8 times the       319 um, 1.8 times the
+                                       direct distance             direct distance
+latest flop                            ``u_fetch.left_addr[3]``,   ``u_hyp.u_tree.``
+                                       352 ps                      ``first_pipe[0]``, 343 ps
+=====================================  ==========================  ==========================
+
+On its estimated wires the present tree has 85 ps of skew at SS, over the
+80 ps limit, and its latest sink is 7 ps inside the insertion limit. Routed
+and extracted, the fourth pass's figures came out lower than their
+estimates.
 
 A free register of the present tree is eight buffers deep: the root, six
 levels of the builder's H-tree and a leaf. Of the 19,052 flops, 9,311 are
@@ -261,7 +263,7 @@ included. The stages of the free registers split as follows (fifth pass, mean
 over the 9,311 free registers).
 
 =====  =============================  ===========  ===========
-stage  cell                           wire (ps)    cell (ps)
+stage  buffer                         wire (ps)    cell (ps)
 =====  =============================  ===========  ===========
 0      root, ``BUFx12f``, 18 loads    49.1         32.5
 1      ``BUFx12f``                    5.7          23.7
@@ -318,10 +320,9 @@ change, fifth pass tree stage              median      latest      skew
                                            flop (ps)   sink (ps)   (ps)
 =========================================  ==========  ==========  ==========
 present tree                               302.0       343.4       85.1
-taps behind seven side buffers, one        290.3       337.9       91.2
-delay buffer fewer at 55 gates
-clock wires timed with the RC of M6        287.5       316.4       73.0
-level 3 of the H-tree taken out            300.4       335.8       77.6
+taps behind side buffers (proposal 1)      290.3       337.9       91.2
+clock wires with M6's RC (proposal 2)      287.5       316.4       73.0
+H-tree level 3 taken out (proposal 3)      300.4       335.8       77.6
 ``BUFx16f`` at the port                    297.9       339.2       85.2
 leaf buffers as ``BUFx12f``                301.3       344.3       82.1
 11 far leaves on the nearest trunk         301.9       340.7       82.5
