@@ -289,22 +289,23 @@ extraction.
 
 All 62 gate taps hang on the top three levels of the register tree: 16 on
 the root's net (beside its two tree buffers), 42 on the four nets of the
-first level and 4 on the second. Their pins and tap wires load the stages
-that every register passes through. With the taps disconnected, the free
-registers' mean arrival falls from 301 to 280 ps, so the taps cost every
-register about 21 ps.
+first level and 4 on the second. Their input pins, and the trunk wire out to
+them, load the stages that every register passes through. With the taps
+disconnected, the free registers' mean arrival falls from 301 to 280 ps, so
+the taps cost each free register about 21 ps.
 
 The latest sinks of the present tree are 16 control registers of
 ``u_hyp`` (``u_tree``, ``u_walk``, ``u_min``) on one leaf,
 ``clkbuf_leaf_383_clk``, at 343 ps. Their tree path is 457 um long for a
 direct distance of 227 um: the H-tree runs east to x = 261 um, back west and
 north to the last trunk buffer at (191, 184) um, and then 82 um back south to
-the leaf buffer, which stands at its flops at (231, 142) um. The last two wires take 35.5 ps against about 10 ps on a
-typical path. In the fourth pass the latest sinks were ``u_fetch`` registers
-below ``clkbuf_leaf_209_clk_regs``, whose input net
-(``clknet_6_31_0_clk_regs``, 11 leaves) also carried both clock pins of the
-register file ``u_fetch.u_left.u_macro`` (25 fF each). That leaf's input wire took 37 ps for
-31 um and the leaf itself 44 ps. The present tree gives each SRAM clock pin
+the leaf buffer, which stands at its flops at (231, 142) um. The last two
+wires take 35.5 ps against about 10 ps on a typical path. In the fourth pass
+the latest sinks were ``u_fetch`` registers below
+``clkbuf_leaf_209_clk_regs``, whose input net (``clknet_6_31_0_clk_regs``,
+11 leaves) also carried both clock pins of the register file
+``u_fetch.u_left.u_macro`` (25 fF each). That leaf's input wire took 37 ps
+for 31 um and the leaf itself 44 ps. The present tree gives each SRAM clock pin
 a buffer of its own, which removes this cause.
 
 Proposals for the next tree
