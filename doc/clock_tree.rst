@@ -142,14 +142,25 @@ skew of a clock over all its sinks     at most 80 ps
 SRAM clock pin before the flop mean    at most 30 ps
 =====================================  ============================
 
-The limits hold at SS and FF in both modes. ``scripts/clock_table.tcl``
-writes the table of insertion delay and skew for each sink group (each SRAM
-kind, and the flops of each unit by its hierarchy prefix) and fails when a
-limit is missed. It is run by ``make clock-table`` for one stage
-(``CHECK_STAGE``, the final layout by default). On the final layout it reads
-the extracted wires of the hand-off views (``CHECK_SPEF``); on earlier stages
-it estimates the wires from placement, which on the fourth pass's routed
-database put every clock pin 25 to 90 ps later than the extraction.
+The limits hold at SS and FF in both modes. ``scripts/clock_table.tcl`` times
+every sink of one mode by group (each SRAM kind, and the flops of each unit by
+its hierarchy prefix) and fails when a limit is missed. ``make clock-table``
+runs it in both modes on one stage (``CHECK_STAGE``, the final layout by
+default), and ``scripts/clock_table_rst.tcl`` then joins the two modes into
+the hand-off table ``views/clock_table.rst``. That table gives the minimum,
+median and maximum insertion delay of each group at SS and FF, the skew over
+all sinks of each clock, and the SRAM clock pins' arrival against the mean of
+the flops, and marks each limit met or missed. Its header names the commit of
+the checkout, the pass (``PASS_NAME``, which ``make signoff`` passes on) and
+the database and SPEF that were read. The target fails after the table is
+written when a limit is missed, and also when a mode's run left no complete
+records. The table is committed after each pass and is not edited by hand.
+
+On the final layout the target reads the extracted wires of the hand-off
+views (``CHECK_SPEF``). On earlier stages it estimates the wires from
+placement and leaves the joined table in the stage's build folder. Placement
+estimates put every clock pin of the fourth pass's routed database 25 to
+90 ps later than the extraction.
 
 OpenSTA passes no clock edge through a clock gate whose ``SE`` is held at 1.
 In shift mode the table therefore lifts the case analysis on ``scan_en``.
@@ -186,11 +197,172 @@ ring_clk   ``u_ring``                73      98 / 102 / 118    20     63 / 66 / 
 
 Over all sinks of ``clk`` the skew is 79 ps at SS and 63 ps at FF, and the
 SRAMs arrive 27 ps (SS) and 17 ps (FF) ahead of the mean of the flops. The
-latest sink, a ``u_fetch.write_data`` register at 352 ps, misses the
-insertion limit by 2 ps. The sign-off run of that pass passed its clock
-slew (32 ps at TT) and port skew (45 ps at SS) limits.
+latest sink, ``u_fetch.left_addr[3]`` at 352 ps (with eight more
+``u_fetch`` registers within 1.5 ps of it), misses the insertion limit by
+2 ps. The table of this pass is committed as ``views/clock_table.rst``.
+The sign-off run of that pass passed its clock slew (32 ps at TT) and port
+skew (45 ps at SS) limits.
 
 On the third pass's placed database with estimated wires, the present tree
 stage gave 343 ps of insertion and 78 ps of skew at SS, and 240 ps and 69 ps
 at FF, against 460, 134, 320 and 106 ps for the tree of the fourth pass
 (runs/cts_trial.rst). It has not yet been routed.
+
+What sets the insertion delay
+-----------------------------
+
+The figures in this section were read with OpenSTA at SS in the ``func``
+mode, with the constraints' late derate, at every pin along the clock path
+of each sink. A cell's share is the delay from its input to its output pin
+and a wire's share is the rest. Two databases were read. The fourth pass's
+final database, with the SPEF of its views, holds the tree that the clock
+table above measures. The fifth pass's clock tree stage database holds the
+present tree (gates on the register tree, taps, SRAM clock buffers and moved
+trunk buffers). It is not routed, so its wires are estimated from placement,
+and its figures are estimates; on the fourth pass the estimates put every
+clock pin 25 to 90 ps later than the extraction.
+
+The clock port ``clk`` is on the south edge at (155.0, 0.0) um. The die
+centre, (165.2, 103.2) um, is 113 um from the port, measured along the axes.
+The tree builder puts the root buffer at the centre of the sinks, so every
+path starts with about 112 um of unbuffered wire, driven by the port's
+modeled driver (``BUFx4_ASAP7_75t_L``). That first wire and the root buffer
+take 82 ps of the present tree's 302 ps median, before the first branch.
+
+=====================================  ==========================  ==========================
+figure                                 fourth pass, final,         fifth pass, tree stage,
+                                       extracted wires             estimated wires
+=====================================  ==========================  ==========================
+flops, min / median / max (ps)         273 / 304 / 352             258 / 302 / 343
+SRAM clock pins, min / median / max    278 / 312 / 322             286 / 314 / 339
+skew over all sinks (ps)               79                          85
+farthest flop, SRAM pin from the port  306 um, 362 um              314 um, 362 um
+buffers to a flop, min / median / max  8 / 11 / 13                 5 / 8 / 9
+clock gates on a flop's path           0 or 1                      0 or 1
+buffers to a free register             11                          8
+arrival after the first branch buffer  117 ps (four buffers)       82 ps
+cell and wire share, mean over flops   233 ps and 72 ps            213 ps and 89 ps
+tree path to a flop, median            321 um, 1.8 times the       319 um, 1.8 times the
+                                       direct distance             direct distance
+latest flop                            ``u_fetch.left_addr[3]``,   ``u_hyp.u_tree.``
+                                       352 ps                      ``first_pipe[0]``, 343 ps
+=====================================  ==========================  ==========================
+
+On its estimated wires the present tree has 85 ps of skew at SS, over the
+80 ps limit, and its latest sink is 7 ps inside the insertion limit. Routed
+and extracted, the fourth pass's figures came out lower than their
+estimates.
+
+A free register of the present tree is eight buffers deep: the root, six
+levels of the builder's H-tree and a leaf. Of the 19,052 flops, 9,311 are
+free and the rest sit below one clock gate, reached through the root, one or
+two trunk levels, a ``BUFx4`` or ``BUFx8`` tap, up to three ``BUFx2`` delay
+buffers, the gate and two or three buffers below it. No path crosses two
+gates. Each SRAM clock pin is eight buffers deep, its own ``BUFx12f``
+included. The stages of the free registers split as follows (fifth pass, mean
+over the 9,311 free registers).
+
+=====  =============================  ===========  ===========
+stage  buffer                         wire (ps)    cell (ps)
+=====  =============================  ===========  ===========
+0      root, ``BUFx12f``, 18 loads    49.1         32.5
+1      ``BUFx12f``                    5.7          23.7
+2      ``BUFx12f``                    8.4          25.3
+3      ``BUFx12f``                    8.3          22.8
+4      ``BUFx12f``                    7.3          21.9
+5      ``BUFx12f``                    4.2          23.5
+6      ``BUFx12f``                    5.8          26.2
+7      leaf, ``BUFx8``, 16 flops      3.5          32.5
+sink   flop clock pin                 0.7          -
+total                                 92.3         208.4
+=====  =============================  ===========  ===========
+
+The cells take about 70% of the delay, at 22 to 33 ps a stage, so the depth
+of the tree sets the median. Apart from the first wire, each wire adds 4 to
+8 ps. The flow times clock nets with ``set_wire_rc -clock -layer M5``
+(``load_design`` in ``flow/lib.tcl``, which the tree stage calls), 19.3 ohm
+and 0.172 fF per um, and the clock nets are routed on M5 and M6. On the
+fourth pass's latest path the router laid 285 um of M5, 303 um of M6 and
+48 um of M7, and the port's net 93 um of M5 and 30 um of M6. M6 has 11.9 and
+M7 12.5 ohm per um. The ``clock_double`` spacing is seen only by the
+extraction.
+
+All 62 gate taps hang on the top three levels of the register tree: 16 on
+the root's net (beside its two tree buffers), 42 on the four nets of the
+first level and 4 on the second. Their input pins, and the trunk wire out to
+them, load the stages that every register passes through. With the taps
+disconnected, the free registers' mean arrival falls from 301 to 280 ps, so
+the taps cost each free register about 21 ps.
+
+The latest sinks of the present tree are 16 control registers of
+``u_hyp`` (``u_tree``, ``u_walk``, ``u_min``) on one leaf,
+``clkbuf_leaf_383_clk``, at 343 ps. Their tree path is 457 um long for a
+direct distance of 227 um: the H-tree runs east to x = 261 um, back west and
+north to the last trunk buffer at (191, 184) um, and then 82 um back south to
+the leaf buffer, which stands at its flops at (231, 142) um. The last two
+wires take 35.5 ps against about 10 ps on a typical path. In the fourth pass
+the latest sinks were ``u_fetch`` registers below
+``clkbuf_leaf_209_clk_regs``, whose input net (``clknet_6_31_0_clk_regs``,
+11 leaves) also carried both clock pins of the register file
+``u_fetch.u_left.u_macro`` (25 fF each). That leaf's input wire took 37 ps
+for 31 um and the leaf itself 44 ps. The present tree gives each SRAM clock pin
+a buffer of its own, which removes this cause.
+
+Proposals for the next tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The changes below were tried one at a time on the fifth pass's tree stage
+database in a session of its own, by editing the tree in memory and timing
+it again on estimated wires at SS. None of them is in the flow. The gains are
+the measured differences, and each is an estimate.
+
+=========================================  ==========  ==========  ==========
+change, fifth pass tree stage              median      latest      skew
+                                           flop (ps)   sink (ps)   (ps)
+=========================================  ==========  ==========  ==========
+present tree                               302.0       343.4       85.1
+taps behind side buffers (proposal 1)      290.3       337.9       91.2
+clock wires with M6's RC (proposal 2)      287.5       316.4       73.0
+H-tree level 3 taken out (proposal 3)      300.4       335.8       77.6
+``BUFx16f`` at the port                    297.9       339.2       85.2
+leaf buffers as ``BUFx12f``                301.3       344.3       82.1
+11 far leaves on the nearest trunk         301.9       340.7       82.5
+=========================================  ==========  ==========  ==========
+
+Three changes are proposed for the next tree.
+
+1. Take the gate taps off the register tree's trunk. Each trunk net that
+   carries taps gets one ``BUFx12f`` beside its driver, and the taps hang on
+   that buffer's net, so the stages that every register passes keep only
+   their tree loads. The extra stage on the gated branches replaces one
+   ``BUFx2`` delay buffer. Tried with seven side buffers and 55 delay buffers
+   removed, the median fell by 12 ps and the latest sink by 5 ps. The gated
+   branches were not balanced again in that trial, so the earliest sink
+   moved 12 ps earlier and the skew rose. The tree stage's own balancing of the
+   gated branches follows the tap step, so about 12 ps on the median and
+   5 ps on the latest sink are expected. The bound is the 21 ps that the
+   free registers gain with the taps disconnected.
+
+2. Route the long trunk wires on M6 and M7 instead of M5 and M6. M6 and M7
+   have 11.9 and 12.5 ohm per um against 19.3 on M5, and the first wire from
+   the port to the root (112 um, vertical) is the longest in the tree. Timing
+   every clock wire with M6's resistance and capacitance lowered the median
+   by 15 ps and the latest sink by 27 ps. The router already lays about half
+   of the trunk on M6, so about half of that, 7 ps on the median and 13 ps on
+   the latest sink, is expected on routed wires. M7 also carries the grid's
+   straps every 5.4 um, so its free tracks must be checked first.
+
+3. Take out level 3 of the H-tree. Its eight ``BUFx12f`` drive two loads
+   each and cost about 22 ps of cell and 7 ps of wire. With their loads moved to
+   the level above, the latest sink fell by 8 ps and the skew from 85 to
+   78 ps, back under the limit, while the median moved by 2 ps. The loads
+   above grow, so the gain is expected on the latest sinks only, about
+   8 ps.
+
+The others gained less than 5 ps. A ``BUFx16f`` at the port saves 4 ps,
+because the first wire's own resistance and capacitance (2.2 kohm and 19 fF
+over 112 um of M5) stay as they are. Larger leaf buffers load the trunk as much as they speed the
+leaf. Moving the 11 leaves of the free tree that stand more than 40 um from their
+driver, and have a nearer last-level trunk buffer, to that buffer saves
+3 ps. The trials did not route, and none of them ran
+hold or setup repair.
