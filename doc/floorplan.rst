@@ -69,24 +69,25 @@ corners after the placer has put the pins on the M4 track grid.
 ======================  ==================  ==============  ===========  ================
 macro                   instance            x, y (um)       orientation  pins face
 ======================  ==================  ==============  ===========  ================
-template store 0 (TS0)  ``u_tmpl_store``    104.25, 73.92   FN           channel (east)
-template store 1 (TS1)  ``u_tmpl_store``    104.25, 11.09   FN           channel (east)
-template store 2 (TS2)  ``u_tmpl_store``    182.50, 73.92   N            channel (west)
-template store 3 (TS3)  ``u_tmpl_store``    182.50, 11.09   N            channel (west)
+template store 0 (TS0)  ``u_tmpl_store``    109.45, 73.92   FN           channel (east)
+template store 1 (TS1)  ``u_tmpl_store``    109.45, 11.09   FN           channel (east)
+template store 2 (TS2)  ``u_tmpl_store``    187.70, 73.92   N            channel (west)
+template store 3 (TS3)  ``u_tmpl_store``    187.70, 11.09   N            channel (west)
 coefficient bank 0      ``u_coef_bank``     16.08, 73.92    FN           MAC array (east)
 coefficient bank 1      ``u_coef_bank``     16.08, 11.09    FN           MAC array (east)
-line buffer 0           ``u_fetch.g_line``  1.08, 156.67    FN           pair channel
-line buffer 1           ``u_fetch.g_line``  31.80, 156.67   N            pair channel
-line buffer 2           ``u_fetch.g_line``  78.44, 156.67   FN           pair channel
-line buffer 3           ``u_fetch.g_line``  109.16, 156.67  N            pair channel
-left buffer             ``u_fetch.u_left``  155.79, 170.69  N            west gap
-line buffer 4           ``u_fetch.g_line``  194.07, 156.67  FN           pair channel
-line buffer 5           ``u_fetch.g_line``  224.79, 156.67  N            pair channel
-line buffer 6           ``u_fetch.g_line``  271.43, 156.67  FN           pair channel
-line buffer 7           ``u_fetch.g_line``  302.15, 156.67  N            pair channel
+line buffer 0           ``u_fetch.g_line``  1.08, 163.15    FN           pair channel
+line buffer 1           ``u_fetch.g_line``  31.80, 163.15   N            pair channel
+line buffer 2           ``u_fetch.g_line``  81.04, 163.15   FN           pair channel
+line buffer 3           ``u_fetch.g_line``  111.76, 163.15  N            pair channel
+left buffer             ``u_fetch.u_left``  161.01, 177.17  N            west gap
+line buffer 4           ``u_fetch.g_line``  201.89, 163.15  FN           pair channel
+line buffer 5           ``u_fetch.g_line``  232.61, 163.15  N            pair channel
+line buffer 6           ``u_fetch.g_line``  281.85, 163.15  FN           pair channel
+line buffer 7           ``u_fetch.g_line``  312.57, 163.15  N            pair channel
 ======================  ==================  ==============  ===========  ================
 
-The positions are those of the current 320.0 x 200.0 um die.
+The positions are those of the fixed 330.4 x 206.5 um outline, read from the final
+database of the fourth pass.
 
 Template store
 ~~~~~~~~~~~~~~
@@ -113,8 +114,8 @@ cluster carry the lane and tree nets that cross the east column on M2 and M4.
 With a 6 um gap and a 5 um strip, global routing overflowed on M6 over the
 east column by about 1,600 (runs/route_trial.rst). The strip also holds the
 ring node, the scan ports and the clock entry. The band between its top
-and the line-buffer row holds the fetch logic and grows with the die (48.0 um
-in the current one).
+and the line-buffer row holds the fetch logic (42.4 um from the top of the
+store cluster to the row on the fixed outline).
 
 Coefficient banks
 ~~~~~~~~~~~~~~~~~
