@@ -13,7 +13,7 @@ the rules below hold for any size.
 
 The picture below is drawn by ``make picture``
 (``scripts/floorplan_picture.py``) from the DEF of the final database of the
-fourth pass, run with the flow of commit 12ab625 (run record Fourth pass),
+fifth pass (run record Fifth pass),
 and shows the macros by role with their pin edges in dark grey, the standard
 cells shaded by density and the M8 and M9 supply straps, without signal
 routing.
