@@ -97,6 +97,12 @@ proc eco_round {round repairs} {
   set_thread_count [expr {[info exists ::env(ECO_THREADS)] ? $::env(ECO_THREADS) : 12}]
   detailed_route -output_drc $build/eco/drc_$round.rpt \
     -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
+
+  # the database is kept before extraction
+  # Extraction reorders the wires into plain paths and drops the router's patches and via
+  # extensions. Written after it, the fifth pass's database streamed a GDS with 43,197 V1
+  # enclosure and 3,439 corner spacing markers and 11 wires short.
+  write_db $build/eco/routed_$round.odb
   set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
 
   # timing on the patched wires
@@ -140,8 +146,10 @@ if {$violations > 0} {
     repair_timing -hold -hold_margin 10 -max_buffer_percent 1
     set_dont_use [get_lib_cells */HB*]
   }
+  file copy -force $build/eco/routed_2.odb $build/eco/$design.odb
+} else {
+  file copy -force $build/eco/routed_1.odb $build/eco/$design.odb
 }
-write_db $build/eco/$design.odb
 
 # reports on the patched wires of the last round
 set report $build/eco/timing.rpt
