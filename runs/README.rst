@@ -58,6 +58,11 @@ MAC lanes 16 (baseline)         synthesis        +140.4 (1)  0 (1)         -    
 MAC lanes 8                     synthesis        +166.6 (1)  0 (1)         -       -         -      15,497
 MAC lanes 24                    elaboration      -           -             -       -         -      -
 cell count per unit             synthesis        -           -             -       -         -      18,597
+fifth pass, clock tree          clock tree       +9.4        0             +8.0    -         -      -
+same, global route              global route     -21.8       -2.15         +7.2    0         -      -
+same, detailed route            detailed route   -16.2       -0.10         +2.2    -         0      -
+same, ECO round 2               ECO reroute      +6.0        0             +7.8    -         0      -
+same, sign-off run              sign-off         +6.0        0             +2.7    -         54264  20,613
 ==============================  ===============  ==========  ============  ======  ========  =====  ========
 
 (1) post-synthesis, without wires.

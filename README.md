@@ -11,36 +11,33 @@ Liberty, SDC, netlist and pin order.
 
 ![floorplan of the fifth pass: macros by role, standard-cell density and the M8/M9 supply straps](runs/floorplan.png)
 
-The design is **not signed off**. The RTL is frozen at commit `9e8617c`
-(one change after `596d42b`, for the rtl check), and its reference model and
-testbench pass with mutants, coverage and the self-test of the project's
-checks in CI. The fourth pass ran `make signoff` from a fresh clone with an
-empty build folder: synthesis, floorplan on the fixed outline, scan,
-placement, clock trees, global and detailed routing, the ECO stage on
-extracted wires, fill, GDS, the hand-off views and the whole `signoff run`
-in both modes, then the project's own checks. Setup and hold are met at SS,
-TT and FF in both modes on the sign-off extraction (+2.3 ps setup at SS,
-+3.8 ps hold at FF), and clock slew, port skew and static IR drop now pass.
-What remains open is 19 pins over the slew limit at SS, the rtl check on
-the constant RTL bits that `9e8617c` removes, and the insertion delay limit
-of the clock table, missed by 2 ps on extracted wires. The picture shows
-the routed die: line buffers along the north edge, coefficient banks at the
-west and the two template-store columns at the centre.
+The design is **not signed off**. The RTL is frozen at commit `9e8617c`,
+and its reference model and testbench pass with mutants, coverage and the
+self-test of the project's checks in CI. The fifth pass, the first on that
+RTL and with the clock tree that hangs the clock gates on the register
+tree, met setup and hold at SS, TT and FF in both modes on the sign-off
+extraction (+6.0 ps setup at SS, +2.7 ps hold at FF), and its rtl,
+equivalence, bench, gate-level and grid checks pass. It is not signed off
+for three reasons: 15 far load pins of long nets exceed the slew limit at
+SS, its final database and GDS fail routing, drc and lvs because the ECO stage
+wrote that database after extraction had reordered the wires (fixed in
+`aee86ef`, not yet through a pass), and the committed views were those of
+the fourth pass when it ran (its own views are now committed). The picture
+shows the floorplan of the fifth pass: line buffers along the north edge,
+coefficient banks at the west and the two template-store columns facing
+each other across the 45 um channel. The clock table now meets its limits
+on extracted wires in both modes (303 ps insertion, 74 ps skew at SS).
 
 ## Targets and results
 
-Flow and sign-off figures are from the fourth pass, `make signoff
-SIGNOFF_ARGS=--record` at commit `12ab625` on the RTL of `596d42b`
-(runs/fourth_pass.rst, runs/signoff.csv). Its stages up to the detailed
-route ran from a fresh clone of `dc94a06`, and the make was started again
-at `12ab625` in the same build folder, which changes none of their inputs.
-Three groups of the sign-off run stopped on a machine fault (`/dev/null`
-briefly replaced) and were run again in the same build folder; the table
-gives the reruns. Timing figures rest on the fake SRAMs' typical-only views
-and are estimates. The commits after `12ab625` change the RTL (constant
-bits), the clock tree, the ECO's slew margin and the clock table for the
-next pass; the clock tree change has run only in its trial
-(runs/cts_trial.rst). CI is described under Building and testing.
+Flow and sign-off figures are from the fifth pass, `make signoff
+SIGNOFF_ARGS=--record PASS_NAME="fifth pass"` at commit `a46370d`
+(runs/fifth_pass.rst, runs/signoff.csv). Its layout stages ran with the
+flow of `0ff55d0` (the same inputs as `a46370d` up to the final stage) in one build folder,
+started from a fresh clone of `db81c06` with an empty build folder; the
+ECO stage was started again once after the machine's out-of-memory killer
+stopped it. Timing figures rest on the fake SRAMs' typical-only views and
+are estimates.
 
 | target | limit | result | source |
 |---|---|---|---|
@@ -48,55 +45,52 @@ next pass; the clock tree change has run only in its trial
 | sign latency after an 8x8 block's last coefficient beat | at most 144 cycles | 131 cycles | bench `workload` |
 | 8x8 latency behind sparse and full 32x32 blocks | at most 144 cycles | met (144 in the worst case) | bench `latency` |
 | cycles per sample, worst uniform 4:2:0 partition | at most 1.25 | 1.22 | bench `workload` |
-| bench, gate-level simulation, equivalence | all pass | pass | `signoff run` (bench, gatesim, equiv) |
-| four-state reset check | no unknown control output after reset | passes | `scripts/check_reset_x.sh` |
-| mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | `signoff run --only mutants,drc` (rerun) |
-| coverage | 90% lines and branches | 99.7% lines, 99.4% branches | `signoff run` (coverage) |
-| synthesized cells | at most 144,000 (96,000 planned) | 129,358 (17,410 um2) | build/flow/synth/stat.txt |
-| routed cells | - | 151,865, 20,939 um2 with taps | `scripts/outline.tcl` |
-| clock, placed | 1.0 GHz at SS, within 50 ps | -2.7 ps (met) | runs/fourth_pass.rst |
-| setup, extracted, both modes | 1.0 GHz at SS, TT and FF | met: +2.3 ps at SS, +142.2 ps at TT, +205.3 ps at FF in `func`; `shift` +6.43 ns | `signoff run` (slack) |
-| hold, extracted, both modes | no negative slack | met: +3.8 ps at FF, +11.8 ps at TT, +17.9 ps at SS | `signoff run` (slack) |
-| slew | 320 ps | 19 pins over at SS (worst 451 ps), 15 at TT, 9 at FF | `signoff run` (electrical) |
+| bench, gate-level simulation, equivalence, rtl | all pass | pass | `signoff run` (bench, gatesim, equiv, rtl) |
+| four-state reset check | no unknown control output after reset | passes (CI at `80cb0a5`) | `scripts/check_reset_x.sh` |
+| mutants caught | 26 of 30, 14 of 20 control | pass | `signoff run` (mutants) |
+| coverage | 90% lines and branches | pass | `signoff run` (coverage) |
+| synthesized cells | at most 144,000 (estimate about 48,000) | 129,813 (17,405 um2) | build/flow/synth/stat.txt, runs/cell_count.rst |
+| clock, placed | 1.0 GHz at SS, within 50 ps | -1.8 ps (met) | runs/fifth_pass.rst |
+| setup, extracted, both modes | 1.0 GHz at SS, TT and FF | met: +6.0 ps at SS, +143.3 ps at TT, +202.8 ps at FF in `func`; `shift` +6.44 ns | `signoff run` (slack) |
+| hold, extracted, both modes | no negative slack | met: +2.7 ps at FF, +9.6 ps at TT, +16.6 ps at SS | `signoff run` (slack) |
+| slew | 320 ps | 15 pins over at SS (worst 376 ps); TT and FF pass | `signoff run` (electrical) |
 | port buffers | a buffer at each switching port | pass | `signoff run` (electrical) |
-| clock slew, port skew | 60 ps at TT, 50 ps | 32 ps; 45 ps at SS, 40 at TT, 38 at FF | `signoff run` (clocks) |
-| insertion delay, skew | 350 ps, 80 ps, SS and FF, both modes | extracted wires: insertion up to 352 ps at SS (u_fetch), skew 79 ps at SS and 63 ps at FF, SRAMs 27 ps early; both modes alike | `make clock-table` (views/clock_table.rst) |
-| hold buffers | under 10% of cell area | 4.4% (8,997 cells, 917 um2) | `scripts/cell_shares.tcl` |
-| SLVT share | at most 32% of instances | 12.4% | `scripts/cell_shares.tcl` |
+| clock slew, port skew | 60 ps at TT, 50 ps | 36 ps; 21 ps at SS, 21 at TT, 23 at FF | `signoff run` (clocks) |
+| insertion delay, skew | 350 ps, 80 ps, SS and FF, both modes | met on extracted wires in both modes: insertion up to 303 ps at SS (u_hyp), skew 74 ps at SS and 58 ps at FF, SRAMs 17 ps early | `make clock-table` (views/clock_table.rst) |
+| hold buffers, SLVT share | under 10% of cell area, at most 32% of instances | 3.9% (7,805 cells, 796 um2); SLVT 12.0% | `scripts/cell_shares.tcl` |
 | scan shift through 16 chains | every chain's length and inversion | all 16 shift (1,270 or 1,271 flops, chain 15 86), on the routed netlist | `scripts/scan_shift.py` |
-| global-route overflow | none | none | runs/fourth_pass.rst |
-| detailed routing | no violation | 0 after the route and after the ECO's reroute | `signoff run` (routing) |
-| DRC, LVS | clean | DRC: no judged marker on the 143 of 714 windows that the deck ran on; LVS passes (metal traced to the cells' pins) | `signoff run` (lvs), `--only mutants,drc` (rerun) |
-| static IR drop | 3% per rail | 2.8% VDD, 2.9% VSS, at the register file | `signoff run` (ir) |
-| power | - | 160.9 mW on the workload (estimate) | `signoff run` (power) |
-| outline | 1.6:1 at 54% utilization | 330.4 x 206.5 um (68,227.6 um2); routed at 53.9%, 1.600:1 | `scripts/outline.tcl` |
+| global-route overflow | none | none | runs/fifth_pass.rst |
+| detailed routing | no violation | fail: no open or short, but 54,264 rule markers (39,323 minimum area, 14,914 corner spacing) in the database written after extraction (see What is open) | `signoff run` (routing) |
+| DRC, LVS | clean | fail: V1 enclosure, corner spacing and 11 wires short in the GDS (see What is open) | `signoff run` (drc, lvs) |
+| static IR drop | 3% per rail | 2.79% VDD, 2.86% VSS, at the register file | `signoff run` (ir) |
+| power | - | 161.3 mW on the workload (estimate; 116.4 mW of it the SRAMs' stated power) | `signoff run` (power) |
+| outline | at most 68,228 um2, 1.6:1 at 54% utilization | 330.4 x 206.5 um (68,227.6 um2); routed at 53.8%, 1.600:1; goal met | `scripts/outline.tcl`, `signoff run` (goals) |
 
 ## What is open
 
-- 19 pins exceed the 320 ps slew limit at SS (worst 451 ps), on four nets
-  of 60 to 80 um driven by a lane entry flop or a BUFx2. They came out of
-  the ECO stage's reroute over the limit, because its electrical repair had
-  no margin. The ECO of the next pass repairs with the 20% margin of the
-  other stages.
-- The rtl check finds 44 registers and 64 SRAM inputs fed by RTL bits that
-  only ever load a constant and have no reset. The RTL of `9e8617c` writes
-  them as constants, and its synthesis passes the check; it has not been
-  through a pass (runs/rtl_names.rst).
-- The clock table misses the 350 ps insertion limit by 2 ps at one
-  `u_fetch` register at SS on extracted wires; skew and the SRAMs' early
-  arrival meet their limits. Its `make` target timed the routed database on
-  placement estimates, 25 to 90 ps later than the extraction, and failed on
-  every group; it now reads the views' SPEF. The clock tree of the next
-  pass, with the gates on the register tree and the SRAM pins on buffers of
-  their own, met the table on the third pass's placement with estimated
-  wires (runs/cts_trial.rst).
-- The ECO stage routes the whole design again, because the detailed router
-  routes every net that has a guide: with only the changed nets' wires
-  removed it saw 3.65 million violations, and with the other nets' guides
-  cleared 1.6 million (runs/eco_trial.rst). The stage takes 37 minutes.
-- The sign-off run of this pass is complete in every group, but mutants,
-  drc and rtl come from reruns in the same build folder after a machine
-  fault, and rebuilt passes only against the views committed after it.
+- routing, drc and lvs fail on the fifth pass's final database and GDS.
+  The router check finds 54,264 rule markers (39,323 minimum area, 14,914
+  corner spacing) and no open or short, and the GDS has 43,197 V1 enclosure
+  markers, 3,439 M2 and M3 corner spacing markers, 3 M2 spacing and 21
+  V1 spacing markers on the sampled windows, and 11 wires of the database are
+  missing from it. The ECO stage wrote its database after extracting the
+  patched wires, and the extraction reorders every wire into plain paths
+  without the router's patches and via extensions (the DEF held 374,000
+  segments against 3.0 million after the route). The ECO script now keeps
+  each round's database before extraction (`aee86ef`); that fix has not
+  been through a pass.
+- 15 pins exceed the 320 ps slew limit at SS (worst 376 ps), on the far
+  loads of 10 nets of 44 to 78 um driven by an SDFHx2 register of the
+  hypothesis lanes or a BUFx2/BUFx3. TT and FF pass. The ECO stage's
+  electrical repair, in two rounds on the routed wires, counts these nets
+  but changes no cell for them (runs/fifth_pass.rst).
+- rebuilt: the sign-off run compared this pass's views with those of the
+  fourth pass; the fifth pass's views are committed after it.
+- The done condition of the closure work, one uninterrupted `make signoff`
+  from a fresh clone with an empty build folder ending in SIGNOFF PASS,
+  has not been run. DRC has been judged only on the default draw of
+  windows; the two further seeds were stopped, because the GDS they would
+  have judged is the faulty one.
 - The architecture asks for double-width clock trunks on M5 and M6, which
   the kit's width tables do not allow; the trunks have the minimum width and
   double spacing (doc/clock_tree.rst).
@@ -126,9 +120,9 @@ Python 3, and the ASAP7 platform of the OpenROAD flow in `$FLOW_HOME`.
 | `make clock-table` | insertion delay and skew per sink group in both modes on the final database and the views' SPEF; writes views/clock_table.rst, whose header names the pass given as `PASS_NAME`, and fails on a missed limit |
 | `make check-selftest` | each project check on a bad input that it must reject and a good one that it must pass |
 
-CI (`bash .ci/run`) passed at `db81c06` from a fresh clone with an empty
-HOME: 8 steps, 0 failed, 22 minutes beside a flow run. Later commits change
-documents only.
+CI (`bash .ci/run`) passed at `80cb0a5` from a fresh clone with an empty
+HOME: 8 steps, 0 failed, 31 minutes beside a sign-off run. Later
+commits change documents and run records only.
 
 build/ is a work folder and is not committed; each stage reruns when the
 content of its inputs changes.
