@@ -6,8 +6,8 @@ The codec of the camera and video SoC carries two Majorca-SPE engines, one per
 Each is the same flat hard macro ``majorca_spe`` on ASAP7, with its own data
 ports, clocks, resets and scan ports. The two engines share only the register
 ring, which addresses a node by its hop count, so they are identical and need
-no strap. The views in views/ are those of the fourth pass (``make signoff`` at
-commit 12ab625 on the RTL of 596d42b, run record Fourth pass). The block is
+no strap. The views in views/ are those of the fifth pass (``make signoff`` at
+commit a46370d on the RTL of 9e8617c, run record Fifth pass). The block is
 not signed off, and the checks that the release did not make are listed under
 What was not run. Figures that change from one pass to the next are kept in
 one table under Figures, with the run that made each, and the sections below
@@ -319,7 +319,7 @@ in the chains, and no chain ends on the first stage of a synchronizer.
 
 The scan flop has only QN, so each flop inverts what it shifts and a chain of
 odd length inverts from end to end. The chain file that the scan stitching of
-the fourth pass wrote (``scan_chains.txt`` beside its placed database, not
+the fifth pass wrote (``scan_chains.txt`` beside its placed database, not
 committed) gives the lengths below, 19,138 flops in all.
 
 =================  ============  ======  ===========
@@ -344,7 +344,7 @@ at sign-off, so the program should change it at least 5 ns ahead of the next
 clock edge.
 
 ``scripts/scan_shift.py`` shifted a random pattern through all 16 chains of the
-routed netlist of the fourth pass for 1,471 cycles (200 more than the longest
+routed netlist of the fifth pass for 1,471 cycles (200 more than the longest
 chain), with ``scan_en`` at 1, both clocks pulsed together at 100 MHz and the
 resets and data inputs left undriven. It found every chain's length and
 inversion as the chain file gives them (run record Fourth pass, Own checks).
@@ -395,44 +395,38 @@ They do not hold:
 * ``max_transition`` or ``max_capacitance`` on any pin;
 * the port drivers of the block's constraints.
 
-In the committed files the TT arcs are faster than the FF arcs, for example
-the clock-tree path of ``clk`` and the output delay of ``coef_ready``, while
-the sign-off run measured more slack at FF than at TT. The cause has not been
-examined, so the FF file should not be taken as the fast bound of the block
-until it is. The clock-tree arcs also lie below the clock table's insertion,
-by 45 to 52 ps at SS and 21 to 26 ps at FF (Figures).
+The typical view of the fourth pass was written on ideal wires and its arcs
+were faster than the fast view's. From the fifth pass the typical session
+reads the extracted SPEF back, and its clock-tree arcs lie between the slow
+and fast views (Figures). The clock-tree arcs lie below the clock table's
+latest insertion, because the model reports the tree's path to the ports'
+registers, not to every sink.
 
 What was not run
 ----------------
 
-The release is the fourth pass with the views of commit a950b89. The sign-off
-run ended ``SIGNOFF FAIL``, and the following were not made or did not pass.
+The release is the fifth pass with its views (80cb0a5). The sign-off run
+ended ``SIGNOFF FAIL``, and the following were not made or did not pass.
 
 * The design is not signed off. ``signoff/pending`` lists the open items.
-* The ``rtl`` check fails on the final netlist: 44 registers and 64 macro
-  inputs are fed by RTL bits that only load a constant and have no reset,
-  with no functional difference after reset. The RTL of 9e8617c writes them
-  as constants and its synthesis passes the check, but it has been through no
-  placement, routing or sign-off run. The views and the netlist hold the RTL
-  of 596d42b.
-* Slew exceeds 320 ps at 19 pins at SS (worst 451 ps), 15 at TT and 9 at FF.
-* The clock table misses the insertion limit by 2 ps at SS. Its ``make``
-  target timed the routed database on placement estimates and failed, and the
-  table was run again by hand on the views' SPEF.
-* The clock tree of the clock tree trial (gates on the register tree, a
-  buffer for each SRAM clock pin) has not been routed and is not in the views.
+* Routing, drc and lvs fail on the fifth pass's final database and GDS,
+  because the ECO stage wrote the database after extraction had dropped the
+  router's patches. The layout of that pass is not for integration; the ECO
+  script's fix has not been through a pass.
+* Slew exceeds 320 ps at 15 pins at SS (worst 376 ps); TT and FF are clean.
+* The uninterrupted ``make signoff`` from a fresh clone that the release
+  needs has not been run.
 * The DRC deck ran on 143 of the die's 714 windows. The rest are unchecked.
 * The antenna check reported not applicable, so no antenna check was made.
   ``frozen``, ``levels``, ``faults`` and ``record`` were not applicable either.
-* ``mutants``, ``drc`` and ``rtl`` come from reruns in the same build folder
-  after a machine fault, not from the sign-off run itself.
 * LVS checked that every pin and port extracted from the GDS is on its net
   of the database (metal traced to the cells' pins), not the devices inside
   the cells.
 * The clock trunks have the minimum width with double spacing. The
   architecture's double width is not legal on M5 and M6 in this kit.
 * The Liberty models cover the ``func`` mode only, were compared only with
-  their own rebuild (``rebuilt``), and show the TT and FF anomaly above.
+  their own rebuild (``rebuilt``), which the fifth pass ran against the
+  fourth pass's views.
 * Power is the workload's at TT, and the drop rests on the estimated macro
   power. Neither was run at another corner or on the parent's grid.
 * The change of ``scan_en`` was not timed at sign-off, and no test patterns
@@ -444,31 +438,35 @@ run ended ``SIGNOFF FAIL``, and the following were not made or did not pass.
 Figures
 -------
 
-Unless the row says otherwise, every figure is from the fourth pass,
-``make signoff SIGNOFF_ARGS=--record`` at commit 12ab625 on the RTL of
-596d42b (run record Fourth pass, runs/signoff.csv). The clock table was run
-by hand on that pass's final database with the views' SPEF. Every timing and
-power figure rests on the typical-only SRAM views and is an estimate. The
-next pass replaces this table.
+Unless the row says otherwise, every figure is from the fifth pass,
+``make signoff SIGNOFF_ARGS=--record PASS_NAME="fifth pass"`` at commit
+a46370d on the RTL of 9e8617c (run record Fifth pass, runs/signoff.csv). The
+clock table is views/clock_table.rst, written by ``make clock-table`` on that
+pass's final database with the views' SPEF. Every timing and power figure
+rests on the typical-only SRAM views and is an estimate. That pass's final
+database fails routing, drc and lvs (run record Fifth pass), so its layout
+is not for integration; the timing figures stand for the placement and
+tree that a pass with the ECO fix routes again. The next pass replaces this
+table.
 
 ==========================================  ================  ================  ================  ====================
 figure                                      SS                TT                FF                source
 ==========================================  ================  ================  ================  ====================
-``clk`` insertion, flops, min / max         273 / 352 ps      -                 176 / 239 ps      clock table
-``clk`` insertion, means of flop groups     297 to 310 ps     -                 194 to 207 ps     clock table
-``clk`` insertion, SRAM pins, min / max     278 / 322 ps      -                 182 / 226 ps      clock table
-``clk`` skew over all sinks                 79 ps             -                 63 ps             clock table
-SRAM pins ahead of the flop mean            27 ps             -                 17 ps             clock table
-``ring_clk`` insertion, min / max           98 / 118 ps       -                 63 / 79 ps        clock table
-``ring_clk`` skew                           20 ps             -                 15 ps             clock table
-``clk`` clock-tree arcs, min / max          220.6 / 307.5 ps  110.7 / 170.3 ps  149.8 / 218.0 ps  Liberty files, rise
-``ring_clk`` clock-tree arcs, min / max     66.9 / 90.1 ps    33.9 / 36.8 ps    49.0 / 66.2 ps    Liberty files, rise
-port skew                                   45 ps             40 ps             38 ps             ``clocks``
-clock slew                                  -                 32 ps             -                 ``clocks``
-setup slack, ``func``                       +2.3 ps           +142.2 ps         +205.3 ps         ``slack``
-setup slack, ``shift``                      +6.43 ns          -                 -                 ``slack``
-hold slack, both modes                      +17.9 ps          +11.8 ps          +3.8 ps           ``slack``
-pins over the 320 ps slew limit             19, worst 451 ps  15                9                 ``electrical``
+``clk`` insertion, flops, min / max         229 / 303 ps      -                 148 / 206 ps      clock table
+``clk`` insertion, medians of flop groups   263 to 284 ps     -                 173 to 193 ps     clock table
+``clk`` insertion, SRAM pins, min / max     257 / 298 ps      -                 170 / 206 ps      clock table
+``clk`` skew over all sinks                 74 ps             -                 58 ps             clock table
+SRAM pins ahead of the flop mean            17 ps             -                 9 ps              clock table
+``ring_clk`` insertion, min / max           93 / 116 ps       -                 60 / 80 ps        clock table
+``ring_clk`` skew                           23 ps             -                 20 ps             clock table
+``clk`` clock-tree arcs, min / max          185.0 / 266.5 ps  147.0 / 213.4 ps  126.6 / 187.8 ps  Liberty files, rise
+``ring_clk`` clock-tree arcs, min / max     64.1 / 90.0 ps    52.6 / 75.3 ps    46.6 / 67.8 ps    Liberty files, rise
+port skew                                   21 ps             21 ps             23 ps             ``clocks``
+clock slew                                  -                 36 ps             -                 ``clocks``
+setup slack, ``func``                       +6.0 ps           +143.3 ps         +202.8 ps         ``slack``
+setup slack, ``shift``                      +6.44 ns          +6.61 ns          +6.70 ns          ``slack``
+hold slack, both modes                      +16.6 ps          +9.6 ps           +2.7 ps           ``slack``
+pins over the 320 ps slew limit             15, worst 376 ps  0                 0                 ``electrical``
 ==========================================  ================  ================  ================  ====================
 
 The clock table gave the same figures in ``func`` and ``shift``.
@@ -476,11 +474,11 @@ The clock table gave the same figures in ``func`` and ``shift``.
 =================================  ===================================================  ============================
 figure                             value                                                source
 =================================  ===================================================  ============================
-static IR drop                     2.8% on VDD, 2.9% on VSS (20 mV on VSS), at the      ``ir``
+static IR drop                     2.79% on VDD, 2.86% on VSS (20.0 mV on VSS), at the  ``ir``
                                    register file ``u_fetch.u_left.u_macro``
-power                              160.9 mW on the workload at TT                       ``power``
+power                              161.3 mW on the workload at TT                       ``power``
 die and core                       68,227.6 um2, core 66,994.6 um2                      runs/signoff.csv
-cell area                          20,674.4 um2                                         runs/signoff.csv
-routed cells                       151,865, 20,939 um2 with taps, 53.9% utilization     ``scripts/outline.tcl``
-synthesized cells                  129,343 (129,358 in the synthesis report)            runs/signoff.csv
+cell area                          20,613.2 um2                                         runs/signoff.csv
+routed cells                       151,602, 20,877 um2 with taps, 53.8% utilization     ``scripts/outline.tcl``
+synthesized cells                  129,798 (129,813 in the synthesis report)            runs/signoff.csv
 =================================  ===================================================  ============================
