@@ -199,14 +199,19 @@ Over all sinks of ``clk`` the skew is 79 ps at SS and 63 ps at FF, and the
 SRAMs arrive 27 ps (SS) and 17 ps (FF) ahead of the mean of the flops. The
 latest sink, ``u_fetch.left_addr[3]`` at 352 ps (with eight more
 ``u_fetch`` registers within 1.5 ps of it), misses the insertion limit by
-2 ps. The table of this pass is committed as ``views/clock_table.rst``.
-The sign-off run of that pass passed its clock slew (32 ps at TT) and port
-skew (45 ps at SS) limits.
+2 ps. The sign-off run of that pass passed its clock slew (32 ps at TT)
+and port skew (45 ps at SS) limits.
 
-On the third pass's placed database with estimated wires, the present tree
-stage gave 343 ps of insertion and 78 ps of skew at SS, and 240 ps and 69 ps
-at FF, against 460, 134, 320 and 106 ps for the tree of the fourth pass
-(runs/cts_trial.rst). It has not yet been routed.
+The fifth pass (runs/fifth_pass.rst) routed the present tree. On its final
+database with the extracted wires of the views, both modes gave the same
+table (views/clock_table.rst): flops arrive at 229 to 303 ps at SS and 148 to
+206 ps at FF, the SRAM clock pins at 257 to 298 ps and 170 to 206 ps, and
+the skew over all sinks of ``clk`` is 74 ps at SS and 58 ps at FF, with the
+SRAMs 17 ps (SS) and 9 ps (FF) ahead of the flops' mean. Every limit is met.
+The latest sinks are ``u_hyp`` registers. The sign-off run passed clock slew
+(36 ps at TT) and port skew (21 to 23 ps). On the third pass's placed
+database with estimated wires this tree stage had given 343 ps and 78 ps
+at SS (runs/cts_trial.rst).
 
 What sets the insertion delay
 -----------------------------
