@@ -37,7 +37,8 @@ flow of `0ff55d0` (the same inputs as `a46370d` up to the final stage) in one bu
 started from a fresh clone of `db81c06` with an empty build folder; the
 ECO stage was started again once after the machine's out-of-memory killer
 stopped it. Timing figures rest on the fake SRAMs' typical-only views and
-are estimates.
+are estimates. The sign-off run printed `SIGNOFF FAIL majorca_spe (not signed
+off): 24 passed; failed: routing, drc, lvs; open: electrical, rebuilt`.
 
 | target | limit | result | source |
 |---|---|---|---|
