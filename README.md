@@ -121,9 +121,9 @@ Python 3, and the ASAP7 platform of the OpenROAD flow in `$FLOW_HOME`.
 | `make clock-table` | insertion delay and skew per sink group in both modes on the final database and the views' SPEF; writes views/clock_table.rst, whose header names the pass given as `PASS_NAME`, and fails on a missed limit |
 | `make check-selftest` | each project check on a bad input that it must reject and a good one that it must pass |
 
-CI (`bash .ci/run`) passed at `80cb0a5` from a fresh clone with an empty
-HOME: 8 steps, 0 failed, 31 minutes beside a sign-off run. Later
-commits change documents and run records only.
+CI (`bash .ci/run`) passed at `4973d5f` from a fresh clone with an empty
+HOME: 8 steps, 0 failed, 34 minutes beside an ECO run. The commit that
+says so changes this paragraph only.
 
 build/ is a work folder and is not committed; each stage reruns when the
 content of its inputs changes.
