@@ -15,6 +15,108 @@ foreach corner $corners {
 }
 report_slack_by_corner
 
+# far loads of long routed nets
+# repair_design estimates the wires of the nets it repairs from their placement, where these
+# nets meet the limit; on the routed wires their far loads do not. In the fifth pass 15 pins at
+# SS (worst 376 ps) stayed over the 320 ps limit on 10 nets of 44 to 78 um, whose SDFHx2 or
+# BUFx2/BUFx3 drivers were within it: the wire added up to 90 ps to the driver's slew. Every
+# input pin over the threshold on the wires read last gets a stronger driver of the same
+# function, or, where the driver has none, a buffer halfway to its far loads.
+set ::mend_sizes {SDFH 4 SDFL 4 DFFHQN 3 DFFLQN 3 BUF 6f INV 6}
+proc mend_far_loads {threshold_ps} {
+  set far [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      error "mend_far_loads: no slew at [get_full_name $pin] ($slew)"
+    }
+    if {$slew <= $threshold_ps} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    if {[[sta::sta_to_db_net $net] getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    dict lappend far [get_full_name $net] [list $pin $slew]
+  }
+
+  # a stronger driver where its function has one, else a buffer
+  set resizes {}
+  set buffers {}
+  dict for {name loads} $far {
+    set net [get_nets $name]
+    set worst [tcl::mathfunc::max {*}[lmap load $loads {lindex $load 1}]]
+    set what [format "%s, %d loads up to %.0f ps" $name [llength $loads] $worst]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts "mend: $what, driven by a port: left"
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    set vt L
+    regexp {_ASAP7_75t_(SL|L|R)$} $master -> vt
+    set target ""
+    if {[regexp {^([A-Z]+)x([0-9]+f?)_ASAP7_75t_(SL|L|R)$} $master -> family size]
+        && [dict exists $::mend_sizes $family]} {
+      set strongest [dict get $::mend_sizes $family]
+      if {[scan $size %d] < [scan $strongest %d]} {
+        set target ${family}x${strongest}_ASAP7_75t_$vt
+      }
+    }
+    if {$target ne ""} {
+      lappend resizes [list $what $inst $master $target]
+    } else {
+      lappend buffers [list $what $inst $master $vt $loads]
+    }
+  }
+
+  # buffers first: insert_buffer stops on the parasitics state that replace_cell leaves
+  # (EST-0104); each buffer stands halfway between the driver and its far loads' centroid
+  set done 0
+  foreach entry $buffers {
+    lassign $entry what inst master vt loads
+    lassign [[sta::sta_to_db_inst $inst] getLocation] dx dy
+    set sx 0
+    set sy 0
+    set pins {}
+    foreach load $loads {
+      set pin [lindex $load 0]
+      lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+      incr sx $x
+      incr sy $y
+      lappend pins $pin
+    }
+    set n [llength $loads]
+    set x [um [expr {($dx + $sx / $n) / 2}]]
+    set y [um [expr {($dy + $sy / $n) / 2}]]
+    if {[catch {insert_buffer -buffer_cell BUFx6f_ASAP7_75t_$vt -load_pins $pins -location [list $x $y] \
+                  -buffer_name mend_far_$done -net_name mend_far_net_$done} message]} {
+      puts "mend: $what: [get_full_name $inst] $master kept, buffer refused: $message"
+      continue
+    }
+    incr done
+    puts [format "mend: %s: %s %s kept, BUFx6f at %.1f %.1f um" $what [get_full_name $inst] $master $x $y]
+  }
+  foreach entry $resizes {
+    lassign $entry what inst master target
+    if {[catch {replace_cell $inst $target} message]} {
+      puts "mend: $what: [get_full_name $inst] $master kept, resize refused: $message"
+      continue
+    }
+    incr done
+    puts "mend: $what: [get_full_name $inst] $master -> $target"
+  }
+  puts "mend: [dict size $far] nets with input pins over $threshold_ps ps, [llength $resizes] drivers to resize and [llength $buffers] buffers, $done made"
+  return $done
+}
+
 # one ECO round: repairs on the wires read last, legalization of the changed cells, an
 # incremental global route, and a detailed route of the whole design along the kept guides
 proc eco_round {round repairs} {
@@ -120,13 +222,14 @@ proc eco_round {round repairs} {
 
 # round 1: electrical, setup and hold repair
 # Global routing detoured some nets to clear overflow, and a two-fold drive then saw 53 fF, so
-# slew and capacitance are repaired ahead of timing. The incremental router stops with GRT-0703
-# when a move removes a buffer and it merges the two nets' routes, so setup repair keeps every
-# buffer. Setup repair buffers nets on estimated wires, so the electrical repair runs again
-# after it.
-# The margins cover the step to the rerouted wires: on the fourth pass 19 pins at SS, on 60 to
-# 80 um nets driven by a flop or a BUFx2, came out of the reroute over the 320 ps slew limit.
+# slew and capacitance are repaired ahead of timing, the far loads of the routed wires first
+# (15 % under the 320 ps limit, for the step to the rerouted wires). The incremental router
+# stops with GRT-0703 when a move removes a buffer and it merges the two nets' routes, so setup
+# repair keeps every buffer. Setup repair buffers nets on estimated wires, so the electrical
+# repair runs again after it.
+set far_threshold_ps 272
 set violations [eco_round 1 {
+  mend_far_loads $far_threshold_ps
   repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_crit_vt_swap -skip_buffer_removal
   # the platform bars every xp cell, which leaves hold repair without its delay cells
@@ -136,20 +239,22 @@ set violations [eco_round 1 {
   repair_design -slew_margin 20 -cap_margin 10
 }]
 
-# round 2, only where the reroute left an electrical miss
-# The repair now sees the routed wires of the nets that the reroute lengthened; hold is
-# repaired again for any path that a resized driver made faster.
-if {$violations > 0} {
-  eco_round 2 {
+# rounds 2 and 3, only where the reroute left an electrical miss
+# The repairs see the routed wires of the nets that the reroute lengthened; hold is repaired
+# again for any path that a stronger driver made faster.
+set round 1
+while {$violations > 0 && $round < 3} {
+  incr round
+  set violations [eco_round $round {
+    mend_far_loads $far_threshold_ps
     repair_design -slew_margin 20 -cap_margin 10
     unset_dont_use [get_lib_cells */HB*]
     repair_timing -hold -hold_margin 10 -max_buffer_percent 1
     set_dont_use [get_lib_cells */HB*]
-  }
-  file copy -force $build/eco/routed_2.odb $build/eco/$design.odb
-} else {
-  file copy -force $build/eco/routed_1.odb $build/eco/$design.odb
+  }]
 }
+puts "eco: $round rounds, $violations slew and capacitance violations left"
+file copy -force $build/eco/routed_$round.odb $build/eco/$design.odb
 
 # reports on the patched wires of the last round
 set report $build/eco/timing.rpt
