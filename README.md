@@ -118,7 +118,6 @@ Python 3, and the ASAP7 platform of the OpenROAD flow in `$FLOW_HOME`.
 | `make clock-table` | insertion delay and skew per sink group at SS and FF in both modes on the views' extracted wires; writes views/clock_table.rst (`PASS_NAME` names the pass) and fails on a missed limit |
 | `make picture` | the floorplan picture (scripts/floorplan_picture.py) from the final DEF: macros by role, cell density, M8/M9 straps |
 | `bash scripts/check_reset_x.sh` | four-state reset check in Icarus |
-| `make clock-table` | insertion delay and skew per sink group in both modes on the final database and the views' SPEF; writes views/clock_table.rst, whose header names the pass given as `PASS_NAME`, and fails on a missed limit |
 | `make check-selftest` | each project check on a bad input that it must reject and a good one that it must pass |
 
 CI (`bash .ci/run`) passed at `4973d5f` from a fresh clone with an empty
