@@ -60,6 +60,14 @@ proc mend_far_loads {threshold_ps} {
     }
     set inst [get_cells -of_objects $driver]
     set master [get_property $inst ref_name]
+    # a tie cell's net is constant: the timer takes its loads for unswitched, but a buffer
+    # inserted on it switches in the timer's view and breaks the limit at its own output
+    # (the sixth pass's round 1 buffered the tie-low net of 64 SRAM data and 4 address pins,
+    # and that buffer's output read 834 ps)
+    if {[string match TIE* $master]} {
+      puts "mend: $what, a constant from $master: left"
+      continue
+    }
     set vt L
     regexp {_ASAP7_75t_(SL|L|R)$} $master -> vt
     set target ""
