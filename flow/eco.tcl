@@ -70,8 +70,15 @@ proc mend_far_loads {threshold_ps} {
     }
     set vt L
     regexp {_ASAP7_75t_(SL|L|R)$} $master -> vt
+    # what the wire adds to the driver's own slew stays with a stronger driver: where it
+    # leaves less than 60 ps for the driver, a buffer splits the wire instead (the sixth
+    # pass's BUFx2 drivers at 386 to 438 ps still read 288 to 344 ps as BUFx6f)
+    set driver_slew [get_property $driver slew_max]
+    set wire [expr {$worst - $driver_slew}]
+    set what [format "%s (driver %.0f ps)" $what $driver_slew]
     set target ""
-    if {[regexp {^([A-Z]+)x([0-9]+f?)_ASAP7_75t_(SL|L|R)$} $master -> family size]
+    if {$wire <= $threshold_ps - 60
+        && [regexp {^([A-Z]+)x([0-9]+f?)_ASAP7_75t_(SL|L|R)$} $master -> family size]
         && [dict exists $::mend_sizes $family]} {
       set strongest [dict get $::mend_sizes $family]
       if {[scan $size %d] < [scan $strongest %d]} {
