@@ -1,0 +1,81 @@
+Sixth pass
+==========
+
+The sixth pass is ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=12 PASS_NAME="sixth
+pass"``, run from a fresh clone of commit 6648a0d with an empty build folder, from 23:07
+on the frozen RTL of 9e8617c. Nothing was stopped, restarted or moved to another commit
+during the run. Against the fifth pass its inputs differ only in the ECO script and in the
+pending list:
+
+- each ECO round keeps its database right after the detailed route, before the extraction
+  that reorders the wires and drops the router's patches (aee86ef);
+- each round first gives every net whose input pins read over 272 ps on the routed wires
+  (15% under the 320 ps limit) a stronger driver of the same function, or a buffer halfway
+  to the far loads where the driver has none, ahead of the electrical repair; and up to
+  three rounds run while a slew or capacitance miss is left (b66d726);
+- signoff/pending is empty, since a row under which nothing fails stands against the
+  verdict (6648a0d).
+
+The stages up to the detailed route repeat the fifth pass's figures to the tenth of a ps,
+as they should at the same thread counts: the same synthesis, tree and routes.
+
+Flow
+----
+
+=====================  ==========  ===========  ===========  ========  ==================================
+stage                  WNS (ps)    TNS (ns)     hold (ps)    overflow  other
+=====================  ==========  ===========  ===========  ========  ==================================
+synthesis              -           -            -            -         129,813 cells
+placement              -1.8        -0.002       -            -         51.9% utilization
+clock tree             +9.4        0            +8.0 (FF)    -         7,404 hold buffers
+global route, first    -21.9       -2.15        +0.4 (FF)    0         -
+global route, second   -21.8       -2.15        +7.2 (FF)    0         186 hold buffers
+detailed route         -16.2       -0.10        +2.2 (FF)    -         0 violations, 49 min, 26.6 GB
+ECO round 1, rerouted  +5.7        0            +4.7 (FF)    -         0 violations, 5 slew pins
+ECO round 2, rerouted  +7.3        0            +7.5 (FF)    -         0 violations, 1 slew pin
+ECO round 3, rerouted  see below
+=====================  ==========  ===========  ===========  ========  ==================================
+
+Slack after the detailed route and after each ECO round is on the stage's own extraction.
+The stages took: synthesis 9 minutes, floorplan, pins and grid 3, global placement 43,
+placement 9, clock tree 15, global route 25, detailed route 59 (23:07 to 01:49).
+
+ECO round 1 read the routed wires of the detailed route, on which 45 nets had input pins
+over 272 ps (worst 535 ps). The mend resized 41 drivers (25 SDFHx1 and one SDFHx2 of
+``u_hyp.u_lanes`` load value registers to SDFHx4, 13 BUFx2 and two BUFx3 to BUFx6f) and put
+a buffer on four nets whose drivers have no stronger size: three long-wire buffers of the
+placement repair (BUFx6f, BUFx12f, BUFx24), and the tie-low net that drives 64 data and 4
+address pins of the template store SRAMs. The electrical repair then found 25 nets over its
+margin (against 59 in the fifth pass) and mended them with 11 buffers; setup repair added
+8 buffers and resized 152 cells (126 threshold swaps) to +14.5 ps; hold repair added 57
+buffers; the second electrical repair changed nothing. The reroute along the kept guides
+took 40 minutes (43,348, 5,543, 3,774, 125, 8, 1, 1, 0 violations) at a peak of 28.3 GB
+and left 5 pins over the limit.
+
+Round 2 found six nets over 272 ps: four nets from BUFx6f drivers (288 to 344 ps) and one
+from a BUFx10 (275 ps) got a buffer halfway to their loads, and so did the tie-low net's
+new buffer, whose 68 SRAM loads read 1,102 ps. The reroute took 39 minutes at a peak of
+30.7 GB and left one pin over the limit: the output of the buffer that round 1 put on the
+tie-low net, at 834 ps. The SRAM loads of the tie-low net read 897 ps on the detailed
+route's wires, which are the fifth pass's, and neither the flow's count nor the fifth
+pass's sign-off run counted them; the output of a buffer on that net is counted. The mend therefore made the round's
+only miss. Commit 9e532ed makes the mend leave a tie cell's net; it is not in this pass.
+
+Round 3 ran on that one pin: the mend put a further buffer on the tie-low net's buffered
+net (1,178 ps at its loads), the electrical repair found 8 nets over its margin and mended
+them with 2 buffers, and hold repair added 11 buffers.
+
+Sign-off run
+------------
+
+The sign-off run follows the final stage, the GDS and the views in the same make. It had
+not ended when this record was first written; its verdict and figures are added below once
+read.
+
+Not in this pass
+----------------
+
+- The mend's fixes for the tie-low net (9e532ed) and for wire-dominated nets (b28e621).
+- DRC on further seeds, which the closure work asks for on the final database of a pass
+  that ends in SIGNOFF PASS.
+- The release run (``signoff run --release``).

@@ -20,13 +20,24 @@ extraction (+6.0 ps setup at SS, +2.7 ps hold at FF), and its rtl,
 equivalence, bench, gate-level and grid checks pass. It is not signed off
 for three reasons: 15 far load pins of long nets exceed the slew limit at
 SS, its final database and GDS fail routing, drc and lvs because the ECO stage
-wrote that database after extraction had reordered the wires (fixed in
-`aee86ef`, not yet through a pass), and the committed views were those of
-the fourth pass when it ran (its own views are now committed). The picture
-shows the floorplan of the fifth pass: line buffers along the north edge,
-coefficient banks at the west and the two template-store columns facing
-each other across the 45 um channel. The clock table now meets its limits
-on extracted wires in both modes (303 ps insertion, 74 ps skew at SS).
+wrote that database after extraction had reordered the wires, and the
+committed views were those of the fourth pass when it ran. The clock table
+meets its limits on extracted wires in both modes (303 ps insertion, 74 ps
+skew at SS).
+
+The sixth pass (runs/sixth_pass.rst), one uninterrupted `make signoff`
+from a fresh clone of `6648a0d` with an empty build folder, carries the
+fixes for the first two: the ECO keeps its database before extraction, and
+a mend gives the far loads of long routed nets a stronger driver or a
+buffer. Its flow repeated the fifth pass's figures to the detailed route;
+its ECO reached +7.3 ps setup at SS and +7.5 ps hold at FF after two
+rounds, with one slew pin left that the mend itself made (a buffer on a
+tie-low net, fixed after the pass in `9e532ed`). Its sign-off run had not
+ended when this was written; the figures below stay the fifth pass's.
+
+The picture shows the floorplan of the fifth pass: line buffers along the
+north edge, coefficient banks at the west and the two template-store
+columns facing each other across the 45 um channel.
 
 ## Targets and results
 
@@ -77,25 +88,31 @@ off): 24 passed; failed: routing, drc, lvs; open: electrical, rebuilt`.
   missing from it. The ECO stage wrote its database after extracting the
   patched wires, and the extraction reorders every wire into plain paths
   without the router's patches and via extensions (the DEF held 374,000
-  segments against 3.0 million after the route). The ECO script now keeps
-  each round's database before extraction (`aee86ef`); that fix has not
-  been through a pass.
-- 15 pins exceed the 320 ps slew limit at SS (worst 376 ps), on the far
-  loads of 10 nets of 44 to 78 um driven by an SDFHx2 register of the
-  hypothesis lanes or a BUFx2/BUFx3. TT and FF pass. The ECO stage's
-  electrical repair, in two rounds on the routed wires, counts these nets
-  but changes no cell for them (runs/fifth_pass.rst).
-- rebuilt: the sign-off run compared this pass's views with those of the
-  fourth pass; the fifth pass's views are committed after it.
+  segments against 3.0 million after the route). The ECO script keeps each
+  round's database before extraction since `aee86ef`; the sixth pass is
+  the first to carry it, and its sign-off run has not been read yet.
+- 15 pins exceed the 320 ps slew limit at SS in the fifth pass (worst 376
+  ps), on the far loads of 10 nets of 44 to 78 um driven by an SDFHx2
+  register of the hypothesis lanes or a BUFx2/BUFx3. The ECO's mend
+  (`b66d726`) took the sixth pass to one pin after two rounds: the output
+  of a buffer that the mend put on the tie-low net of 68 SRAM pins (834
+  ps). The mend now leaves tie cells' nets (`9e532ed`) and splits a
+  wire-dominated net with a buffer instead of resizing its driver
+  (`b28e621`); neither has been through a pass.
+- rebuilt: the sign-off run of the fifth pass compared its views with those
+  of the fourth pass; the fifth pass's views are committed.
 - The done condition of the closure work, one uninterrupted `make signoff`
   from a fresh clone with an empty build folder ending in SIGNOFF PASS,
-  has not been run. DRC has been judged only on the default draw of
-  windows; the two further seeds were stopped, because the GDS they would
-  have judged is the faulty one.
+  is not met: the sixth pass is uninterrupted, but its ECO left the one
+  slew pin above. DRC has been judged only on the default draw of
+  windows; the two further seeds wait for that pass.
+- Release 1.0 (the release run, `signoff run --release`) has not been run.
 - The architecture asks for double-width clock trunks on M5 and M6, which
   the kit's width tables do not allow; the trunks have the minimum width and
   double spacing (doc/clock_tree.rst).
-- signoff/pending lists every miss with its figure.
+- signoff/pending is empty for the sixth pass, which was to close every
+  item; the misses above stand here with their figures until a sign-off
+  run of the current flow has been read.
 
 ## Building and testing
 
@@ -112,7 +129,7 @@ Python 3, and the ASAP7 platform of the OpenROAD flow in `$FLOW_HOME`.
 | `make place` | synthesis, floorplan, pins, grid and placement in build/flow |
 | `make groute` | the clock tree, and global routing with hold repair |
 | `make route` | detailed routing to iteration `ROUTE_END_ITER` (24), started only above the slack floors `ROUTE_SETUP_FLOOR_PS` and `ROUTE_HOLD_FLOOR_PS` |
-| `make eco` | slew, setup and hold repair on extracted parasitics of the routed wires, then a detailed route of the whole design along the kept guides; `ROUTE_ECO=0` leaves it out of the final database |
+| `make eco` | far-load mend, slew, setup and hold repair on extracted parasitics of the routed wires, then a detailed route of the whole design along the kept guides, up to three rounds while a slew or capacitance miss is left; `ROUTE_ECO=0` leaves it out of the final database |
 | `make signoff` | the whole flow to GDS and the hand-off views, then the full sign-off run (`SIGNOFF_ARGS=--record` to record its figures) and the project's own checks |
 | `make views` | hand-off views in build/flow/views: LEF, Liberty at SS, TT and FF (a session each), SDC of both modes, netlist, SPEF, pin order and a link to the GDS; the small ones are committed in views/ (views/README.rst) |
 | `make clock-table` | insertion delay and skew per sink group at SS and FF in both modes on the views' extracted wires; writes views/clock_table.rst (`PASS_NAME` names the pass) and fails on a missed limit |
