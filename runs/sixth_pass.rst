@@ -33,7 +33,7 @@ global route, second   -21.8       -2.15        +7.2 (FF)    0         186 hold 
 detailed route         -16.2       -0.10        +2.2 (FF)    -         0 violations, 49 min, 26.6 GB
 ECO round 1, rerouted  +5.7        0            +4.7 (FF)    -         0 violations, 5 slew pins
 ECO round 2, rerouted  +7.3        0            +7.5 (FF)    -         0 violations, 1 slew pin
-ECO round 3, rerouted  see below
+ECO round 3, rerouted  +4.5        0            +7.9 (FF)    -         0 violations, 1 slew pin
 =====================  ==========  ===========  ===========  ========  ==================================
 
 Slack after the detailed route and after each ECO round is on the stage's own extraction.
@@ -54,7 +54,7 @@ and left 5 pins over the limit.
 
 Round 2 found six nets over 272 ps: four nets from BUFx6f drivers (288 to 344 ps) and one
 from a BUFx10 (275 ps) got a buffer halfway to their loads, and so did the tie-low net's
-new buffer, whose 68 SRAM loads read 1,102 ps. The reroute took 39 minutes at a peak of
+new buffer, whose 68 SRAM loads read 1,178 ps. The reroute took 39 minutes at a peak of
 30.7 GB and left one pin over the limit: the output of the buffer that round 1 put on the
 tie-low net, at 834 ps. The SRAM loads of the tie-low net read 897 ps on the detailed
 route's wires, which are the fifth pass's, and neither the flow's count nor the fifth
@@ -62,8 +62,13 @@ pass's sign-off run counted them; the output of a buffer on that net is counted.
 only miss. Commit 9e532ed makes the mend leave a tie cell's net; it is not in this pass.
 
 Round 3 ran on that one pin: the mend put a further buffer on the tie-low net's buffered
-net (1,178 ps at its loads), the electrical repair found 8 nets over its margin and mended
-them with 2 buffers, and hold repair added 11 buffers.
+net (1,102 ps at its loads), the electrical repair found 8 nets over its margin and mended
+them with 2 buffers, and hold repair added 11 buffers. Its reroute took 46 minutes (43,362,
+5,494, 4,124, 117, 3, 1, 1, 0 violations) at a peak of 32.8 GB, beside a CI run, and left
+one pin over the limit again, the output of the last buffer on the tie-low net; setup read
++4.5 ps at SS and hold +7.9 ps at FF. The loop ends after three rounds, and the stage's
+database is round 3's, kept before extraction. The ECO took 2 hours 42 minutes (01:49 to
+04:31); the final stage and the GDS were written at 04:33.
 
 Sign-off run
 ------------
