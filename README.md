@@ -29,11 +29,16 @@ The sixth pass (runs/sixth_pass.rst), one uninterrupted `make signoff`
 from a fresh clone of `6648a0d` with an empty build folder, carries the
 fixes for the first two: the ECO keeps its database before extraction, and
 a mend gives the far loads of long routed nets a stronger driver or a
-buffer. Its flow repeated the fifth pass's figures to the detailed route;
-its ECO reached +7.3 ps setup at SS and +7.5 ps hold at FF after two
-rounds, with one slew pin left that the mend itself made (a buffer on a
-tie-low net, fixed after the pass in `9e532ed`). Its sign-off run had not
-ended when this was written; the figures below stay the fifth pass's.
+buffer. Its flow repeated the fifth pass's figures to the detailed route,
+and its ECO ended after three rounds at +4.5 ps setup at SS and +7.9 ps
+hold at FF on its own extraction. In its sign-off run, drc, lvs and rtl
+pass on the database kept before extraction; electrical fails on one pin
+alone, the output of a buffer that the mend put on a tie-low net (838 ps
+at SS; the mend leaves tie cells' nets since `9e532ed`); rebuilt fails on
+the Liberty views, which follow the ECO's reroute, so the views committed
+before a pass must come from an earlier pass of the same flow. The run had
+not ended when this was written; the table below keeps the fifth pass's
+sign-off figures, with the sixth pass's where read.
 
 The picture shows the floorplan of the fifth pass: line buffers along the
 north edge, coefficient banks at the west and the two template-store
@@ -65,7 +70,7 @@ off): 24 passed; failed: routing, drc, lvs; open: electrical, rebuilt`.
 | clock, placed | 1.0 GHz at SS, within 50 ps | -1.8 ps (met) | runs/fifth_pass.rst |
 | setup, extracted, both modes | 1.0 GHz at SS, TT and FF | met: +6.0 ps at SS, +143.3 ps at TT, +202.8 ps at FF in `func`; `shift` +6.44 ns | `signoff run` (slack) |
 | hold, extracted, both modes | no negative slack | met: +2.7 ps at FF, +9.6 ps at TT, +16.6 ps at SS | `signoff run` (slack) |
-| slew | 320 ps | 15 pins over at SS (worst 376 ps); TT and FF pass | `signoff run` (electrical) |
+| slew | 320 ps | fifth pass: 15 pins over at SS (worst 376 ps); sixth pass: 1 pin over at each corner (838 ps at SS), a buffer that the ECO put on a tie-low net | `signoff run` (electrical) |
 | port buffers | a buffer at each switching port | pass | `signoff run` (electrical) |
 | clock slew, port skew | 60 ps at TT, 50 ps | 36 ps; 21 ps at SS, 21 at TT, 23 at FF | `signoff run` (clocks) |
 | insertion delay, skew | 350 ps, 80 ps, SS and FF, both modes | met on extracted wires in both modes: insertion up to 303 ps at SS (u_hyp), skew 74 ps at SS and 58 ps at FF, SRAMs 17 ps early | `make clock-table` (views/clock_table.rst) |
@@ -73,34 +78,32 @@ off): 24 passed; failed: routing, drc, lvs; open: electrical, rebuilt`.
 | scan shift through 16 chains | every chain's length and inversion | all 16 shift (1,270 or 1,271 flops, chain 15 86), on the routed netlist | `scripts/scan_shift.py` |
 | global-route overflow | none | none | runs/fifth_pass.rst |
 | detailed routing | no violation | fail: no open or short, but 54,264 rule markers (39,323 minimum area, 14,914 corner spacing) in the database written after extraction (see What is open) | `signoff run` (routing) |
-| DRC, LVS | clean | fail: V1 enclosure, corner spacing and 11 wires short in the GDS (see What is open) | `signoff run` (drc, lvs) |
+| DRC, LVS | clean | fifth pass fail (database written after extraction); sixth pass: pass, DRC on 143 of 714 windows | `signoff run` (drc, lvs) |
 | static IR drop | 3% per rail | 2.79% VDD, 2.86% VSS, at the register file | `signoff run` (ir) |
 | power | - | 161.3 mW on the workload (estimate; 116.4 mW of it the SRAMs' stated power) | `signoff run` (power) |
 | outline | at most 68,228 um2, 1.6:1 at 54% utilization | 330.4 x 206.5 um (68,227.6 um2); routed at 53.8%, 1.600:1; goal met | `scripts/outline.tcl`, `signoff run` (goals) |
 
 ## What is open
 
-- routing, drc and lvs fail on the fifth pass's final database and GDS.
-  The router check finds 54,264 rule markers (39,323 minimum area, 14,914
-  corner spacing) and no open or short, and the GDS has 43,197 V1 enclosure
-  markers, 3,439 M2 and M3 corner spacing markers, 3 M2 spacing and 21
-  V1 spacing markers on the sampled windows, and 11 wires of the database are
-  missing from it. The ECO stage wrote its database after extracting the
-  patched wires, and the extraction reorders every wire into plain paths
-  without the router's patches and via extensions (the DEF held 374,000
-  segments against 3.0 million after the route). The ECO script keeps each
-  round's database before extraction since `aee86ef`; the sixth pass is
-  the first to carry it, and its sign-off run has not been read yet.
-- 15 pins exceed the 320 ps slew limit at SS in the fifth pass (worst 376
-  ps), on the far loads of 10 nets of 44 to 78 um driven by an SDFHx2
-  register of the hypothesis lanes or a BUFx2/BUFx3. The ECO's mend
-  (`b66d726`) took the sixth pass to one pin after two rounds: the output
-  of a buffer that the mend put on the tie-low net of 68 SRAM pins (834
-  ps). The mend now leaves tie cells' nets (`9e532ed`) and splits a
+- drc and lvs failed on the fifth pass's final database and GDS, which the
+  ECO stage wrote after extraction had reordered the wires and dropped the
+  router's patches (43,197 V1 enclosure markers, 11 wires missing from the
+  GDS, 54,264 router markers). The ECO keeps each round's database before
+  extraction since `aee86ef`, and the sixth pass's drc (sampled windows)
+  and lvs pass. Its routing check had not been read when this was written.
+- electrical: 15 pins exceeded the 320 ps slew limit at SS in the fifth
+  pass (worst 376 ps), the far loads of long nets. The ECO's mend
+  (`b66d726`) cleared them in the sixth pass, whose sign-off run finds one
+  pin over at each corner: the output of the buffer that the mend put on
+  the tie-low net of 68 SRAM pins (838 ps at SS, 549 at TT, 384 at FF).
+  The mend now leaves tie cells' nets (`9e532ed`) and splits a
   wire-dominated net with a buffer instead of resizing its driver
   (`b28e621`); neither has been through a pass.
-- rebuilt: the sign-off run of the fifth pass compared its views with those
-  of the fourth pass; the fifth pass's views are committed.
+- rebuilt: the Liberty views differ by 1 to 3% in about 2,200 entries
+  from one pass to the next whenever the ECO changes, because it routes the
+  whole design again; the abstract, constraints and pin order stay equal.
+  The sixth pass's views are committed (`708bc38`), and a pass passes
+  rebuilt only after a pass of the same flow has committed its views.
 - The done condition of the closure work, one uninterrupted `make signoff`
   from a fresh clone with an empty build folder ending in SIGNOFF PASS,
   is not met: the sixth pass is uninterrupted, but its ECO left the one
@@ -110,9 +113,8 @@ off): 24 passed; failed: routing, drc, lvs; open: electrical, rebuilt`.
 - The architecture asks for double-width clock trunks on M5 and M6, which
   the kit's width tables do not allow; the trunks have the minimum width and
   double spacing (doc/clock_tree.rst).
-- signoff/pending is empty for the sixth pass, which was to close every
-  item; the misses above stand here with their figures until a sign-off
-  run of the current flow has been read.
+- signoff/pending lists electrical and rebuilt with their figures from the
+  sixth pass.
 
 ## Building and testing
 
