@@ -87,8 +87,30 @@ to read those groups sooner. The groups read so far, from the make's run::
             majorca_spe/clk/capacitance (15.2940 against 14.8434), ...
 
 and lock, size, structure, bench, design, equiv, coverage, mutants, crossings and gatesim
-pass. The probe's lvs passed too (513 s). Drc and lvs thus pass on the database that the ECO
-kept before extraction, where the fifth pass's failed; the fix of aee86ef holds.
+pass. Later in the make's run::
+
+    PASS  placement    4 of 4 items passed, 1965 s
+    PASS  power        4 of 4 items passed, 2582 s
+    PASS  grid         7 of 7 items passed, 2764 s
+    FAIL  electrical   7 of 13 items passed, 3590 s
+    PASS  parasitics   3 of 3 items passed, 3592 s
+    PASS  slack        36 of 36 items passed, 3598 s
+    PASS  corners      11 of 11 items passed, 3600 s
+
+The probe ended at 05:52 with lvs (513 s), routing (3,912 s) and drc passing and
+electrical failing, and printed::
+
+    SIGNOFF FAIL majorca_spe (not signed off): 3 passed; failed: electrical; not run: ...
+            fail slew/func/SS: 1 pins over; worst mend_far_027748/Y 0.838 ns (at most 0.32)
+            fail slew/func/TT: 1 pins over; worst mend_far_027748/Y 0.5491 ns (at most 0.32)
+            fail slew/func/FF: 1 pins over; worst mend_far_027748/Y 0.3842 ns (at most 0.32)
+
+and the same three in the ``shift`` mode. Routing, drc and lvs thus pass on the database that
+the ECO kept before extraction, where the fifth pass's failed; the fix of aee86ef holds.
+The one slew pin is the output of the last buffer that the mend put on the tie-low net; the
+far loads of the fifth pass's 15 pins are all within the limit, and capacitance, fanout
+and the port buffers pass. Setup and hold pass at every corner in both modes (``slack``,
+36 of 36).
 
 Rebuilt fails on the three Liberty files alone: the abstract, both constraint files and the
 pin order equal the fifth pass's byte for byte. The ECO routes the whole design again in

@@ -31,8 +31,9 @@ fixes for the first two: the ECO keeps its database before extraction, and
 a mend gives the far loads of long routed nets a stronger driver or a
 buffer. Its flow repeated the fifth pass's figures to the detailed route,
 and its ECO ended after three rounds at +4.5 ps setup at SS and +7.9 ps
-hold at FF on its own extraction. In its sign-off run, drc, lvs and rtl
-pass on the database kept before extraction; electrical fails on one pin
+hold at FF on its own extraction. In its sign-off run, routing, drc, lvs,
+rtl and slack (setup and hold at every corner in both modes) pass on the
+database kept before extraction; electrical fails on one pin
 alone, the output of a buffer that the mend put on a tie-low net (838 ps
 at SS; the mend leaves tie cells' nets since `9e532ed`); rebuilt fails on
 the Liberty views, which follow the ECO's reroute, so the views committed
@@ -77,7 +78,7 @@ off): 24 passed; failed: routing, drc, lvs; open: electrical, rebuilt`.
 | hold buffers, SLVT share | under 10% of cell area, at most 32% of instances | 3.9% (7,805 cells, 796 um2); SLVT 12.0% | `scripts/cell_shares.tcl` |
 | scan shift through 16 chains | every chain's length and inversion | all 16 shift (1,270 or 1,271 flops, chain 15 86), on the routed netlist | `scripts/scan_shift.py` |
 | global-route overflow | none | none | runs/fifth_pass.rst |
-| detailed routing | no violation | fail: no open or short, but 54,264 rule markers (39,323 minimum area, 14,914 corner spacing) in the database written after extraction (see What is open) | `signoff run` (routing) |
+| detailed routing | no violation | fifth pass fail (54,264 rule markers in the database written after extraction); sixth pass: pass | `signoff run` (routing) |
 | DRC, LVS | clean | fifth pass fail (database written after extraction); sixth pass: pass, DRC on 143 of 714 windows | `signoff run` (drc, lvs) |
 | static IR drop | 3% per rail | 2.79% VDD, 2.86% VSS, at the register file | `signoff run` (ir) |
 | power | - | 161.3 mW on the workload (estimate; 116.4 mW of it the SRAMs' stated power) | `signoff run` (power) |
@@ -90,7 +91,7 @@ off): 24 passed; failed: routing, drc, lvs; open: electrical, rebuilt`.
   router's patches (43,197 V1 enclosure markers, 11 wires missing from the
   GDS, 54,264 router markers). The ECO keeps each round's database before
   extraction since `aee86ef`, and the sixth pass's drc (sampled windows)
-  and lvs pass. Its routing check had not been read when this was written.
+  and lvs pass, and so does its routing check.
 - electrical: 15 pins exceeded the 320 ps slew limit at SS in the fifth
   pass (worst 376 ps), the far loads of long nets. The ECO's mend
   (`b66d726`) cleared them in the sixth pass, whose sign-off run finds one
