@@ -120,10 +120,21 @@ pass with the same flow: ``rebuilt`` can pass only when the views committed befo
 come from an earlier pass of the same flow, which, at fixed thread counts, repeats to the
 figure. The sixth pass's views are committed after it (708bc38).
 
+Also passed later in the make's run: macros (15 of 15, 5,208 s) and ir (2 of 2, 5,430 s).
+The groups clocks, sdc, constrained, exceptions, antenna, goals and record, the verdict
+line, and the project's own checks after it (scan shift, clock table, cell shares, outline,
+four-state reset) had not been read when the session ended at about 07:00; the make's log
+and report stay in the build folder only.
+
+A DRC run on a second draw of windows (``--only drc --seed 2 -j 3``, own ``--out``) was
+started at 06:01 on the same GDS and had not ended either.
+
 Not in this pass
 ----------------
 
 - The mend's fixes for the tie-low net (9e532ed) and for wire-dominated nets (b28e621).
-- DRC on further seeds, which the closure work asks for on the final database of a pass
-  that ends in SIGNOFF PASS.
+- A pass whose committed views come from an earlier pass of the same flow, which
+  ``rebuilt`` needs.
+- DRC on further seeds on the final database of a pass that ends in SIGNOFF PASS, which the
+  closure work asks for; seed 2 on this pass's GDS did not end in the session.
 - The release run (``signoff run --release``).
