@@ -140,9 +140,9 @@ Python 3, and the ASAP7 platform of the OpenROAD flow in `$FLOW_HOME`.
 | `bash scripts/check_reset_x.sh` | four-state reset check in Icarus |
 | `make check-selftest` | each project check on a bad input that it must reject and a good one that it must pass |
 
-CI (`bash .ci/run`) passed at `4973d5f` from a fresh clone with an empty
-HOME: 8 steps, 0 failed, 34 minutes beside an ECO run. The commit that
-says so changes this paragraph only.
+CI (`bash .ci/run`) passed at `6648a0d` and at `5e9110d` from a fresh
+clone with an empty HOME: 8 steps, 0 failed, 26 minutes each. The later
+commits change documents, the committed Liberty views and the pending list.
 
 build/ is a work folder and is not committed; each stage reruns when the
 content of its inputs changes.
