@@ -120,14 +120,19 @@ pass with the same flow: ``rebuilt`` can pass only when the views committed befo
 come from an earlier pass of the same flow, which, at fixed thread counts, repeats to the
 figure. The sixth pass's views are committed after it (708bc38).
 
-Also passed later in the make's run: macros (15 of 15, 5,208 s) and ir (2 of 2, 5,430 s).
-The groups clocks, sdc, constrained, exceptions, antenna, goals and record, the verdict
-line, and the project's own checks after it (scan shift, clock table, cell shares, outline,
-four-state reset) had not been read when the session ended at about 07:00; the make's log
-and report stay in the build folder only.
+Also passed later in the make's run: macros (5,208 s), ir (5,430 s), clocks (16 of 16, 6,963
+s), sdc, routing (7,112 s) and goals (4 of 4). The run ended at about 06:44 and printed::
 
-A DRC run on a second draw of windows (``--only drc --seed 2 -j 3``, own ``--out``) was
-started at 06:01 on the same GDS and had not ended either.
+    SIGNOFF FAIL majorca_spe (not signed off): 27 passed; failed: electrical, rebuilt; not
+    applicable: frozen, antenna, levels, faults, record
+
+Its recorded figures (runs/signoff.csv): setup +4.5 ps and hold +2.7 ps, cell area 20,615.1
+um2, 129,798 synthesized cells on the ports netlist, wire 1.134 m, power 161.3 mW. The
+project's own checks after it had not been read when the session ended.
+
+A DRC run on a second draw of windows (``--only drc --seed 2 -j 3``, own ``--out``) on the
+same GDS passed (3 of 3 items, 2,600 s, 143 of 714 windows). It is not the further-seed
+record that the closure work asks for, which belongs to a pass that ends in SIGNOFF PASS.
 
 Not in this pass
 ----------------
@@ -136,5 +141,5 @@ Not in this pass
 - A pass whose committed views come from an earlier pass of the same flow, which
   ``rebuilt`` needs.
 - DRC on further seeds on the final database of a pass that ends in SIGNOFF PASS, which the
-  closure work asks for; seed 2 on this pass's GDS did not end in the session.
+  closure work asks for; seed 2 on this pass's GDS passed, seed 3 was not run.
 - The release run (``signoff run --release``).

@@ -37,9 +37,11 @@ database kept before extraction; electrical fails on one pin
 alone, the output of a buffer that the mend put on a tie-low net (838 ps
 at SS; the mend leaves tie cells' nets since `9e532ed`); rebuilt fails on
 the Liberty views, which follow the ECO's reroute, so the views committed
-before a pass must come from an earlier pass of the same flow. The run had
-not ended when this was written; the table below keeps the fifth pass's
-sign-off figures, with the sixth pass's where read.
+before a pass must come from an earlier pass of the same flow. The run printed
+`SIGNOFF FAIL majorca_spe (not signed off): 27 passed; failed: electrical,
+rebuilt`, with setup +4.5 ps and hold +2.7 ps (runs/signoff.csv); the
+table below keeps the fifth pass's other figures, with the sixth pass's
+where read.
 
 The picture shows the floorplan of the fifth pass: line buffers along the
 north edge, coefficient banks at the west and the two template-store
