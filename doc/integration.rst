@@ -6,8 +6,8 @@ The codec of the camera and video SoC carries two Majorca-SPE engines, one per
 Each is the same flat hard macro ``majorca_spe`` on ASAP7, with its own data
 ports, clocks, resets and scan ports. The two engines share only the register
 ring, which addresses a node by its hop count, so they are identical and need
-no strap. The views in views/ are those of the fifth pass (``make signoff`` at
-commit a46370d on the RTL of 9e8617c, run record Fifth pass). The block is
+no strap. The views in views/ are those of the seventh pass (``make signoff`` at
+commit a0bd79d on the RTL of 9e8617c, run record Seventh pass). The block is
 not signed off, and the checks that the release did not make are listed under
 What was not run. Figures that change from one pass to the next are kept in
 one table under Figures, with the run that made each, and the sections below
@@ -318,9 +318,10 @@ cut into vertical stripes of equal count, and chain 15 holds the flops of
 in the chains, and no chain ends on the first stage of a synchronizer.
 
 The scan flop has only QN, so each flop inverts what it shifts and a chain of
-odd length inverts from end to end. The chain file that the scan stitching of
-the fifth pass wrote (``scan_chains.txt`` beside its placed database, not
-committed) gives the lengths below, 19,138 flops in all.
+odd length inverts from end to end. The chain file that the scan stitching
+wrote at global placement (``scan_chains.txt`` beside that database, not
+committed; the seventh pass took it over from the sixth pass's build folder)
+gives the lengths below, 19,138 flops in all.
 
 =================  ============  ======  ===========
 chains             clock         flops   end to end
@@ -344,10 +345,10 @@ at sign-off, so the program should change it at least 5 ns ahead of the next
 clock edge.
 
 ``scripts/scan_shift.py`` shifted a random pattern through all 16 chains of the
-routed netlist of the fifth pass for 1,471 cycles (200 more than the longest
+final netlist of the seventh pass for 1,471 cycles (200 more than the longest
 chain), with ``scan_en`` at 1, both clocks pulsed together at 100 MHz and the
 resets and data inputs left undriven. It found every chain's length and
-inversion as the chain file gives them (run record Fourth pass, Own checks).
+inversion as the chain file gives them (run record Seventh pass, Own checks).
 
 Models
 ------
@@ -405,18 +406,21 @@ registers, not to every sink.
 What was not run
 ----------------
 
-The release is the fifth pass with its views (80cb0a5). The sign-off run
-ended ``SIGNOFF FAIL``, and the following were not made or did not pass.
+The views are those of the seventh pass. Its sign-off run ended ``SIGNOFF
+OPEN`` with every group passing but ``rebuilt``, and the following were not
+made or did not pass.
 
-* The design is not signed off. ``signoff/pending`` lists the open items.
-* Routing, drc and lvs fail on the fifth pass's final database and GDS,
-  because the ECO stage wrote the database after extraction had dropped the
-  router's patches. The layout of that pass is not for integration; the ECO
-  script's fix has not been through a pass.
-* Slew exceeds 320 ps at 15 pins at SS (worst 376 ps); TT and FF are clean.
-* The uninterrupted ``make signoff`` from a fresh clone that the release
-  needs has not been run.
-* The DRC deck ran on 143 of the die's 714 windows. The rest are unchecked.
+* The design is not signed off. The release run (``signoff run --release``)
+  and the closing run, one uninterrupted ``make signoff`` from a fresh clone
+  with an empty build folder, have not been made. The seventh pass took its
+  stages up to the detailed route from the sixth pass's build folder.
+* ``rebuilt`` compared the seventh pass's views with the sixth pass's and
+  found the Liberty files different (about 2,000 entries by 1 to 3%); the
+  abstract, both constraint files and the pin order were equal. The views
+  now committed are the seventh pass's and have not been compared with a
+  rebuild by another pass.
+* The DRC deck ran on 143 of the die's 714 windows in each of three draws
+  (the default, seeds 2 and 3), which may overlap. The rest are unchecked.
 * The antenna check reported not applicable, so no antenna check was made.
   ``frozen``, ``levels``, ``faults`` and ``record`` were not applicable either.
 * LVS checked that every pin and port extracted from the GDS is on its net
@@ -424,9 +428,7 @@ ended ``SIGNOFF FAIL``, and the following were not made or did not pass.
   the cells.
 * The clock trunks have the minimum width with double spacing. The
   architecture's double width is not legal on M5 and M6 in this kit.
-* The Liberty models cover the ``func`` mode only, were compared only with
-  their own rebuild (``rebuilt``), which the fifth pass ran against the
-  fourth pass's views.
+* The Liberty models cover the ``func`` mode only.
 * Power is the workload's at TT, and the drop rests on the estimated macro
   power. Neither was run at another corner or on the parent's grid.
 * The change of ``scan_en`` was not timed at sign-off, and no test patterns
@@ -438,35 +440,31 @@ ended ``SIGNOFF FAIL``, and the following were not made or did not pass.
 Figures
 -------
 
-Unless the row says otherwise, every figure is from the fifth pass,
-``make signoff SIGNOFF_ARGS=--record PASS_NAME="fifth pass"`` at commit
-a46370d on the RTL of 9e8617c (run record Fifth pass, runs/signoff.csv). The
-clock table is views/clock_table.rst, written by ``make clock-table`` on that
-pass's final database with the views' SPEF. Every timing and power figure
-rests on the typical-only SRAM views and is an estimate. That pass's final
-database fails routing, drc and lvs (run record Fifth pass), so its layout
-is not for integration; the timing figures stand for the placement and
-tree that a pass with the ECO fix routes again. The next pass replaces this
-table.
+Unless the row says otherwise, every figure is from the seventh pass,
+``make signoff SIGNOFF_ARGS=--record PASS_NAME="seventh pass"`` at commit
+a0bd79d on the RTL of 9e8617c (run record Seventh pass, runs/signoff.csv).
+The clock table is views/clock_table.rst, written by ``make clock-table`` on
+that pass's final database with the views' SPEF. Every timing and power
+figure rests on the typical-only SRAM views and is an estimate.
 
 ==========================================  ================  ================  ================  ====================
 figure                                      SS                TT                FF                source
 ==========================================  ================  ================  ================  ====================
-``clk`` insertion, flops, min / max         229 / 303 ps      -                 148 / 206 ps      clock table
+``clk`` insertion, flops, min / max         229 / 304 ps      -                 148 / 207 ps      clock table
 ``clk`` insertion, medians of flop groups   263 to 284 ps     -                 173 to 193 ps     clock table
-``clk`` insertion, SRAM pins, min / max     257 / 298 ps      -                 170 / 206 ps      clock table
-``clk`` skew over all sinks                 74 ps             -                 58 ps             clock table
-SRAM pins ahead of the flop mean            17 ps             -                 9 ps              clock table
+``clk`` insertion, SRAM pins, min / max     256 / 299 ps      -                 170 / 207 ps      clock table
+``clk`` skew over all sinks                 75 ps             -                 59 ps             clock table
+SRAM pins ahead of the flop mean            17 ps             -                 10 ps             clock table
 ``ring_clk`` insertion, min / max           93 / 116 ps       -                 60 / 80 ps        clock table
-``ring_clk`` skew                           23 ps             -                 20 ps             clock table
-``clk`` clock-tree arcs, min / max          185.0 / 266.5 ps  147.0 / 213.4 ps  126.6 / 187.8 ps  Liberty files, rise
-``ring_clk`` clock-tree arcs, min / max     64.1 / 90.0 ps    52.6 / 75.3 ps    46.6 / 67.8 ps    Liberty files, rise
-port skew                                   21 ps             21 ps             23 ps             ``clocks``
-clock slew                                  -                 36 ps             -                 ``clocks``
-setup slack, ``func``                       +6.0 ps           +143.3 ps         +202.8 ps         ``slack``
+``ring_clk`` skew                           23 ps             -                 21 ps             clock table
+``clk`` clock-tree arcs, min / max          185.2 / 267.3 ps  147.2 / 213.5 ps  126.8 / 188.1 ps  Liberty files, rise
+``ring_clk`` clock-tree arcs, min / max     63.9 / 90.2 ps    52.5 / 75.6 ps    46.5 / 68.2 ps    Liberty files, rise
+port skew                                   22 ps             22 ps             23 ps             ``clocks``
+clock slew                                  -                 38 ps             -                 ``clocks``
+setup slack, ``func``                       +3.0 ps           +143.6 ps         +202.0 ps         ``slack``
 setup slack, ``shift``                      +6.44 ns          +6.61 ns          +6.70 ns          ``slack``
-hold slack, both modes                      +16.6 ps          +9.6 ps           +2.7 ps           ``slack``
-pins over the 320 ps slew limit             15, worst 376 ps  0                 0                 ``electrical``
+hold slack, both modes                      +13.4 ps          +11.0 ps          +3.0 ps           ``slack``
+pins over the 320 ps slew limit             0, worst 276 ps   0, worst 252 ps   0, worst 254 ps   ``electrical``
 ==========================================  ================  ================  ================  ====================
 
 The clock table gave the same figures in ``func`` and ``shift``.
@@ -478,7 +476,7 @@ static IR drop                     2.79% on VDD, 2.86% on VSS (20.0 mV on VSS), 
                                    register file ``u_fetch.u_left.u_macro``
 power                              161.3 mW on the workload at TT                       ``power``
 die and core                       68,227.6 um2, core 66,994.6 um2                      runs/signoff.csv
-cell area                          20,613.2 um2                                         runs/signoff.csv
-routed cells                       151,602, 20,877 um2 with taps, 53.8% utilization     ``scripts/outline.tcl``
+cell area                          20,612.9 um2                                         runs/signoff.csv
+placed cells                       142,534, 53.8% utilization                           ``placement``, ``scripts/outline.tcl``
 synthesized cells                  129,798 (129,813 in the synthesis report)            runs/signoff.csv
 =================================  ===================================================  ============================

@@ -9,115 +9,82 @@ least-cost signs to the entropy stage. It is one flat hard macro on ASAP7 at
 1.0 GHz with 15 SRAM macros, delivered to chip integration as GDS, LEF,
 Liberty, SDC, netlist and pin order.
 
-![floorplan of the fifth pass: macros by role, standard-cell density and the M8/M9 supply straps](runs/floorplan.png)
+![floorplan of the seventh pass: macros by role, standard-cell density and the M8/M9 supply straps](runs/floorplan.png)
 
-The design is **not signed off**. The RTL is frozen at commit `9e8617c`,
-and its reference model and testbench pass with mutants, coverage and the
-self-test of the project's checks in CI. The fifth pass, the first on that
-RTL and with the clock tree that hangs the clock gates on the register
-tree, met setup and hold at SS, TT and FF in both modes on the sign-off
-extraction (+6.0 ps setup at SS, +2.7 ps hold at FF), and its rtl,
-equivalence, bench, gate-level and grid checks pass. It is not signed off
-for three reasons: 15 far load pins of long nets exceed the slew limit at
-SS, its final database and GDS fail routing, drc and lvs because the ECO stage
-wrote that database after extraction had reordered the wires, and the
-committed views were those of the fourth pass when it ran. The clock table
-meets its limits on extracted wires in both modes (303 ps insertion, 74 ps
-skew at SS).
+The design is **not signed off**. The RTL is frozen at commit `9e8617c`.
+The seventh pass (runs/seventh_pass.rst), `make signoff
+SIGNOFF_ARGS=--record PASS_NAME="seventh pass"` at commit `a0bd79d`, ended
 
-The sixth pass (runs/sixth_pass.rst), one uninterrupted `make signoff`
-from a fresh clone of `6648a0d` with an empty build folder, carries the
-fixes for the first two: the ECO keeps its database before extraction, and
-a mend gives the far loads of long routed nets a stronger driver or a
-buffer. Its flow repeated the fifth pass's figures to the detailed route,
-and its ECO ended after three rounds at +4.5 ps setup at SS and +7.9 ps
-hold at FF on its own extraction. In its sign-off run, routing, drc, lvs,
-rtl and slack (setup and hold at every corner in both modes) pass on the
-database kept before extraction; electrical fails on one pin
-alone, the output of a buffer that the mend put on a tie-low net (838 ps
-at SS; the mend leaves tie cells' nets since `9e532ed`); rebuilt fails on
-the Liberty views, which follow the ECO's reroute, so the views committed
-before a pass must come from an earlier pass of the same flow. The run printed
-`SIGNOFF FAIL majorca_spe (not signed off): 27 passed; failed: electrical,
-rebuilt`, with setup +4.5 ps and hold +2.7 ps (runs/signoff.csv); the
-table below keeps the fifth pass's other figures, with the sixth pass's
-where read.
+    SIGNOFF OPEN majorca_spe (not signed off): 28 passed; open: rebuilt;
+    not applicable: frozen, antenna, levels, faults, record
 
-The picture shows the floorplan of the fifth pass: line buffers along the
+Every sign-off group passes but `rebuilt`, which compared that pass's views
+with the sixth pass's, then committed; the project's own checks (scan
+shift, clock table, cell shares, outline, four-state reset) passed in the
+same make. The seventh pass's views are now the committed ones (`c229741`),
+so a pass of the same flow compares its rebuilt views with views of its own
+flow. The seventh pass is not the closing run: its stages up to the
+detailed route were taken from the sixth pass's build folder (the same
+inputs), not built from a fresh clone with an empty build folder. That run,
+the release run and the further DRC draws on its GDS are open.
+
+The picture shows the floorplan of the seventh pass: line buffers along the
 north edge, coefficient banks at the west and the two template-store
 columns facing each other across the 45 um channel.
 
 ## Targets and results
 
-Flow and sign-off figures are from the fifth pass, `make signoff
-SIGNOFF_ARGS=--record PASS_NAME="fifth pass"` at commit `a46370d`
-(runs/fifth_pass.rst, runs/signoff.csv). Its layout stages ran with the
-flow of `0ff55d0` (the same inputs as `a46370d` up to the final stage) in one build folder,
-started from a fresh clone of `db81c06` with an empty build folder; the
-ECO stage was started again once after the machine's out-of-memory killer
-stopped it. Timing figures rest on the fake SRAMs' typical-only views and
-are estimates. The sign-off run printed `SIGNOFF FAIL majorca_spe (not signed
-off): 24 passed; failed: routing, drc, lvs; open: electrical, rebuilt`.
+Figures are from the seventh pass at commit `a0bd79d` (runs/seventh_pass.rst,
+runs/signoff.csv) unless the row names another run. Timing and power rest on
+the fake SRAMs' typical-only views and are estimates.
 
 | target | limit | result | source |
 |---|---|---|---|
-| block interval, sustained 8x8 blocks, eight candidates | at most 72 cycles | 44 cycles | bench `workload` |
-| sign latency after an 8x8 block's last coefficient beat | at most 144 cycles | 131 cycles | bench `workload` |
-| 8x8 latency behind sparse and full 32x32 blocks | at most 144 cycles | met (144 in the worst case) | bench `latency` |
-| cycles per sample, worst uniform 4:2:0 partition | at most 1.25 | 1.22 | bench `workload` |
+| block interval, sustained 8x8 blocks, eight candidates | at most 72 cycles | 44 cycles | `signoff run` (bench, goals) |
+| sign latency after an 8x8 block's last coefficient beat | at most 144 cycles | 131 cycles | `signoff run` (bench, goals) |
+| 8x8 latency behind sparse and full 32x32 blocks | at most 144 cycles | met (144 in the worst case) | `signoff run` (bench `latency`) |
+| cycles per sample, worst uniform 4:2:0 partition | at most 1.25 | 1.22 | `signoff run` (bench, goals) |
 | bench, gate-level simulation, equivalence, rtl | all pass | pass | `signoff run` (bench, gatesim, equiv, rtl) |
-| four-state reset check | no unknown control output after reset | passes (CI at `80cb0a5`) | `scripts/check_reset_x.sh` |
+| four-state reset check | no unknown control output after reset | pass | `scripts/check_reset_x.sh` |
 | mutants caught | 26 of 30, 14 of 20 control | pass | `signoff run` (mutants) |
 | coverage | 90% lines and branches | pass | `signoff run` (coverage) |
-| synthesized cells | at most 144,000 (estimate about 48,000) | 129,813 (17,405 um2) | build/flow/synth/stat.txt, runs/cell_count.rst |
-| clock, placed | 1.0 GHz at SS, within 50 ps | -1.8 ps (met) | runs/fifth_pass.rst |
-| setup, extracted, both modes | 1.0 GHz at SS, TT and FF | met: +6.0 ps at SS, +143.3 ps at TT, +202.8 ps at FF in `func`; `shift` +6.44 ns | `signoff run` (slack) |
-| hold, extracted, both modes | no negative slack | met: +2.7 ps at FF, +9.6 ps at TT, +16.6 ps at SS | `signoff run` (slack) |
-| slew | 320 ps | fifth pass: 15 pins over at SS (worst 376 ps); sixth pass: 1 pin over at each corner (838 ps at SS), a buffer that the ECO put on a tie-low net | `signoff run` (electrical) |
+| synthesized cells | at most 144,000 (estimate about 48,000) | 129,798 on the ports netlist (17,405 um2) | `signoff run` (size), runs/cell_count.rst |
+| setup, extracted, both modes | 1.0 GHz at SS, TT and FF | met: +3.0 ps at SS, +143.6 ps at TT, +202.0 ps at FF in `func`; `shift` +6.44 ns | `signoff run` (slack) |
+| hold, extracted, both modes | no negative slack | met: +3.0 ps at FF, +11.0 ps at TT, +13.4 ps at SS | `signoff run` (slack) |
+| slew, capacitance | 320 ps, 23.0 fF | met: worst 276 ps and 13.5 fF at SS, 254 ps and 15.5 fF at FF | `signoff run` (electrical) |
 | port buffers | a buffer at each switching port | pass | `signoff run` (electrical) |
-| clock slew, port skew | 60 ps at TT, 50 ps | 36 ps; 21 ps at SS, 21 at TT, 23 at FF | `signoff run` (clocks) |
-| insertion delay, skew | 350 ps, 80 ps, SS and FF, both modes | met on extracted wires in both modes: insertion up to 303 ps at SS (u_hyp), skew 74 ps at SS and 58 ps at FF, SRAMs 17 ps early | `make clock-table` (views/clock_table.rst) |
-| hold buffers, SLVT share | under 10% of cell area, at most 32% of instances | 3.9% (7,805 cells, 796 um2); SLVT 12.0% | `scripts/cell_shares.tcl` |
-| scan shift through 16 chains | every chain's length and inversion | all 16 shift (1,270 or 1,271 flops, chain 15 86), on the routed netlist | `scripts/scan_shift.py` |
-| global-route overflow | none | none | runs/fifth_pass.rst |
-| detailed routing | no violation | fifth pass fail (54,264 rule markers in the database written after extraction); sixth pass: pass | `signoff run` (routing) |
-| DRC, LVS | clean | fifth pass fail (database written after extraction); sixth pass: pass, DRC on 143 of 714 windows | `signoff run` (drc, lvs) |
+| clock slew, port skew | 60 ps at TT, 50 ps | 37.9 ps; 21.5 ps at SS, 21.6 at TT, 22.9 at FF | `signoff run` (clocks) |
+| insertion delay, skew | 350 ps, 80 ps, SS and FF, both modes | met on extracted wires in both modes: insertion up to 303.8 ps at SS (u_hyp), skew 75.0 ps at SS and 58.5 ps at FF, SRAMs 17.3 ps early | `make clock-table` (views/clock_table.rst) |
+| hold buffers, SLVT share | under 10% of cell area, at most 32% of instances | 3.9% (7,805 cells, 795.8 um2); SLVT 12.0% | `scripts/cell_shares.tcl` |
+| scan shift through 16 chains | every chain's length and inversion | all 16 shift (1,270 or 1,271 flops, chain 15 86), on the final netlist | `scripts/scan_shift.py` |
+| global-route overflow | none | none (sixth pass's global route, the same stage) | runs/sixth_pass.rst |
+| detailed routing | no violation | 0 violations, 0 opens, 0 shorts | `signoff run` (routing) |
+| DRC, LVS | clean | pass; DRC on 143 of 714 windows in each of three draws (default, seeds 2 and 3) | `signoff run` (drc, lvs) |
 | static IR drop | 3% per rail | 2.79% VDD, 2.86% VSS, at the register file | `signoff run` (ir) |
-| power | - | 161.3 mW on the workload (estimate; 116.4 mW of it the SRAMs' stated power) | `signoff run` (power) |
-| outline | at most 68,228 um2, 1.6:1 at 54% utilization | 330.4 x 206.5 um (68,227.6 um2); routed at 53.8%, 1.600:1; goal met | `scripts/outline.tcl`, `signoff run` (goals) |
+| power | - | 161.3 mW on the workload at TT (estimate; 116.4 mW of it the SRAMs' stated power) | `signoff run` (power) |
+| outline | at most 68,228 um2, 1.6:1 at 54% utilization | 330.4 x 206.5 um (68,227.6 um2); 53.8%, 1.600:1; goal met | `scripts/outline.tcl`, `signoff run` (goals) |
+| hand-off views rebuilt equal | committed views equal a rebuild | open: the seventh pass compared against the sixth pass's views; its own are committed since `c229741` | `signoff run` (rebuilt) |
 
 ## What is open
 
-- drc and lvs failed on the fifth pass's final database and GDS, which the
-  ECO stage wrote after extraction had reordered the wires and dropped the
-  router's patches (43,197 V1 enclosure markers, 11 wires missing from the
-  GDS, 54,264 router markers). The ECO keeps each round's database before
-  extraction since `aee86ef`, and the sixth pass's drc (sampled windows)
-  and lvs pass, and so does its routing check.
-- electrical: 15 pins exceeded the 320 ps slew limit at SS in the fifth
-  pass (worst 376 ps), the far loads of long nets. The ECO's mend
-  (`b66d726`) cleared them in the sixth pass, whose sign-off run finds one
-  pin over at each corner: the output of the buffer that the mend put on
-  the tie-low net of 68 SRAM pins (838 ps at SS, 549 at TT, 384 at FF).
-  The mend now leaves tie cells' nets (`9e532ed`) and splits a
-  wire-dominated net with a buffer instead of resizing its driver
-  (`b28e621`); neither has been through a pass.
-- rebuilt: the Liberty views differ by 1 to 3% in about 2,200 entries
-  from one pass to the next whenever the ECO changes, because it routes the
-  whole design again; the abstract, constraints and pin order stay equal.
-  The sixth pass's views are committed (`708bc38`), and a pass passes
-  rebuilt only after a pass of the same flow has committed its views.
-- The done condition of the closure work, one uninterrupted `make signoff`
-  from a fresh clone with an empty build folder ending in SIGNOFF PASS,
-  is not met: the sixth pass is uninterrupted, but its ECO left the one
-  slew pin above. DRC has been judged only on the default draw of
-  windows; the two further seeds wait for that pass.
+- The closing run: one uninterrupted `make signoff SIGNOFF_ARGS=--record`
+  from a fresh clone with an empty build folder ending in SIGNOFF PASS, with
+  the two further DRC draws on its GDS, has not been made. A full pass takes
+  about seven hours (runs/sixth_pass.rst, runs/seventh_pass.rst).
+- rebuilt: the Liberty views follow the ECO's reroute of the whole design,
+  so they equal only the views of a pass of the same flow. The committed
+  views are the seventh pass's, whose flow is the current one; the flow
+  repeats its figures exactly at fixed thread counts, so a pass from a fresh
+  clone is expected to rebuild them equal, which no run has shown yet.
+  signoff/pending is removed, so that such a pass gives its own verdict
+  with nothing listed as open.
 - Release 1.0 (the release run, `signoff run --release`) has not been run.
+- The thin margins that the seventh pass met: setup +3.0 ps at SS, hold
+  +3.0 ps at FF, VSS drop 2.86% of 3%, skew 75 of 80 ps; the stage and
+  setting that holds each are in runs/seventh_pass.rst.
 - The architecture asks for double-width clock trunks on M5 and M6, which
   the kit's width tables do not allow; the trunks have the minimum width and
   double spacing (doc/clock_tree.rst).
-- signoff/pending lists electrical and rebuilt with their figures from the
-  sixth pass.
 
 ## Building and testing
 
@@ -142,9 +109,9 @@ Python 3, and the ASAP7 platform of the OpenROAD flow in `$FLOW_HOME`.
 | `bash scripts/check_reset_x.sh` | four-state reset check in Icarus |
 | `make check-selftest` | each project check on a bad input that it must reject and a good one that it must pass |
 
-CI (`bash .ci/run`) passed at `6648a0d` and at `5e9110d` from a fresh
-clone with an empty HOME: 8 steps, 0 failed, 26 minutes each. The later
-commits change documents, the committed Liberty views and the pending list.
+CI (`bash .ci/run`) passed at `a0bd79d` from a fresh clone with an empty
+HOME: 8 steps, 0 failed, 26 minutes. The later commits change documents,
+the committed views, the layout picture and the pending list.
 
 build/ is a work folder and is not committed; each stage reruns when the
 content of its inputs changes.
