@@ -36,7 +36,7 @@ FINAL_DB := $(FLOW_BUILD)/final/$(TOP).odb
 FINAL_GDS := $(FLOW_BUILD)/final/$(TOP).gds
 VIEWS_DIR := $(FLOW_BUILD)/views
 TT_VIEWS := $(addprefix $(VIEWS_DIR)/$(TOP),_tt.lib .lef _func.sdc .v .spef .pins)
-VIEWS := $(TT_VIEWS) $(addprefix $(VIEWS_DIR)/$(TOP),_ss.lib _ff.lib _shift.sdc _ss.spef _ff.spef .gds)
+VIEWS := $(TT_VIEWS) $(addprefix $(VIEWS_DIR)/$(TOP),_ss.lib _ff.lib _shift.sdc _ss.spef _ff.spef .gds .v.gz)
 
 # global placement with the timer; CI turns it off
 GPLACE_TIMING_DRIVEN ?= 1
@@ -230,6 +230,11 @@ $(VIEWS_DIR)/$(TOP)_shift.sdc: $(VIEWS_DIR)/inputs.sha
 # ASAP7 has one extraction model, so the slow and fast SPEF are links to the one extraction
 $(VIEWS_DIR)/$(TOP)_ss.spef $(VIEWS_DIR)/$(TOP)_ff.spef: $(VIEWS_DIR)/$(TOP).spef
 	ln -f $< $@
+
+# the netlist, compressed without name or date so that a rebuild gives the same bytes; this
+# copy is committed in views/
+$(VIEWS_DIR)/$(TOP).v.gz: $(VIEWS_DIR)/$(TOP).v
+	gzip -n -9 -c $< > $@
 
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	mkdir -p $(@D)

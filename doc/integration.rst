@@ -20,13 +20,16 @@ abstract                      ``views/majorca_spe.lef``           outline, signa
                                                                   pins on M9, obstructions
 timing models                 ``views/majorca_spe_ss.lib``,       one cell at SS, TT and FF, ``func`` mode
                               ``_tt.lib``, ``_ff.lib``            (Models)
-constraints                   ``views/majorca_spe.sdc``           ``func`` mode as the views step read it,
-                                                                  written back by OpenSTA
+constraints                   ``views/majorca_spe_func.sdc``,     ``func`` and ``shift`` modes as the views
+                              ``views/majorca_spe_shift.sdc``     step read them, written back by OpenSTA,
+                                                                  without the port drivers
 pin order                     ``views/majorca_spe.pins``          edge, layer, centre and port of every
                                                                   signal pin
-constraints, both modes       ``constraints/majorca_spe.sdc``     the source of the above, ``func`` and
+constraints, source           ``constraints/majorca_spe.sdc``     the source of the above, ``func`` and
                                                                   ``shift``
-netlist, SPEF, GDS            ``build/flow/views``,               built by ``make views`` and ``make
+netlist                       ``views/majorca_spe.v.gz``          gate-level netlist, no fill or tap cells,
+                                                                  ``gzip -n``
+SPEF, GDS                     ``build/flow/views``,               built by ``make views`` and ``make
                               ``build/flow/final``                signoff``, not committed for their size
 ============================  ==================================  ==========================================
 

@@ -80,8 +80,8 @@ names = ["nbr_data[154]", "nbr_data[155]", "nbr_data[156]", "nbr_data[157]", "nb
 reason = "upper bits of sample s2 of column 3 in a neighbor write, which the interface defines as ignored"
 
 # hand-off views: the committed copies equal the ones that make views builds from the final
-# database (flow/views.tcl, one corner a session); the netlist, SPEF and GDS are built, not
-# committed
+# database (flow/views.tcl, one corner a session); the netlist is committed compressed, and
+# the SPEF and GDS are built, not committed
 [[rebuilt]]
 committed = "views/majorca_spe.lef"
 built = "build/flow/views/majorca_spe.lef"
@@ -101,3 +101,7 @@ built = "build/flow/views/majorca_spe_shift.sdc"
 [[rebuilt]]
 committed = "views/majorca_spe.pins"
 built = "build/flow/views/majorca_spe.pins"
+
+[[rebuilt]]
+committed = "views/majorca_spe.v.gz"
+built = "build/flow/views/majorca_spe.v.gz"

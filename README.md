@@ -103,7 +103,7 @@ Python 3, and the ASAP7 platform of the OpenROAD flow in `$FLOW_HOME`.
 | `make route` | detailed routing to iteration `ROUTE_END_ITER` (24), started only above the slack floors `ROUTE_SETUP_FLOOR_PS` and `ROUTE_HOLD_FLOOR_PS` |
 | `make eco` | far-load mend, slew, setup and hold repair on extracted parasitics of the routed wires, then a detailed route of the whole design along the kept guides, up to three rounds while a slew or capacitance miss is left; `ROUTE_ECO=0` leaves it out of the final database |
 | `make signoff` | the whole flow to GDS and the hand-off views, then the full sign-off run (`SIGNOFF_ARGS=--record` to record its figures) and the project's own checks |
-| `make views` | hand-off views in build/flow/views: LEF, Liberty at SS, TT and FF (a session each), SDC of both modes, netlist, SPEF, pin order and a link to the GDS; the small ones are committed in views/ (views/README.rst) |
+| `make views` | hand-off views in build/flow/views: LEF, Liberty at SS, TT and FF (a session each), SDC of both modes, netlist (also gzipped), SPEF, pin order and a link to the GDS; the small ones and the gzipped netlist are committed in views/ (views/README.rst) |
 | `make clock-table` | insertion delay and skew per sink group at SS and FF in both modes on the views' extracted wires; writes views/clock_table.rst (`PASS_NAME` names the pass) and fails on a missed limit |
 | `make picture` | the floorplan picture (scripts/floorplan_picture.py) from the final DEF: macros by role, cell density, M8/M9 straps |
 | `bash scripts/check_reset_x.sh` | four-state reset check in Icarus |
