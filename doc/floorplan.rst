@@ -13,13 +13,13 @@ the rules below hold for any size.
 
 The picture below is drawn by ``make picture``
 (``scripts/floorplan_picture.py``) from the DEF of the final database of the
-fifth pass (run record Fifth pass),
+seventh pass (run record Seventh pass),
 and shows the macros by role with their pin edges in dark grey, the standard
 cells shaded by density and the M8 and M9 supply straps, without signal
 routing.
 
 .. image:: ../runs/floorplan.png
-   :alt: floorplan of the fourth pass with the macros named by role
+   :alt: floorplan of the seventh pass with the macros named by role
 
 Outline
 -------
