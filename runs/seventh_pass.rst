@@ -145,6 +145,32 @@ port skew, clk    23 of 50 ps  port registers on balanced leaves of the tree (fl
 slew, SS          276 of 320   the ECO's far-load mend at 272 ps and the electrical repair's 20% margin (flow/eco.tcl)
 ================  ===========  ==============================================================================================
 
+Release bars, trial on this build
+---------------------------------
+
+With the checkout moved to 621c66d (this pass's views committed, signoff/pending removed; the
+flow's inputs unchanged), ``signoff run signoff/majorca_spe.toml --release -j 8 --out
+build/signoff/release_trial`` ran on this pass's build folder from about 11:41 to 13:15
+(5,782 s) and printed::
+
+    SIGNOFF PASS majorca_spe: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``rebuilt`` passed (7 of 7) on the committed views, and ``record`` (18 of 18) on
+runs/signoff.csv. This is a trial of the release bars, not the release: the build is not
+from a fresh clone with an empty build folder, and its stages up to the detailed route are
+the sixth pass's. Later, ``rebuilt`` passed with the gzipped netlist added (8 of 8,
+``--only rebuilt``), and failed on a changed copy of it.
+
+Repeat of the ECO
+-----------------
+
+To see whether the ECO repeats, ``make views`` ran at c229741 in a third build folder holding
+the sixth pass's stages up to the detailed route. Round 1's database before its reroute
+(``pre_route_1.odb``) was byte for byte this pass's, and so was the mend's list; the SPEF
+differed only in its date line. The run was then stopped by the machine's out-of-memory
+killer in round 1's reroute (27.8 GB), beside the release trial, so the rebuilt views were
+not compared. Whether the reroute and the views repeat is shown only by the closing pass.
+
 Not in this pass
 ----------------
 
@@ -153,4 +179,6 @@ Not in this pass
   build folder, and its verdict is OPEN on ``rebuilt``.
 - ``rebuilt`` on views from an earlier pass of the same flow: the committed views are now
   this pass's (c229741), and a pass of the same flow from a fresh clone compares against them.
-- The release run (``signoff run --release``).
+- The release run (``signoff run --release``) on a fresh-clone build; the trial above ran
+  on this pass's build.
+- CI at the commits after a0bd79d: a run at 7f69d2d was started at the end of the session.

@@ -28,6 +28,12 @@ detailed route were taken from the sixth pass's build folder (the same
 inputs), not built from a fresh clone with an empty build folder. That run,
 the release run and the further DRC draws on its GDS are open.
 
+A trial of the release bars on the seventh pass's build, with the checkout at
+`621c66d` (its own views committed, nothing pending), printed `SIGNOFF PASS
+majorca_spe: 30 passed; not applicable: frozen, antenna, levels, faults`,
+`rebuilt` and `record` included (runs/seventh_pass.rst). It is not the
+release, since that build is not from a fresh clone.
+
 The picture shows the floorplan of the seventh pass: line buffers along the
 north edge, coefficient banks at the west and the two template-store
 columns facing each other across the 45 um channel.
@@ -75,7 +81,9 @@ the fake SRAMs' typical-only views and are estimates.
   so they equal only the views of a pass of the same flow. The committed
   views are the seventh pass's, whose flow is the current one; the flow
   repeats its figures exactly at fixed thread counts, so a pass from a fresh
-  clone is expected to rebuild them equal, which no run has shown yet.
+  clone is expected to rebuild them equal, which no run has shown yet: a
+  repeat of the ECO matched to its first reroute and was then stopped by
+  the out-of-memory killer.
   signoff/pending is removed, so that such a pass gives its own verdict
   with nothing listed as open.
 - Release 1.0 (the release run, `signoff run --release`) has not been run.
@@ -111,7 +119,9 @@ Python 3, and the ASAP7 platform of the OpenROAD flow in `$FLOW_HOME`.
 
 CI (`bash .ci/run`) passed at `a0bd79d` from a fresh clone with an empty
 HOME: 8 steps, 0 failed, 26 minutes. The later commits change documents,
-the committed views, the layout picture and the pending list.
+the committed views, the layout picture, the pending list, the gzipped
+netlist view and its rebuilt entry; a CI run at `7f69d2d` had not ended
+when these figures were written.
 
 build/ is a work folder and is not committed; each stage reruns when the
 content of its inputs changes.
