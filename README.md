@@ -120,8 +120,8 @@ Python 3, and the ASAP7 platform of the OpenROAD flow in `$FLOW_HOME`.
 CI (`bash .ci/run`) passed at `a0bd79d` from a fresh clone with an empty
 HOME: 8 steps, 0 failed, 26 minutes. The later commits change documents,
 the committed views, the layout picture, the pending list, the gzipped
-netlist view and its rebuilt entry; a CI run at `7f69d2d` had not ended
-when these figures were written.
+netlist view and its rebuilt entry. CI passed at `7f69d2d` too (8 steps,
+0 failed, 26 minutes); the later commits change documents only.
 
 build/ is a work folder and is not committed; each stage reruns when the
 content of its inputs changes.
