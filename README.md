@@ -75,8 +75,11 @@ the fake SRAMs' typical-only views and are estimates.
 
 - The closing run: one uninterrupted `make signoff SIGNOFF_ARGS=--record`
   from a fresh clone with an empty build folder ending in SIGNOFF PASS, with
-  the two further DRC draws on its GDS, has not been made. A full pass takes
-  about seven hours (runs/sixth_pass.rst, runs/seventh_pass.rst).
+  the two further DRC draws on its GDS. The closing pass (runs/closing_pass.rst),
+  a fresh clone of `223a706` with an empty build folder, repeated the seventh
+  pass byte for byte through the ECO and the final database, and its views equal
+  the committed ones; its sign-off run, the DRC draws and the release run were
+  still running when this was written, so its verdict is not in.
 - rebuilt: the Liberty views follow the ECO's reroute of the whole design,
   so they equal only the views of a pass of the same flow. The committed
   views are the seventh pass's, whose flow is the current one; the flow
@@ -121,7 +124,8 @@ CI (`bash .ci/run`) passed at `a0bd79d` from a fresh clone with an empty
 HOME: 8 steps, 0 failed, 26 minutes. The later commits change documents,
 the committed views, the layout picture, the pending list, the gzipped
 netlist view and its rebuilt entry. CI passed at `7f69d2d` too (8 steps,
-0 failed, 26 minutes); the later commits change documents only.
+0 failed, 26 minutes), and at `223a706` (8 steps, 0 failed, 31 minutes);
+the later commits change documents only.
 
 build/ is a work folder and is not committed; each stage reruns when the
 content of its inputs changes.
