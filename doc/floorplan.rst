@@ -13,7 +13,7 @@ the rules below hold for any size.
 
 The picture below is drawn by ``make picture``
 (``scripts/floorplan_picture.py``) from the DEF of the final database of the
-seventh pass (run record Seventh pass),
+seventh pass (run record Seventh pass), byte for byte the closing pass's DEF,
 and shows the macros by role with their pin edges in dark grey, the standard
 cells shaded by density and the M8 and M9 supply straps, without signal
 routing.

@@ -7,8 +7,10 @@ Each is the same flat hard macro ``majorca_spe`` on ASAP7, with its own data
 ports, clocks, resets and scan ports. The two engines share only the register
 ring, which addresses a node by its hop count, so they are identical and need
 no strap. The views in views/ are those of the seventh pass (``make signoff`` at
-commit a0bd79d on the RTL of 9e8617c, run record Seventh pass). The block is
-not signed off, and the checks that the release did not make are listed under
+commit a0bd79d on the RTL of 9e8617c, run record Seventh pass), which the closing
+pass (``make signoff`` from a fresh clone of 223a706, run record Closing pass)
+rebuilt byte for byte. The closing pass's sign-off run printed SIGNOFF PASS; the
+release run has not finished, and the checks that were not made are listed under
 What was not run. Figures that change from one pass to the next are kept in
 one table under Figures, with the run that made each, and the sections below
 refer to it.
@@ -323,7 +325,7 @@ in the chains, and no chain ends on the first stage of a synchronizer.
 The scan flop has only QN, so each flop inverts what it shifts and a chain of
 odd length inverts from end to end. The chain file that the scan stitching
 wrote at global placement (``scan_chains.txt`` beside that database, not
-committed; the seventh pass took it over from the sixth pass's build folder)
+committed; the closing pass wrote it again from its own placement)
 gives the lengths below, 19,138 flops in all.
 
 =================  ============  ======  ===========
@@ -348,10 +350,10 @@ at sign-off, so the program should change it at least 5 ns ahead of the next
 clock edge.
 
 ``scripts/scan_shift.py`` shifted a random pattern through all 16 chains of the
-final netlist of the seventh pass for 1,471 cycles (200 more than the longest
+final netlist of the closing pass for 1,471 cycles (200 more than the longest
 chain), with ``scan_en`` at 1, both clocks pulsed together at 100 MHz and the
 resets and data inputs left undriven. It found every chain's length and
-inversion as the chain file gives them (run record Seventh pass, Own checks).
+inversion as the chain file gives them (run record Closing pass, Own checks).
 
 Models
 ------
@@ -409,21 +411,15 @@ registers, not to every sink.
 What was not run
 ----------------
 
-The views are those of the seventh pass. Its sign-off run ended ``SIGNOFF
-OPEN`` with every group passing but ``rebuilt``, and the following were not
-made or did not pass.
+The views are those of the seventh pass, rebuilt equal by the closing pass, whose
+sign-off run printed ``SIGNOFF PASS majorca_spe: 29 passed; not applicable: frozen,
+antenna, levels, faults, record``. The following were not made or not judged.
 
-* The design is not signed off. The release run (``signoff run --release``)
-  and the closing run, one uninterrupted ``make signoff`` from a fresh clone
-  with an empty build folder, have not been made. The seventh pass took its
-  stages up to the detailed route from the sixth pass's build folder.
-* ``rebuilt`` compared the seventh pass's views with the sixth pass's and
-  found the Liberty files different (about 2,000 entries by 1 to 3%); the
-  abstract, both constraint files and the pin order were equal. The views
-  now committed are the seventh pass's and have not been compared with a
-  rebuild by another pass.
+* The release run (``signoff run --release``) on the closing pass's build has
+  not finished: a start beside the make's sign-off run was stopped by a memory
+  watchdog after ten groups had passed (run record Closing pass).
 * The DRC deck ran on 143 of the die's 714 windows in each of three draws
-  (the default, seeds 2 and 3), which may overlap. The rest are unchecked.
+  on the closing pass's GDS (the default, seeds 2 and 3), which may overlap. The rest are unchecked.
 * The antenna check reported not applicable, so no antenna check was made.
   ``frozen``, ``levels``, ``faults`` and ``record`` were not applicable either.
 * LVS checked that every pin and port extracted from the GDS is on its net
@@ -443,11 +439,12 @@ made or did not pass.
 Figures
 -------
 
-Unless the row says otherwise, every figure is from the seventh pass,
-``make signoff SIGNOFF_ARGS=--record PASS_NAME="seventh pass"`` at commit
-a0bd79d on the RTL of 9e8617c (run record Seventh pass, runs/signoff.csv).
-The clock table is views/clock_table.rst, written by ``make clock-table`` on
-that pass's final database with the views' SPEF. Every timing and power
+Unless the row says otherwise, every figure is from the closing pass,
+``make signoff SIGNOFF_ARGS=--record PASS_NAME="closing pass"`` from a fresh
+clone of commit 223a706 on the RTL of 9e8617c (run record Closing pass,
+runs/signoff.csv); they equal the seventh pass's. The clock table is
+views/clock_table.rst, written by ``make clock-table`` on that pass's final
+database with the views' SPEF. Every timing and power
 figure rests on the typical-only SRAM views and is an estimate.
 
 ==========================================  ================  ================  ================  ====================

@@ -73,6 +73,9 @@ same, sign-off run              sign-off         +4.5        0             +2.7 
 seventh pass, ECO round 1       ECO reroute      +7.7        0             +4.7    -         0      -
 same, ECO round 2               ECO reroute      +3.0        0             +8.0    -         0      -
 same, sign-off run              sign-off         +3.0        0             +3.0    -         0      20,613
+closing pass, ECO round 1       ECO reroute      +7.7        0             +4.7    -         0      -
+same, ECO round 2               ECO reroute      +3.0        0             +8.0    -         0      -
+same, sign-off run              sign-off         +3.0        0             +3.0    -         0      20,613
 ==============================  ===============  ==========  ============  ======  ========  =====  ========
 
 (1) post-synthesis, without wires.
@@ -110,7 +113,7 @@ on the third pass's routed database, routing the whole design again and routing 
 changed nets (eco_trial.rst). The rows from ``fourth pass, placement`` to ``same, sign-off
 run`` are the fourth pass, ``make signoff`` at commit 12ab625 on the RTL of 596d42b from an
 empty build folder, whose slack after the detailed route and the ECO is the stages' own
-extraction (fourth_pass.rst). Records: seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, cell_count.rst, cts_trial.rst, third_pass.rst,
+extraction (fourth_pass.rst). Records: closing_pass.rst, seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, cell_count.rst, cts_trial.rst, third_pass.rst,
 setup_trial.rst, eco_trial.rst, clock_leaves.rst, rtl_names.rst, signoff_pass.rst, routed_pass.rst, synthesis_options.rst, route_trial.rst,
 full_pass.rst, function.rst (admission rule and the mutant answers),
 first_synthesis.rst (cell counts and the cut), placement.rst
@@ -124,6 +127,11 @@ slack after the detailed route and the ECO rounds is the stages' own extraction
 The ``seventh pass`` rows are ``make signoff`` at a0bd79d on the sixth pass's stages up to
 the detailed route (same inputs), with the mend's two later fixes; its views are the
 committed ones (seventh_pass.rst).
+
+The ``closing pass`` rows are ``make signoff`` from a fresh clone of 223a706 with an empty build
+folder, uninterrupted; every database up to the final stage is byte for byte the seventh
+pass's, its views equal the committed ones, and its sign-off run printed SIGNOFF PASS
+(closing_pass.rst).
 
 The three ``MAC lanes`` rows are the flow's synthesis on the RTL of 9e8617c with the top's
 lane count changed in a copy, without layout. With 24 lanes the synthesis stops in

@@ -77,20 +77,75 @@ one by ``cmp`` and is byte for byte equal: the flow repeats from a fresh clone t
 Sign-off run
 ------------
 
-The sign-off run (``-j 12``) started in the same make at 20:58. ``rebuilt`` passed, 8 of 8,
-one second in.
+The sign-off run (``-j 12``) started in the same make at 20:58 and ended at about 22:35
+(routing, its last group, at 5,810 s). It printed::
+
+    SIGNOFF PASS majorca_spe: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Every group passes: lock, rebuilt (8 of 8, the committed views equal to the built ones), size,
+structure, bench, design, coverage, equiv, grid, mutants, gatesim, rtl, drc (1,317 s, 143 of 714
+windows), lvs, crossings, power, placement, macros, ir, electrical, parasitics, slack, corners,
+exceptions, constrained, clocks, sdc, routing and goals (4 of 4). ``record`` is not applicable
+in a run that writes the record: its 16 figures were written to runs/signoff.csv, which did not
+change. Every item of the report reads as the seventh pass's, but for the build paths it names
+and ``rebuilt``, which compared the seventh pass's views with the sixth pass's and now finds
+them equal; the figures of report.json are the seventh pass's to the last digit, but for
+the bench's RTL simulation time (3.9 s against 3.2 s) (runs/seventh_pass.rst, Sign-off run): setup +3.0 ps at SS, +143.6 ps at TT and +202.0 ps at FF in ``func``, +6.44 ns
+in ``shift``; hold +13.4, +11.0 and +3.0 ps at SS, TT and FF; worst slew 276 ps at SS; port
+skew 21.5, 21.6 and 22.9 ps; clock slew 37.9 ps; static drop 2.79% VDD and 2.86% VSS; power
+161.3 mW at TT (an estimate); 142,534 placed cells, 20,612.9 um2; wire 1.134 m.
+Timing and power figures rest on the typical-only SRAM views and are estimates.
+
+Own checks
+----------
+
+The project's own checks ran after the sign-off run in the same make (about 22:36 to 22:48)
+and all passed:
+
+- scan shift (``scripts/scan_shift.py``) on the final netlist: all 16 chains shift, with the
+  expected length and polarity (1,270 or 1,271 flops on ``clk``, 86 on ``ring_clk``), in
+  1,471 cycles; the chain file of this pass's scan stitching equals the seventh pass's;
+- clock table (``make clock-table``) on the final database with the views' SPEF, SS and FF
+  in both modes: all 64 limit checks met, every figure as in the seventh pass's table
+  (``clk`` insertion up to 303.8 ps at SS, skew 75.0 ps at SS and 58.5 ps at FF, the SRAM
+  clock pins 17.3 ps ahead of the flops' mean at SS); views/clock_table.rst differs from the
+  seventh pass's only in its header (pass, commit, file dates);
+- cell shares: SLVT 17,047 of 142,534 instances, 12.0% (limit 32%); hold buffers 7,805 cells,
+  795.8 um2, 3.9% of cell area (limit 10%);
+- outline: die 330.4 x 206.5 um (68,227.6 um2), 1.600:1, core at 53.8%;
+- four-state reset check: RESET X CHECK PASS.
+
+No own check reported a failure and make printed no error: the make ended with status 0
+at about 22:48, 7 hours 10 minutes after it started.
 
 DRC on further draws
 --------------------
 
-Two further draws of windows started on this pass's GDS at 20:58 and 20:59, each with its own
-``--out`` and at the lowest scheduling priority, beside the sign-off run: ``--only drc --seed 2
--j 2`` and ``--only drc --seed 3 -j 2``.
+Two further draws of windows ran on this pass's GDS beside the sign-off run, each with its own
+``--out`` and at the lowest scheduling priority: ``--only drc --seed 2 -j 2`` (20:58 to 21:59,
+3,737 s) and ``--only drc --seed 3 -j 2`` (20:59 to 21:59, 3,674 s). Both passed, 3 of 3 items
+on 143 of the 714 windows each; 99,184 and 98,189 markers lay in the rules that the command
+does not judge. With the default draw of the make's run, three draws of 143 windows passed;
+the draws may overlap, and the overlap was not counted, so between 143 and 429 of the 714
+windows were checked.
 
 Release run
 -----------
 
 ``signoff run signoff/majorca_spe.toml --release -j 4 --out build/signoff/release`` started on
 this pass's build folder at 21:06, once the views existed, beside the make's sign-off run at the
-lowest scheduling priority; a watchdog stops it, and not the make, if the machine's free memory
-falls under 5 GB.
+lowest scheduling priority, under a watchdog that stops it, and not the make, if the machine's
+free memory falls under 5 GB. At 21:19 the free memory fell to 4.8 GB and the watchdog stopped
+it, after lock, rebuilt, design, size, structure, bench, equiv, placement, crossings and
+coverage had passed. It is not a release verdict; the release run is to be made again on this
+build alone.
+
+Not in this pass
+----------------
+
+- The release run (``signoff run --release``) on this build, which the watchdog stopped; on
+  this build alone it takes about 1.6 hours (the trial on the seventh pass's build,
+  runs/seventh_pass.rst).
+- The antenna check: the kit has no antenna rules, so the command reports it not applicable.
+- DRC beyond the three draws of 143 windows each.
+- CI at the commits after 223a706, which change documents and the clock table's header only.

@@ -9,39 +9,37 @@ least-cost signs to the entropy stage. It is one flat hard macro on ASAP7 at
 1.0 GHz with 15 SRAM macros, delivered to chip integration as GDS, LEF,
 Liberty, SDC, netlist and pin order.
 
-![floorplan of the seventh pass: macros by role, standard-cell density and the M8/M9 supply straps](runs/floorplan.png)
+![floorplan of the final database: macros by role, standard-cell density and the M8/M9 supply straps](runs/floorplan.png)
 
-The design is **not signed off**. The RTL is frozen at commit `9e8617c`.
-The seventh pass (runs/seventh_pass.rst), `make signoff
-SIGNOFF_ARGS=--record PASS_NAME="seventh pass"` at commit `a0bd79d`, ended
+The design is **signed off** at the closing pass, and release 1.0 is open.
+The RTL is frozen at commit `9e8617c`. The closing pass
+(runs/closing_pass.rst), `make signoff SIGNOFF_ARGS=--record
+PASS_NAME="closing pass"` from a fresh clone of commit `223a706` with an
+empty build folder, uninterrupted, ended
 
-    SIGNOFF OPEN majorca_spe (not signed off): 28 passed; open: rebuilt;
-    not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS majorca_spe: 29 passed; not applicable: frozen, antenna,
+    levels, faults, record
 
-Every sign-off group passes but `rebuilt`, which compared that pass's views
-with the sixth pass's, then committed; the project's own checks (scan
+(`record` is not applicable in a run that writes the record, and
+runs/signoff.csv did not change), and the project's own checks (scan
 shift, clock table, cell shares, outline, four-state reset) passed in the
-same make. The seventh pass's views are now the committed ones (`c229741`),
-so a pass of the same flow compares its rebuilt views with views of its own
-flow. The seventh pass is not the closing run: its stages up to the
-detailed route were taken from the sixth pass's build folder (the same
-inputs), not built from a fresh clone with an empty build folder. That run,
-the release run and the further DRC draws on its GDS are open.
+same make, which ended with status 0 after 7 hours 10 minutes. Every stage of that
+pass repeated the seventh pass's database byte for byte, and its hand-off
+views equal the committed ones. Two further DRC draws (seeds 2 and 3) on
+its GDS passed. The release run (`signoff run --release`) on that build has
+not finished: it was started beside the make's sign-off run and stopped by a
+memory watchdog so as not to endanger the make (runs/closing_pass.rst).
 
-A trial of the release bars on the seventh pass's build, with the checkout at
-`621c66d` (its own views committed, nothing pending), printed `SIGNOFF PASS
-majorca_spe: 30 passed; not applicable: frozen, antenna, levels, faults`,
-`rebuilt` and `record` included (runs/seventh_pass.rst). It is not the
-release, since that build is not from a fresh clone.
-
-The picture shows the floorplan of the seventh pass: line buffers along the
-north edge, coefficient banks at the west and the two template-store
-columns facing each other across the 45 um channel.
+The picture shows the floorplan of the final database (the seventh pass's
+picture; the closing pass's DEF is byte for byte the same): line buffers
+along the north edge, coefficient banks at the west and the two
+template-store columns facing each other across the 45 um channel.
 
 ## Targets and results
 
-Figures are from the seventh pass at commit `a0bd79d` (runs/seventh_pass.rst,
-runs/signoff.csv) unless the row names another run. Timing and power rest on
+Figures are from the closing pass at commit `223a706` (runs/closing_pass.rst,
+runs/signoff.csv) unless the row names another run; they equal the seventh
+pass's to the last digit. Timing and power rest on
 the fake SRAMs' typical-only views and are estimates.
 
 | target | limit | result | source |
@@ -63,39 +61,31 @@ the fake SRAMs' typical-only views and are estimates.
 | insertion delay, skew | 350 ps, 80 ps, SS and FF, both modes | met on extracted wires in both modes: insertion up to 303.8 ps at SS (u_hyp), skew 75.0 ps at SS and 58.5 ps at FF, SRAMs 17.3 ps early | `make clock-table` (views/clock_table.rst) |
 | hold buffers, SLVT share | under 10% of cell area, at most 32% of instances | 3.9% (7,805 cells, 795.8 um2); SLVT 12.0% | `scripts/cell_shares.tcl` |
 | scan shift through 16 chains | every chain's length and inversion | all 16 shift (1,270 or 1,271 flops, chain 15 86), on the final netlist | `scripts/scan_shift.py` |
-| global-route overflow | none | none (sixth pass's global route, the same stage) | runs/sixth_pass.rst |
+| global-route overflow | none | none (the closing pass's global route, byte for byte the sixth pass's) | runs/sixth_pass.rst, runs/closing_pass.rst |
 | detailed routing | no violation | 0 violations, 0 opens, 0 shorts | `signoff run` (routing) |
-| DRC, LVS | clean | pass; DRC on 143 of 714 windows in each of three draws (default, seeds 2 and 3) | `signoff run` (drc, lvs) |
+| DRC, LVS | clean | pass; DRC on 143 of 714 windows in each of three draws on the closing pass's GDS (default, seeds 2 and 3) | `signoff run` (drc, lvs) |
 | static IR drop | 3% per rail | 2.79% VDD, 2.86% VSS, at the register file | `signoff run` (ir) |
 | power | - | 161.3 mW on the workload at TT (estimate; 116.4 mW of it the SRAMs' stated power) | `signoff run` (power) |
 | outline | at most 68,228 um2, 1.6:1 at 54% utilization | 330.4 x 206.5 um (68,227.6 um2); 53.8%, 1.600:1; goal met | `scripts/outline.tcl`, `signoff run` (goals) |
-| hand-off views rebuilt equal | committed views equal a rebuild | open: the seventh pass compared against the sixth pass's views; its own are committed since `c229741` | `signoff run` (rebuilt) |
+| hand-off views rebuilt equal | committed views equal a rebuild | pass: the closing pass's views equal the committed ones (8 of 8) | `signoff run` (rebuilt) |
 
 ## What is open
 
-- The closing run: one uninterrupted `make signoff SIGNOFF_ARGS=--record`
-  from a fresh clone with an empty build folder ending in SIGNOFF PASS, with
-  the two further DRC draws on its GDS. The closing pass (runs/closing_pass.rst),
-  a fresh clone of `223a706` with an empty build folder, repeated the seventh
-  pass byte for byte through the ECO and the final database, and its views equal
-  the committed ones; its sign-off run, the DRC draws and the release run were
-  still running when this was written, so its verdict is not in.
-- rebuilt: the Liberty views follow the ECO's reroute of the whole design,
-  so they equal only the views of a pass of the same flow. The committed
-  views are the seventh pass's, whose flow is the current one; the flow
-  repeats its figures exactly at fixed thread counts, so a pass from a fresh
-  clone is expected to rebuild them equal, which no run has shown yet: a
-  repeat of the ECO matched to its first reroute and was then stopped by
-  the out-of-memory killer.
-  signoff/pending is removed, so that such a pass gives its own verdict
-  with nothing listed as open.
-- Release 1.0 (the release run, `signoff run --release`) has not been run.
-- The thin margins that the seventh pass met: setup +3.0 ps at SS, hold
+- Release 1.0: `signoff run signoff/majorca_spe.toml --release` on the
+  closing pass's build has not finished. A start beside the make's sign-off
+  run was stopped by a memory watchdog after ten groups had passed
+  (runs/closing_pass.rst); it is to be run on that build alone (about 1.6
+  hours), and its record written as runs/release_1.0.rst.
+- The thin margins that the closing pass met: setup +3.0 ps at SS, hold
   +3.0 ps at FF, VSS drop 2.86% of 3%, skew 75 of 80 ps; the stage and
-  setting that holds each are in runs/seventh_pass.rst.
+  setting that holds each are in runs/seventh_pass.rst (the closing pass
+  repeats that pass's databases).
 - The architecture asks for double-width clock trunks on M5 and M6, which
   the kit's width tables do not allow; the trunks have the minimum width and
   double spacing (doc/clock_tree.rst).
+- DRC was judged on three draws of 143 of the 714 windows, which may
+  overlap; the rest of the die is unchecked. The kit has no antenna rules,
+  so no antenna check was made.
 
 ## Building and testing
 
@@ -125,7 +115,7 @@ HOME: 8 steps, 0 failed, 26 minutes. The later commits change documents,
 the committed views, the layout picture, the pending list, the gzipped
 netlist view and its rebuilt entry. CI passed at `7f69d2d` too (8 steps,
 0 failed, 26 minutes), and at `223a706` (8 steps, 0 failed, 31 minutes);
-the later commits change documents only.
+the later commits change documents and the clock table's header only.
 
 build/ is a work folder and is not committed; each stage reruns when the
 content of its inputs changes.
