@@ -148,4 +148,5 @@ Not in this pass
   runs/seventh_pass.rst).
 - The antenna check: the kit has no antenna rules, so the command reports it not applicable.
 - DRC beyond the three draws of 143 windows each.
-- CI at the commits after 223a706, which change documents and the clock table's header only.
+- CI at the commits after 472b7df (CI passed at 472b7df: 8 steps, 0 failed), which change the
+  README only.

@@ -114,8 +114,8 @@ CI (`bash .ci/run`) passed at `a0bd79d` from a fresh clone with an empty
 HOME: 8 steps, 0 failed, 26 minutes. The later commits change documents,
 the committed views, the layout picture, the pending list, the gzipped
 netlist view and its rebuilt entry. CI passed at `7f69d2d` too (8 steps,
-0 failed, 26 minutes), and at `223a706` (8 steps, 0 failed, 31 minutes);
-the later commits change documents and the clock table's header only.
+0 failed, 26 minutes), and at `223a706` (8 steps, 0 failed, 31 minutes), and at `472b7df`
+(8 steps, 0 failed, 25 minutes); the later commits change the README only.
 
 build/ is a work folder and is not committed; each stage reruns when the
 content of its inputs changes.
