@@ -9,9 +9,10 @@ ring, which addresses a node by its hop count, so they are identical and need
 no strap. The views in views/ are those of the seventh pass (``make signoff`` at
 commit a0bd79d on the RTL of 9e8617c, run record Seventh pass), which the closing
 pass (``make signoff`` from a fresh clone of 223a706, run record Closing pass)
-rebuilt byte for byte. The closing pass's sign-off run printed SIGNOFF PASS; the
-release run has not finished, and the checks that were not made are listed under
-What was not run. Figures that change from one pass to the next are kept in
+rebuilt byte for byte. They are the views of release 1.0, commit 223a706 (run
+record Release 1.0): the closing pass's sign-off run and the release run
+(``signoff run --release``) on its build both printed SIGNOFF PASS, and the
+checks that were not made are listed under What was not run. Figures that change from one pass to the next are kept in
 one table under Figures, with the run that made each, and the sections below
 refer to it.
 
@@ -413,11 +414,10 @@ What was not run
 
 The views are those of the seventh pass, rebuilt equal by the closing pass, whose
 sign-off run printed ``SIGNOFF PASS majorca_spe: 29 passed; not applicable: frozen,
-antenna, levels, faults, record``. The following were not made or not judged.
+antenna, levels, faults, record``; the release run on the same build printed
+``SIGNOFF PASS majorca_spe: 30 passed; not applicable: frozen, antenna, levels,
+faults`` (run record Release 1.0). The following were not made or not judged.
 
-* The release run (``signoff run --release``) on the closing pass's build has
-  not finished: a start beside the make's sign-off run was stopped by a memory
-  watchdog after ten groups had passed (run record Closing pass).
 * The DRC deck ran on 143 of the die's 714 windows in each of three draws
   on the closing pass's GDS (the default, seeds 2 and 3), which may overlap. The rest are unchecked.
 * The antenna check reported not applicable, so no antenna check was made.
@@ -425,6 +425,15 @@ antenna, levels, faults, record``. The following were not made or not judged.
 * LVS checked that every pin and port extracted from the GDS is on its net
   of the database (metal traced to the cells' pins), not the devices inside
   the cells.
+* Equivalence (synthesis to final netlist) and the RTL comparison hold
+  ``scan_en`` at 0 and leave the 16 ``scan_out`` outputs out. In the RTL
+  comparison 247 of 59,653 compare points, in ``u_hyp.u_tree``, rest on 64
+  random runs of 20,000 cycles, not on a proof.
+* Timing used one set of RC rules for the slow and the fast corner; power
+  came from an activity run without cell delays, so it holds no glitch
+  power; the drop is static with ideal supplies at the M9 pins.
+* The routing check held the nets of the clock's non-default rule to the
+  LEF's spacing, not to the rule's double spacing.
 * The clock trunks have the minimum width with double spacing. The
   architecture's double width is not legal on M5 and M6 in this kit.
 * The Liberty models cover the ``func`` mode only.

@@ -76,13 +76,14 @@ same, sign-off run              sign-off         +3.0        0             +3.0 
 closing pass, ECO round 1       ECO reroute      +7.7        0             +4.7    -         0      -
 same, ECO round 2               ECO reroute      +3.0        0             +8.0    -         0      -
 same, sign-off run              sign-off         +3.0        0             +3.0    -         0      20,613
+release run (release 1.0)       sign-off         +3.0        0             +3.0    -         0      20,613
 ==============================  ===============  ==========  ============  ======  ========  =====  ========
 
 (1) post-synthesis, without wires.
 (2) not kept; it read -87.3 ps after global placement and -9.9 ps after the tree.
 (3) after repair, before the reroute of the changed nets, with placement estimates for them.
 (4) the clock tree stage alone on the third pass's placed database, hold the worst of SS and FF,
-area the standard cells without taps. The record is the clock tree trial.
+    area the standard cells without taps. The record is the clock tree trial.
 
 The row ``cell count per unit`` is the synthesis of the RTL of 9e8617c with the boundary of each
 unit kept, whose area is 6.9% above the 17,405 um2 of the flat synthesis (cell_count.rst).
@@ -113,7 +114,7 @@ on the third pass's routed database, routing the whole design again and routing 
 changed nets (eco_trial.rst). The rows from ``fourth pass, placement`` to ``same, sign-off
 run`` are the fourth pass, ``make signoff`` at commit 12ab625 on the RTL of 596d42b from an
 empty build folder, whose slack after the detailed route and the ECO is the stages' own
-extraction (fourth_pass.rst). Records: closing_pass.rst, seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, cell_count.rst, cts_trial.rst, third_pass.rst,
+extraction (fourth_pass.rst). Records: release_1.0.rst, closing_pass.rst, seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, cell_count.rst, cts_trial.rst, third_pass.rst,
 setup_trial.rst, eco_trial.rst, clock_leaves.rst, rtl_names.rst, signoff_pass.rst, routed_pass.rst, synthesis_options.rst, route_trial.rst,
 full_pass.rst, function.rst (admission rule and the mutant answers),
 first_synthesis.rst (cell counts and the cut), placement.rst
@@ -131,7 +132,9 @@ committed ones (seventh_pass.rst).
 The ``closing pass`` rows are ``make signoff`` from a fresh clone of 223a706 with an empty build
 folder, uninterrupted; every database up to the final stage is byte for byte the seventh
 pass's, its views equal the committed ones, and its sign-off run printed SIGNOFF PASS
-(closing_pass.rst).
+(closing_pass.rst). The ``release run`` row is ``signoff run --release`` on the closing pass's
+build, alone on the machine (5,828 s), which printed SIGNOFF PASS with ``record`` judged
+(release_1.0.rst).
 
 The three ``MAC lanes`` rows are the flow's synthesis on the RTL of 9e8617c with the top's
 lane count changed in a copy, without layout. With 24 lanes the synthesis stops in

@@ -137,15 +137,14 @@ this pass's build folder at 21:06, once the views existed, beside the make's sig
 lowest scheduling priority, under a watchdog that stops it, and not the make, if the machine's
 free memory falls under 5 GB. At 21:19 the free memory fell to 4.8 GB and the watchdog stopped
 it, after lock, rebuilt, design, size, structure, bench, equiv, placement, crossings and
-coverage had passed. It is not a release verdict; the release run is to be made again on this
-build alone.
+coverage had passed. It is not a release verdict. The release run was made again on this build alone,
+from 23:39 to 01:16, and printed SIGNOFF PASS (runs/release_1.0.rst).
 
 Not in this pass
 ----------------
 
-- The release run (``signoff run --release``) on this build, which the watchdog stopped; on
-  this build alone it takes about 1.6 hours (the trial on the seventh pass's build,
-  runs/seventh_pass.rst).
+- The release run (``signoff run --release``) on this build, which the watchdog stopped; it
+  was made later on this build alone (runs/release_1.0.rst).
 - The antenna check: the kit has no antenna rules, so the command reports it not applicable.
 - DRC beyond the three draws of 143 windows each.
 - CI at the commits after 472b7df (CI passed at 472b7df: 8 steps, 0 failed), which change the

@@ -11,24 +11,30 @@ Liberty, SDC, netlist and pin order.
 
 ![floorplan of the final database: macros by role, standard-cell density and the M8/M9 supply straps](runs/floorplan.png)
 
-The design is **signed off** at the closing pass, and release 1.0 is open.
-The RTL is frozen at commit `9e8617c`. The closing pass
-(runs/closing_pass.rst), `make signoff SIGNOFF_ARGS=--record
-PASS_NAME="closing pass"` from a fresh clone of commit `223a706` with an
-empty build folder, uninterrupted, ended
+**Release 1.0** is commit `223a706`, on the RTL frozen at commit `9e8617c`,
+and it is **signed off** (runs/release_1.0.rst). From a fresh clone of
+`223a706` with an empty build folder, `make signoff SIGNOFF_ARGS=--record
+PASS_NAME="closing pass"` (the closing pass, runs/closing_pass.rst) built the
+flow, the hand-off views, the sign-off run and the project's own checks
+uninterrupted in 7 hours 10 minutes, exit status 0, and printed
 
     SIGNOFF PASS majorca_spe: 29 passed; not applicable: frozen, antenna,
     levels, faults, record
 
 (`record` is not applicable in a run that writes the record, and
-runs/signoff.csv did not change), and the project's own checks (scan
-shift, clock table, cell shares, outline, four-state reset) passed in the
-same make, which ended with status 0 after 7 hours 10 minutes. Every stage of that
-pass repeated the seventh pass's database byte for byte, and its hand-off
-views equal the committed ones. Two further DRC draws (seeds 2 and 3) on
-its GDS passed. The release run (`signoff run --release`) on that build has
-not finished: it was started beside the make's sign-off run and stopped by a
-memory watchdog so as not to endanger the make (runs/closing_pass.rst).
+runs/signoff.csv did not change). The release run on that build,
+`signoff run signoff/majorca_spe.toml --release`, alone on the machine
+(5,828 s), printed
+
+    SIGNOFF PASS majorca_spe: 30 passed; not applicable: frozen, antenna,
+    levels, faults
+
+Nothing is on the pending list. The project's own checks (scan shift, clock
+table, cell shares, outline, four-state reset) passed in the same make. Every
+stage of the closing pass repeated the seventh pass's database byte for byte,
+and its hand-off views equal the committed ones. Two further DRC draws
+(seeds 2 and 3) on its GDS passed. What the release leaves open is listed
+under What is open.
 
 The picture shows the floorplan of the final database (the seventh pass's
 picture; the closing pass's DEF is byte for byte the same): line buffers
@@ -38,8 +44,9 @@ template-store columns facing each other across the 45 um channel.
 ## Targets and results
 
 Figures are from the closing pass at commit `223a706` (runs/closing_pass.rst,
-runs/signoff.csv) unless the row names another run; they equal the seventh
-pass's to the last digit. Timing and power rest on
+runs/signoff.csv), the build of release 1.0, unless the row names another
+run; the release run on that build repeated them (runs/release_1.0.rst), and
+they equal the seventh pass's to the last digit. Timing and power rest on
 the fake SRAMs' typical-only views and are estimates.
 
 | target | limit | result | source |
@@ -50,7 +57,7 @@ the fake SRAMs' typical-only views and are estimates.
 | cycles per sample, worst uniform 4:2:0 partition | at most 1.25 | 1.22 | `signoff run` (bench, goals) |
 | bench, gate-level simulation, equivalence, rtl | all pass | pass | `signoff run` (bench, gatesim, equiv, rtl) |
 | four-state reset check | no unknown control output after reset | pass | `scripts/check_reset_x.sh` |
-| mutants caught | 26 of 30, 14 of 20 control | pass | `signoff run` (mutants) |
+| mutants caught | 85% (26 of 30), 70% of control (14 of 20) | 29 of 30, 19 of 20 control; survivors 7 and 91 | `signoff run` (mutants) |
 | coverage | 90% lines and branches | pass | `signoff run` (coverage) |
 | synthesized cells | at most 144,000 (estimate about 48,000) | 129,798 on the ports netlist (17,405 um2) | `signoff run` (size), runs/cell_count.rst |
 | setup, extracted, both modes | 1.0 GHz at SS, TT and FF | met: +3.0 ps at SS, +143.6 ps at TT, +202.0 ps at FF in `func`; `shift` +6.44 ns | `signoff run` (slack) |
@@ -71,12 +78,10 @@ the fake SRAMs' typical-only views and are estimates.
 
 ## What is open
 
-- Release 1.0: `signoff run signoff/majorca_spe.toml --release` on the
-  closing pass's build has not finished. A start beside the make's sign-off
-  run was stopped by a memory watchdog after ten groups had passed
-  (runs/closing_pass.rst); it is to be run on that build alone (about 1.6
-  hours), and its record written as runs/release_1.0.rst.
-- The thin margins that the closing pass met: setup +3.0 ps at SS, hold
+Release 1.0 is signed off with nothing pending. These are its limits, which
+the checks themselves state (runs/release_1.0.rst, Release run):
+
+- The thin margins that the release met: setup +3.0 ps at SS, hold
   +3.0 ps at FF, VSS drop 2.86% of 3%, skew 75 of 80 ps; the stage and
   setting that holds each are in runs/seventh_pass.rst (the closing pass
   repeats that pass's databases).
@@ -85,7 +90,20 @@ the fake SRAMs' typical-only views and are estimates.
   double spacing (doc/clock_tree.rst).
 - DRC was judged on three draws of 143 of the 714 windows, which may
   overlap; the rest of the die is unchecked. The kit has no antenna rules,
-  so no antenna check was made.
+  so no antenna check was made. LVS traced metal to the cells' pins; the kit
+  has no LVS deck, so no device was extracted.
+- Equivalence and the RTL comparison hold `scan_en` at 0 and do not compare
+  the scan outputs; 247 of 59,653 compare points of the RTL comparison rest
+  on 20,000 random cycles, not on a proof.
+- Timing, power and IR drop rest on the fake SRAMs' typical-only views and
+  are estimates; power leaves out glitches, and the drop is static with
+  ideal supplies on the M9 pins.
+- Two mutants survive in the command's draw (7 in the neighbor fetch, 91 in
+  the walk control); 29 of 30 and 19 of 20 control mutants were caught,
+  against bars of 85% and 70%. runs/function.rst (Mutants and coverage)
+  argues that neither changes any output; that is reasoning, not a proof.
+- Nothing was run with two instances in a parent (doc/integration.rst, What
+  was not run).
 
 ## Building and testing
 
@@ -115,7 +133,8 @@ HOME: 8 steps, 0 failed, 26 minutes. The later commits change documents,
 the committed views, the layout picture, the pending list, the gzipped
 netlist view and its rebuilt entry. CI passed at `7f69d2d` too (8 steps,
 0 failed, 26 minutes), and at `223a706` (8 steps, 0 failed, 31 minutes), and at `472b7df`
-(8 steps, 0 failed, 25 minutes); the later commits change the README only.
+(8 steps, 0 failed, 25 minutes). The release commit is `223a706`; the
+commits after it change documents and run records only.
 
 build/ is a work folder and is not committed; each stage reruns when the
 content of its inputs changes.
