@@ -48,6 +48,10 @@ release run                            23:39:02 to 01:16:15   5,828 s (``-j 12``
                                                               status 0
 =====================================  =====================  ==========================
 
+CI (``bash .ci/run``) passed again at ed1167d, the commit of this record, from a fresh clone
+with an empty HOME, from 01:18 to 01:51: 8 steps, 0 failed. That clone lay in a folder with
+no locked limits beside it, so its lock step printed ``LOCK N/A`` and compared nothing.
+
 The release run was the only job on the machine. A first start of it, beside the make's
 sign-off run, was stopped by a memory watchdog at 21:19 and is not part of this release
 (runs/closing_pass.rst, Release run).

@@ -133,8 +133,12 @@ HOME: 8 steps, 0 failed, 26 minutes. The later commits change documents,
 the committed views, the layout picture, the pending list, the gzipped
 netlist view and its rebuilt entry. CI passed at `7f69d2d` too (8 steps,
 0 failed, 26 minutes), and at `223a706` (8 steps, 0 failed, 31 minutes), and at `472b7df`
-(8 steps, 0 failed, 25 minutes). The release commit is `223a706`; the
-commits after it change documents and run records only.
+(8 steps, 0 failed, 25 minutes). The release commit is `223a706` (tag
+`v1.0`); the commits after it change documents and run records only. CI
+passed at `ed1167d`, the release record's commit (8 steps, 0 failed, 33
+minutes), from a clone in a folder with no locked limits beside it, so its
+lock step printed `LOCK N/A` and compared nothing; `signoff lock` in the
+working checkout prints `LOCK PASS`.
 
 build/ is a work folder and is not committed; each stage reruns when the
 content of its inputs changes.
