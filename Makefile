@@ -27,6 +27,7 @@ FLOORPLAN_DB := $(FLOW_BUILD)/floorplan/$(TOP).odb
 PINS_DB := $(FLOW_BUILD)/pins/$(TOP).odb
 PDN_DB := $(FLOW_BUILD)/pdn/$(TOP).odb
 GPLACE_DB := $(FLOW_BUILD)/gplace/$(TOP).odb
+SPARES_DB := $(FLOW_BUILD)/spares/$(TOP).odb
 PLACE_DB := $(FLOW_BUILD)/place/$(TOP).odb
 CTS_DB := $(FLOW_BUILD)/cts/$(TOP).odb
 GROUTE_DB := $(FLOW_BUILD)/groute/$(TOP).odb
@@ -53,13 +54,14 @@ ROUTE_HOLD_FLOOR_PS ?= 50
 ROUTE_END_ITER ?= 24
 export ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_FLOOR_PS ROUTE_END_ITER
 
-.PHONY: synth floorplan pins pdn gplace place cts groute route eco final gds views ci-flow ci signoff check-floorplan \
+.PHONY: synth floorplan pins pdn gplace spares place cts groute route eco final gds views ci-flow ci signoff check-floorplan \
   scan-shift clock-table cell-shares outline picture check-selftest clean-flow FORCE
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 pins: $(PINS_DB)
 pdn: $(PDN_DB)
 gplace: $(GPLACE_DB)
+spares: $(SPARES_DB)
 place: $(PLACE_DB)
 cts: $(CTS_DB)
 groute: $(GROUTE_DB)
@@ -68,7 +70,7 @@ eco: $(ECO_DB)
 final: $(FINAL_DB) $(FINAL_GDS)
 gds: $(FINAL_GDS)
 views: $(VIEWS)
-ci-flow: gplace check-floorplan
+ci-flow: spares check-floorplan
 
 # the test command's steps, and the whole sign-off outside CI
 ci:
@@ -115,8 +117,11 @@ $(FLOW_BUILD)/pdn/inputs.sha: $(PINS_DB) FORCE
 $(FLOW_BUILD)/gplace/inputs.sha: $(PDN_DB) FORCE
 	$(call content_stamp,$(PDN_DB) flow/setup.tcl flow/lib.tcl flow/gplace.tcl flow/place_checks.tcl flow/scan.tcl constraints/$(TOP).sdc,$(GPLACE_TIMING_DRIVEN))
 
-$(FLOW_BUILD)/place/inputs.sha: $(GPLACE_DB) FORCE
-	$(call content_stamp,$(GPLACE_DB) flow/setup.tcl flow/lib.tcl flow/place.tcl flow/place_checks.tcl constraints/$(TOP).sdc,)
+$(FLOW_BUILD)/spares/inputs.sha: $(GPLACE_DB) FORCE
+	$(call content_stamp,$(GPLACE_DB) flow/setup.tcl flow/lib.tcl flow/spares.tcl flow/place_checks.tcl constraints/$(TOP).sdc,)
+
+$(FLOW_BUILD)/place/inputs.sha: $(SPARES_DB) FORCE
+	$(call content_stamp,$(SPARES_DB) flow/setup.tcl flow/lib.tcl flow/place.tcl flow/place_checks.tcl constraints/$(TOP).sdc,)
 
 $(FLOW_BUILD)/cts/inputs.sha: $(PLACE_DB) FORCE
 	$(call content_stamp,$(PLACE_DB) flow/setup.tcl flow/lib.tcl flow/hold.tcl flow/cts.tcl constraints/$(TOP).sdc,)
@@ -166,6 +171,9 @@ $(PDN_DB): $(FLOW_BUILD)/pdn/inputs.sha
 
 $(GPLACE_DB): $(FLOW_BUILD)/gplace/inputs.sha
 	$(OPENROAD) flow/gplace.tcl 2>&1 | tee $(@D)/gplace.log > /dev/null
+
+$(SPARES_DB): $(FLOW_BUILD)/spares/inputs.sha
+	$(OPENROAD) flow/spares.tcl 2>&1 | tee $(@D)/spares.log > /dev/null
 
 $(PLACE_DB): $(FLOW_BUILD)/place/inputs.sha
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(@D)/place.log > /dev/null
@@ -240,8 +248,8 @@ $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	mkdir -p $(@D)
 	ln -f $< $@
 
-check-floorplan: $(GPLACE_DB)
-	CHECK_DB=$(GPLACE_DB) $(OPENROAD) scripts/check_floorplan.tcl
+check-floorplan: $(SPARES_DB)
+	CHECK_DB=$(SPARES_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
 # project checks on the built layout
 CHECK_STAGE ?= final
@@ -281,5 +289,5 @@ check-selftest:
 	bash scripts/selftest_checks.sh
 
 clean-flow:
-	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/pins $(FLOW_BUILD)/pdn $(FLOW_BUILD)/gplace $(FLOW_BUILD)/place \
+	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/pins $(FLOW_BUILD)/pdn $(FLOW_BUILD)/gplace $(FLOW_BUILD)/spares $(FLOW_BUILD)/place \
 	  $(FLOW_BUILD)/cts $(FLOW_BUILD)/groute $(FLOW_BUILD)/route $(FLOW_BUILD)/eco $(FLOW_BUILD)/final $(VIEWS_DIR)

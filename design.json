@@ -25,6 +25,7 @@
     "rtl/spe_nbr_fetch.sv",
     "rtl/spe_sign_out.sv",
     "rtl/spe_ring_node.sv",
+    "rtl/spe_metal_revision.sv",
     "rtl/spe_reg_file.sv",
     "rtl/spe_reg_ring.sv",
     "rtl/majorca_spe.sv"

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-load_design $build/gplace/$design.odb
+load_design spares
 
 # constraints, with every query that matches nothing caught
 tee -variable sdc_log [list read_sdc $root/constraints/$design.sdc]

@@ -79,10 +79,31 @@ set failures {}
 if {$unmatched > 0} {
   lappend failures "$unmatched sdc queries match nothing"
 }
+# Unused spare flops have their clock pin on a tie net, so they are the only unclocked
+# registers allowed. check_setup lists the pins under each warning.
 tee -variable setup_log {check_setup -verbose -unconstrained_endpoints -no_clock}
-if {[regexp -line {unconstrained endpoint|not clocked|no clock} $setup_log]} {
-  lappend failures "check_setup: unconstrained or unclocked"
+set listing ""
+set spare_clocks 0
+foreach line [split $setup_log "\n"] {
+  if {[regexp {unconstrained endpoint} $line]} {
+    set listing unconstrained
+    lappend failures "check_setup: $line"
+  } elseif {[regexp {unclocked register} $line]} {
+    set listing unclocked
+  } elseif {[regexp {^Warning|^Error|^\[} $line]} {
+    set listing ""
+    if {[regexp {not clocked|no clock} $line]} {
+      lappend failures "check_setup: $line"
+    }
+  } elseif {$listing eq "unclocked" && [regexp {^\s+(\S+)$} $line -> pin]} {
+    if {[string match spare_*/CLK $pin]} {
+      incr spare_clocks
+    } else {
+      lappend failures "check_setup: unclocked register pin $pin"
+    }
+  }
 }
+puts "check_setup: $spare_clocks unclocked spare flops"
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue

@@ -21,18 +21,19 @@ proc sync_first_stage {inst} {
 }
 
 # scan flops by clock
+# Spare flops (spare_ prefix) stay off the chains and off the clock tree.
 set clock_flops [dict create clk {} ring_clk {}]
 foreach clock {clk ring_clk} {
   foreach cell [all_registers -clock $clock -cells] {
     set inst [sta::sta_to_db_inst $cell]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       dict lappend clock_flops $clock [flop_position $inst]
     }
   }
 }
 set flop_total 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr flop_total
   }
 }

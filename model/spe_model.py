@@ -619,6 +619,28 @@ def admit(mac_ahead, walk_ahead, admit_limit, w, h, mac_lanes=16):
     return True, mac_done, max(walk_ahead, ready) + store_cycles(w, h, n) + 2
 
 
+# registers: address, name, writable, reset value
+RELEASE = 0x11
+METAL_REVISION = 0x00
+REGISTERS = (
+    (0, "ID", False, 0x5350_4531),
+    (1, "ADMIT_LIMIT", True, 40),
+    (2, "BLOCK_COUNT", False, 0),
+    (3, "DROP_COUNT", False, 0),
+    (4, "ERROR_COUNT", False, 0),
+    (5, "SCRATCH", True, 0),
+    (6, "REVISION", False, RELEASE << 8 | METAL_REVISION),
+)
+
+
+def register_access(address, write):
+    """Response code of a register access: 1 done, 3 bad address or read-only."""
+    for number, _, writable, _ in REGISTERS:
+        if number == address:
+            return 3 if write and not writable else 1
+    return 3
+
+
 def admission_cost(w, h, mac_lanes=16):
     # the MAC array starts on a block only after its last beat, so the beats count
     beats = w * h // 16

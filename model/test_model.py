@@ -191,6 +191,34 @@ class Neighbors(unittest.TestCase):
         self.assertEqual((store.line, store.left, store.errors), ({}, {}, 1))
 
 
+class Registers(unittest.TestCase):
+
+    def test_interface_table(self):
+        import re
+        root = Path(__file__).resolve().parent.parent
+        text = (root / "doc" / "interface.rst").read_text()
+        section = text[text.index("Registers\n~~~~~~~~~"):]
+        rows = re.findall(r"^(\d+) +``(\w+)`` +(RO|RW) +(0x[0-9a-fA-F_]+|\d+) ", section, re.M)
+        documented = tuple((int(a), name, access == "RW", int(value.replace("_", ""), 0))
+                           for a, name, access, value in rows)
+        self.assertEqual(documented, model.REGISTERS)
+
+    def test_bench_revision(self):
+        import re
+        root = Path(__file__).resolve().parent.parent
+        for bench in ("majorca_spe_tb.sv", "ring_node_model.sv"):
+            text = (root / "tb" / bench).read_text()
+            value = re.search(r"REVISION_VALUE += 32'h([0-9a-f_]+);", text)
+            self.assertIsNotNone(value, bench)
+            self.assertEqual(int(value.group(1).replace("_", ""), 16), model.REGISTERS[6][3], bench)
+
+    def test_responses(self):
+        self.assertEqual(model.register_access(6, False), 1)
+        self.assertEqual(model.register_access(6, True), 3)
+        self.assertEqual(model.register_access(5, True), 1)
+        self.assertEqual(model.register_access(7, False), 3)
+
+
 class CaseFiles(unittest.TestCase):
 
     def test_committed_files_match_generator(self):

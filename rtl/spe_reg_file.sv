@@ -26,6 +26,7 @@ module spe_reg_file (
   } state_t;
 
   localparam logic [31:0] ENGINE_ID         = 32'h5350_4531;
+  localparam logic [7:0]  RELEASE           = 8'h11;
   localparam logic [9:0]  ADMIT_LIMIT_RESET = 10'd40;
   localparam logic [1:0]  RESP_DONE         = 2'd1;
   localparam logic [1:0]  RESP_BAD          = 2'd3;
@@ -149,6 +150,13 @@ module spe_reg_file (
     end
   end
 
+  // metal revision
+  logic [7:0] metal_revision;
+
+  spe_metal_revision u_revision (
+    .revision (metal_revision)
+  );
+
   // answer, held while the acknowledge is high
   logic [31:0] read_value;
   logic        bad_access;
@@ -161,11 +169,12 @@ module spe_reg_file (
       4'd3:    read_value = drop_count;
       4'd4:    read_value = error_count;
       4'd5:    read_value = scratch;
+      4'd6:    read_value = {16'd0, RELEASE, metal_revision};
       default: read_value = 32'd0;
     endcase
   end
 
-  assign bad_access = (access_addr > 4'd5) || (access_write && (access_addr != 4'd1) && (access_addr != 4'd5));
+  assign bad_access = (access_addr > 4'd6) || (access_write && (access_addr != 4'd1) && (access_addr != 4'd5));
 
   // the answer has no reset, because the ring may still be sampling it when a core reset acts
   // both codes have the low bit set, so only the error bit is stored

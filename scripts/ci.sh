@@ -30,7 +30,7 @@ step function signoff run signoff/majorca_spe.toml --only lock,design,bench,cove
 step reset_x bash scripts/check_reset_x.sh
 step selftest make check-selftest
 step flow make ci-flow GPLACE_TIMING_DRIVEN=0
-step early signoff run signoff/majorca_spe.toml --early build/flow/gplace/majorca_spe.odb --out build/ci/early
+step early signoff run signoff/majorca_spe.toml --early build/flow/spares/majorca_spe.odb --out build/ci/early
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -17,6 +17,8 @@ module majorca_spe_tb;
   localparam int REG_DROPS   = 3;
   localparam int REG_ERRORS  = 4;
   localparam int REG_SCRATCH = 5;
+  localparam int REG_REVISION = 6;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_1100;
 
   // clocks and resets
   real  period_ns;
@@ -1260,6 +1262,7 @@ module majorca_spe_tb;
     expect_read(hop, REG_ID, ID_VALUE);
     expect_read(hop, REG_ADMIT, {22'd0, admit});
     expect_read(hop, REG_SCRATCH, scratch);
+    expect_read(hop, REG_REVISION, REVISION_VALUE);
   endtask
 
   task automatic register_walk(input int hop, input logic [31:0] counts [3]);
@@ -1280,7 +1283,9 @@ module majorca_spe_tb;
     end
     expect_write(hop, REG_ID, 32'h1234_5678, 3);
     expect_read(hop, REG_ID, ID_VALUE);
-    for (int addr = 6; addr < 16; addr++) begin
+    expect_write(hop, REG_REVISION, 32'h0000_00ff, 3);
+    expect_read(hop, REG_REVISION, REVISION_VALUE);
+    for (int addr = 7; addr < 16; addr++) begin
       expect_response(hop, addr, 1'b0, 3);
       expect_response(hop, addr, 1'b1, 3);
     end

@@ -12,7 +12,8 @@ module ring_node_model (
   output logic [7:0] out_data
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5350_4531;
+  localparam logic [31:0] ID_VALUE       = 32'h5350_4531;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_1100;
 
   logic [47:0] frame;
   logic [2:0]  count;
@@ -59,6 +60,12 @@ module ring_node_model (
       4'd5: begin
         if (!cmd[4])
           data = scratch;
+      end
+      4'd6: begin
+        if (cmd[4])
+          response = 2'd3;
+        else
+          data = REVISION_VALUE;
       end
       default: response = 2'd3;
     endcase
