@@ -257,3 +257,91 @@ runs, not the frozen RTL.
        not elaborate. The frozen design keeps 16 lanes.
      - runs/mac_lanes.rst (``workload``, ``latency`` and the synthesis at
        each lane count).
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was reviewed for a fix after tape-out in metal alone, and the plan
+of release 1.1 was read against the flow. Rows whose run is not yet made say
+so in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-D
+     - The layout holds no spare cell, and the engine identifier is a
+       constant folded into the read multiplexer, so no change can be made
+       in metal and vias alone and no such change could be read back.
+     - high
+     - Spare groups are placed after global placement (Floorplan, Spare
+       cells). ``REVISION`` (address 6) carries a metal revision whose bits
+       come from tie-high and tie-low pairs kept through synthesis and fixed
+       side by side (Interface, Registers). A metal-only ECO stage reroutes
+       only the changed nets (Integration, Metal-only changes).
+     - Bench runs ``ring`` and ``reset_ring`` read ``REVISION``; they fail
+       on a revision of 0x04 (a copy of the RTL, run by hand). The spare
+       rule of the floorplan check. The trial ECO (runs/metal_eco_trial.rst)
+       is not yet made.
+   * - R-E
+     - The integration notes named ``u_mac.r_store[15][15]$_SDFFCE_PN1P_/CLK``
+       as the reference pin of the ``clk`` port budgets, but the delivered
+       views use other registers, and the register moves with each build.
+     - low
+     - The notes name no register. They point to the ``-reference_pin`` of
+       the delivered SDC views, which the same make writes.
+     - Integration, Port budgets.
+   * - R-F
+     - Setup (+3.0 ps at SS, ``u_mac.acc[13][0]`` to
+       ``u_mac.r_store[33][7]``) and hold (+3.0 ps at FF, ``coef_data[97]``
+       into ``u_intake``) are met but thin, and the spares change the
+       placement.
+     - medium
+     - Both paths are reported before and after the spares in the release
+       1.1 pass, with the stage that holds each.
+     - runs/release_1.1.rst (not yet made).
+   * - P1
+     - The committed 1.0 views and runs/signoff.csv cannot match a 1.1
+       build, so ``rebuilt`` and ``record`` fail in a single fresh-clone
+       release pass.
+     - medium
+     - A 1.1 pass with ``--record`` first, whose views, clock table and
+       record are committed; then a fresh-clone ``make signoff`` that must
+       repeat them, then the release run on that build.
+     - runs/release_1.1.rst (the candidate pass is running; the rest is not
+       yet made).
+   * - P2
+     - An RTL edit in the trial's checkout reruns the flow from synthesis
+       and replaces the database that the ECO starts from.
+     - medium
+     - The trial's RTL, model and bench changes are a patch applied to a
+       copy (``eco/apply.sh``), and the ECO stage starts from a database
+       named by path and has a sign-off configuration of its own.
+     - ``make metal-eco``; runs/metal_eco_trial.rst (not yet made).
+   * - P3
+     - An own comparison of the GDS would duplicate the command's ``frozen``
+       check and miss the threshold-voltage layers.
+     - low
+     - The ECO's configuration judges the metal-only property with
+       ``[frozen]`` (``base_layers`` and the held metal and via layers).
+     - runs/metal_eco_trial.rst (not yet made).
+   * - P4
+     - The only reroute that works is the whole design's, which changes
+       every metal and via mask.
+     - high
+     - The ECO stage routes the changed nets in a session where every other
+       net is special, and splices their wires back.
+     - runs/metal_eco_trial.rst (not yet made).
+   * - P5
+     - Spare scan flops stop scan stitching ("N scan flops but M reached")
+       or fail the chain rule of the floorplan check.
+     - medium
+     - The spares are created after stitching and are left out of it and
+       of the chain rule by their prefix ``spare_``. The placement gate
+       allows only spare flops among the unclocked registers.
+     - CI's floorplan check on the spares stage.

@@ -172,10 +172,12 @@ Port budgets
 Every port delay counts from the mean clock arrival at the engine's registers
 (interface description, Port timing). ``constraints/majorca_spe.sdc`` sets
 each delay against the reference that ``at_mean_arrival`` returns, and
-``views/majorca_spe.sdc`` writes it as ``-reference_pin`` on the clock pin of
-one register at that arrival: ``u_mac.r_store[15][15]$_SDFFCE_PN1P_/CLK`` for
-``clk`` and ``ring_in_ready$_SDFF_PN0_/CLK`` for ``ring_clk``. A ready wire
-takes the figure of its interface. The ``func`` mode sets these delays.
+the SDC views write it as ``-reference_pin`` on the clock pin of one register
+at that arrival. Which register that is follows from the clock tree of each
+build, so these notes name none: the reference pins are those of
+``views/majorca_spe_func.sdc`` and ``views/majorca_spe_shift.sdc`` of the same
+make. A ready wire takes the figure of its interface. The ``func`` mode sets
+these delays.
 
 =====================  ======================================  ============  =========  =========
 interface              ports                                   clock         max (ps)   min (ps)
