@@ -128,7 +128,7 @@ puts [format "revision ties: 16 cells fixed at (%.3f, %.3f) um" [um [$first xMin
 # with one tie-low cell of its own on every input.
 set tile_um 20.0
 set logic_per_group 140.0
-set least_logic 4.0
+set least_logic 1.0
 set group_kinds {
   inv_0 INVx2 inv_1 INVx2 buf_0 BUFx2 nand_0 NAND2x1 nand_1 NAND2x1 nor_0 NOR2x1 nor_1 NOR2x1
   aoi_0 AOI21x1 oai_0 OAI21x1 xor_0 XOR2x2 xnor_0 XNOR2x2 flop_0 SDFHx1
@@ -176,17 +176,20 @@ for {set column 0} {$column < $columns} {incr column} {
     }
     set count [expr {int(ceil($logic / $logic_per_group))}]
     for {set group 0} {$group < $count} {incr group} {
-      lassign {0.0 0.0 0.0} total sum_x sum_y
-      for {set part [expr {$group * 20 / $count}]} {$part < ($group + 1) * 20 / $count} {incr part} {
-        if {[dict exists $sums [list $column $tile_row $part]]} {
-          lassign [dict get $sums [list $column $tile_row $part]] area part_x part_y
-          set total [expr {$total + $area}]
-          set sum_x [expr {$sum_x + $part_x}]
-          set sum_y [expr {$sum_y + $part_y}]
+      # a strip without logic takes the centre of the whole tile
+      foreach {first last} [list [expr {$group * 20 / $count}] [expr {($group + 1) * 20 / $count}] 0 20] {
+        lassign {0.0 0.0 0.0} total sum_x sum_y
+        for {set part $first} {$part < $last} {incr part} {
+          if {[dict exists $sums [list $column $tile_row $part]]} {
+            lassign [dict get $sums [list $column $tile_row $part]] area part_x part_y
+            set total [expr {$total + $area}]
+            set sum_x [expr {$sum_x + $part_x}]
+            set sum_y [expr {$sum_y + $part_y}]
+          }
         }
-      }
-      if {$total == 0.0} {
-        continue
+        if {$total > 0.0} {
+          break
+        }
       }
       lappend groups [list [format "spare_%02d_%02d_%d" $column $tile_row $group] [expr {$sum_x / $total}] [expr {$sum_y / $total}]]
     }
@@ -207,7 +210,7 @@ foreach entry $groups {
   set x [expr {round($x - $width / 2.0)}]
   set y [expr {round($y)}]
   set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
-  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  set tie_net [odb::dbNet_create $block ${prefix}_low]
   [$tie findITerm L] connect $tie_net
   set members [list $tie]
   foreach {role kind} $group_kinds {

@@ -33,7 +33,9 @@ set aspect [expr {double([$die dx]) / [$die dy]}]
 result outline [expr {abs($aspect - $aspect_target) < 0.016}] [format "%.1f x %.1f um, %.3f:1" [um [$die dx]] [um [$die dy]] $aspect]
 
 # utilization: cells with taps and macros over the core, no fill or decap
+# The limit holds with the spare cells, and the figure without them is shown beside it.
 set cell_area 0.0
+set spare_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -43,10 +45,16 @@ foreach inst [$block getInsts] {
   if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
     continue
   }
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  }
 }
-set utilization [expr {100.0 * $cell_area / ([um [$core dx]] * [um [$core dy]])}]
-result utilization [expr {$utilization <= $utilization_limit}] [format "%.1f%% (limit %.0f%%)" $utilization $utilization_limit]
+set core_um2 [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * $cell_area / $core_um2}]
+result utilization [expr {$utilization <= $utilization_limit}] [format "%.1f%% with spares, %.1f%% without (limit %.0f%%)" \
+  $utilization [expr {100.0 * ($cell_area - $spare_area) / $core_um2}] $utilization_limit]
 
 # macros: count, orientation, and the side their pins face
 set store {}
@@ -187,29 +195,34 @@ foreach name $store {
   lappend bottom [$box yMin]
   lappend top [$box yMax]
 }
-set channel_x1 [expr {[tcl::mathfunc::max {*}$west_faces] + $halo * $dbu}]
-set channel_x2 [expr {[tcl::mathfunc::min {*}$east_faces] - $halo * $dbu}]
-set channel_y1 [tcl::mathfunc::min {*}$bottom]
-set channel_y2 [tcl::mathfunc::max {*}$top]
-set channel_cells 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![$inst isPlaced]} {
-    continue
+if {[llength $west_faces] == 0 || [llength $east_faces] == 0} {
+  result channel_width 0 "no template store on one side of the die's centre"
+  result channel_density 0 "no channel"
+} else {
+  set channel_x1 [expr {[tcl::mathfunc::max {*}$west_faces] + $halo * $dbu}]
+  set channel_x2 [expr {[tcl::mathfunc::min {*}$east_faces] - $halo * $dbu}]
+  set channel_y1 [tcl::mathfunc::min {*}$bottom]
+  set channel_y2 [tcl::mathfunc::max {*}$top]
+  set channel_cells 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x > $channel_x1 && $x < $channel_x2 && $y > $channel_y1 && $y < $channel_y2} {
+      set channel_cells [expr {$channel_cells + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
   }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {$x > $channel_x1 && $x < $channel_x2 && $y > $channel_y1 && $y < $channel_y2} {
-    set channel_cells [expr {$channel_cells + [um [$master getWidth]] * [um [$master getHeight]]}]
-  }
+  set channel_area [expr {[um [expr {$channel_x2 - $channel_x1}]] * [um [expr {$channel_y2 - $channel_y1}]]}]
+  set channel_width [um [expr {[tcl::mathfunc::min {*}$east_faces] - [tcl::mathfunc::max {*}$west_faces]}]]
+  result channel_width [expr {abs($channel_width - $channel_target) <= 5.0}] [format "%.1f um between the store pin faces (plan %.0f um)" $channel_width $channel_target]
+  set channel_density [expr {$channel_area > 0 ? 100.0 * $channel_cells / $channel_area : 100.0}]
+  result channel_density [expr {$channel_area > 0 && $channel_density <= $channel_density_limit}] \
+    [format "%.1f%% of %.0f um2 inside the halos (limit %.0f%%)" $channel_density $channel_area $channel_density_limit]
 }
-set channel_area [expr {[um [expr {$channel_x2 - $channel_x1}]] * [um [expr {$channel_y2 - $channel_y1}]]}]
-set channel_width [um [expr {[tcl::mathfunc::min {*}$east_faces] - [tcl::mathfunc::max {*}$west_faces]}]]
-result channel_width [expr {abs($channel_width - $channel_target) <= 5.0}] [format "%.1f um between the store pin faces (plan %.0f um)" $channel_width $channel_target]
-set channel_density [expr {$channel_area > 0 ? 100.0 * $channel_cells / $channel_area : 100.0}]
-result channel_density [expr {$channel_area > 0 && $channel_density <= $channel_density_limit}] \
-  [format "%.1f%% of %.0f um2 inside the halos (limit %.0f%%)" $channel_density $channel_area $channel_density_limit]
 
 # routing layers: the flow settings, and any signal wire or pin already drawn
 set setup [read [open $root/flow/setup.tcl]]
@@ -247,6 +260,7 @@ foreach net [$block getNets] {
 result routing_layers [expr {[llength $high] == 0}] [expr {[llength $high] ? [join [lrange $high 0 9] ", "] : "signals $signal_layers, clocks $clock_layers"}]
 
 # scan: every flop a scan flop, on exactly one of 16 chains from scan_in[i] to scan_out[i]
+# Spare flops (spare_ prefix) stay off the chains until an ECO takes them into use.
 proc next_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -305,11 +319,14 @@ proc source_inst {net} {
 }
 
 set flops 0
+set spare_flops 0
 set plain 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {[string match DFF* $name]} {
     incr plain
+  } elseif {[string match SDFH* $name] && [string match spare_* [$inst getName]]} {
+    incr spare_flops
   } elseif {[string match SDFH* $name]} {
     incr flops
   }
@@ -333,6 +350,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
     set last [lindex $loads 0]
     incr length
+    if {[string match spare_* [$last getName]]} {
+      lappend broken "chain $chain takes spare flop [$last getName]"
+    }
     if {[clock_root [$last findITerm CLK]] ne $expected_clock} {
       lappend broken "chain $chain: [$last getName] not on $expected_clock"
     }
@@ -357,7 +377,11 @@ if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths
 if {$seen != $flops || $plain} {
   lappend broken "$seen of $flops scan flops on chains, $plain plain flops"
 }
-result scan_chains [expr {[llength $broken] == 0}] [expr {[llength $broken] ? [join [lrange $broken 0 5] ", "] : "16 chains of $lengths flops"}]
+result scan_chains [expr {[llength $broken] == 0}] \
+  [expr {[llength $broken] ? [join [lrange $broken 0 5] ", "] : "16 chains of $lengths flops, $spare_flops spare flops off the chains"}]
+
+# spare cells and revision ties
+source $root/scripts/check_spares.tcl
 
 if {$failures} {
   error "floorplan check: $failures failures"

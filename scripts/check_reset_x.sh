@@ -12,7 +12,7 @@ else
 fi
 
 iverilog -g2012 -o $out/reset_x.vvp -s reset_x_tb \
-  sim/fakeram_256x64.v sim/fakeram7_64x256.v sim/fakeregfile_64x64.v sim/ICGx2_ASAP7_75t_L.v \
+  sim/fakeram_256x64.v sim/fakeram7_64x256.v sim/fakeregfile_64x64.v sim/ICGx2_ASAP7_75t_L.v sim/TIEHIx1_ASAP7_75t_L.v sim/TIELOx1_ASAP7_75t_L.v \
   "${design[@]}" tests/xcheck/reset_x_tb.sv 2>&1 | tee $out/build.log
 vvp -n $out/reset_x.vvp | tee $out/run.log
 grep -q "RESET X CHECK PASS" $out/run.log

@@ -43,6 +43,20 @@ proc arrivals {pin} {
 }
 
 # sinks by group: each SRAM kind, and the flops of each unit
+# Unused spare flops have their clock pin on a tie net and are left out. A spare flop that an
+# ECO has put on the clock is tabled like any other flop, in the top group.
+proc tie_net {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 sta::worst_slack_cmd max
 set sinks [dict create]
 foreach iterm [sram_clock_pins] {
@@ -50,11 +64,18 @@ foreach iterm [sram_clock_pins] {
   set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
   dict lappend sinks "macro [[$inst getMaster] getName]" $pin
 }
+set unused_spares 0
+set flop_pins {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
   set inst [sta::sta_to_db_inst [$pin instance]]
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
+  if {[string match spare_* [$inst getName]] && [tie_net [[$inst findITerm CLK] getNet]]} {
+    incr unused_spares
+    continue
+  }
+  lappend flop_pins $pin
   set unit [lindex [split [$inst getName] .] 0]
   if {$unit ni $units} {
     set unit top
@@ -106,6 +127,7 @@ foreach clock {clk ring_clk} {
       if {![dict exists $found $clock]} {
         continue
       }
+      set reached($pin) 1
       dict for {corner time} [dict get $found $clock] {
         dict lappend times $corner $time
       }
@@ -181,6 +203,14 @@ foreach clock {clk ring_clk} {
   }
   puts $table [format "%-8s %-26s %6s %s" $clock "all sinks" "" [join $cells "   "]]
 }
+set unclocked 0
+foreach pin $flop_pins {
+  if {![info exists reached($pin)]} {
+    incr unclocked
+  }
+}
+puts $table "flops: [expr {[llength $flop_pins] - $unclocked}] tabled, $unclocked reached by no clock,\
+  $unused_spares unused spares (clock pin on a tie net) left out"
 close $table
 puts [read [open $::env(TABLE)]]
 

@@ -120,6 +120,7 @@ columns = (core.width() + bin_size - 1) // bin_size
 bin_rows = (core.height() + bin_size - 1) // bin_size
 cell_area = [[0] * columns for _ in range(bin_rows)]
 macros = []
+spares = []
 for inst in top.each_inst():
     master = inst.cell.name
     if master.startswith(("FILLER", "DECAP", "VIA_")):
@@ -130,12 +131,18 @@ for inst in top.each_inst():
     if master in macro_masters:
         macros.append((inst.property("name"), box, pin_face(inst.cell).transformed(inst.trans)))
         continue
+    name = inst.property("name") or ""
+    if name.startswith("spare_"):
+        spares.append((name, box))
     centre = box.center()
     column = min(max((centre.x - core.left) // bin_size, 0), columns - 1)
     row = min(max((centre.y - core.bottom) // bin_size, 0), bin_rows - 1)
     cell_area[row][column] += box.area()
 if not macros:
     fail("no macros of " + " ".join(sorted(macro_masters)))
+if not spares:
+    fail("no spare cells (spare_ prefix) in " + def_file)
+spare_groups = {re.sub(r"_[a-z]+(_\d+)?$", "", name) for name, _ in spares}
 
 straps = {}
 for layer_name in ("M8", "M9"):
@@ -175,6 +182,7 @@ core_layer = layer("#7f7f7f", "#7f7f7f", 1)
 frame_layer = layer("#000000", "#000000", 1, 2)
 m8_layer = layer("#4472c4", "#4472c4", 2, 0)
 m9_layer = layer("#e04040", "#e04040", 2, 0)
+spare_layer = layer("#2ca02c", "#145214")
 backing_layer = layer("#ffffff", "#ffffff")
 role_backing = {role: layer(fill, fill) for role, (fill, _) in role_colours.items()}
 # no frame on the text layer, because the view marks the origin of every text with a dot
@@ -230,6 +238,14 @@ sheet.shapes(core_layer).insert(core)
 sheet.shapes(m8_layer).insert(straps["M8"])
 sheet.shapes(m9_layer).insert(straps["M9"])
 
+# spare cells, each marked at least 1.2 um wide so that a group shows at the picture's scale
+mark = um(0.6)
+marks = pya.Region()
+for name, box in spares:
+    centre = box.center()
+    marks.insert(box + pya.Box(centre.x - mark, centre.y - mark, centre.x + mark, centre.y + mark))
+sheet.shapes(spare_layer).insert(marks.merged())
+
 # macros by role
 stores = []
 for name, box, face in sorted(macros):
@@ -273,7 +289,7 @@ legend_y = die.bottom - um(4) - swatch
 x = die.left
 for index, caption in ((density_layers[0], None), (density_layers[1], None),
                        (density_layers[2], "standard cells at %s%% density" % ", ".join("%d" % (100 * limit) for limit in density_limits)), (face_layer, "macro pin edge"),
-                       (m8_layer, "M8 supply straps"), (m9_layer, "M9 supply straps")):
+                       (m8_layer, "M8 supply straps"), (m9_layer, "M9 supply straps"), (spare_layer, "spare cells")):
     sheet.shapes(index).insert(pya.Box(x, legend_y, x + swatch, legend_y + swatch))
     x += swatch
     if caption:
@@ -308,5 +324,5 @@ target = pya.Box(die.left - margin, legend_y - margin, die.right + margin, title
 target = target.to_dtype(picture.dbu)
 height = int(round(width * target.height() / target.width()))
 view.save_image_with_options(out_file, width, height, 1, 1, 0, target, False)
-print("floorplan_picture: %s, %d x %d px, %d macros, %d M8 and %d M9 straps"
-      % (out_file, width, height, len(macros), straps["M8"].count(), straps["M9"].count()))
+print("floorplan_picture: %s, %d x %d px, %d macros, %d M8 and %d M9 straps, %d spare cells in %d groups"
+      % (out_file, width, height, len(macros), straps["M8"].count(), straps["M9"].count(), len(spares), len(spare_groups)))

@@ -10,7 +10,9 @@ set core_margin 1.08
 
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 set cells 0
+set spare_cells 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
@@ -23,6 +25,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
     incr cells
   }
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_cells
+  }
 }
 if {$cells == 0} {
   error "outline: no standard cells in $::env(CHECK_DB)"
@@ -34,7 +40,7 @@ set constant [expr {4 * $core_margin * $core_margin - $core_target}]
 set height [expr {($linear + sqrt($linear * $linear - 4 * $aspect * $constant)) / (2 * $aspect)}]
 set die_height [expr {ceil($height / 0.5) * 0.5}]
 set die_width [expr {$aspect * $die_height}]
-puts [format "cells %d, %.1f um2 with taps; macros %.1f um2" $cells $cell_area $macro_area]
+puts [format "cells %d, %.1f um2 with taps and %d spares of %.1f um2; macros %.1f um2" $cells $cell_area $spare_cells $spare_area $macro_area]
 puts [format "core at %.0f%%: %.1f um2" [expr {100 * $utilization}] $core_target]
 puts [format "die %.1f x %.1f um, %.1f um2" $die_width $die_height [expr {$die_width * $die_height}]]
 
@@ -49,8 +55,9 @@ set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set measured_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set measured_aspect [expr {double([$die dx]) / [$die dy]}]
-puts [format "database die %.1f x %.1f um, %.3f:1; core %.1f um2 at %.1f%%" \
-  [um [$die dx]] [um [$die dy]] $measured_aspect $core_area $measured_utilization]
+puts [format "database die %.1f x %.1f um, %.3f:1; core %.1f um2 at %.1f%% with spares, %.1f%% without" \
+  [um [$die dx]] [um [$die dy]] $measured_aspect $core_area $measured_utilization \
+  [expr {100.0 * ($cell_area - $spare_area + $macro_area) / $core_area}]]
 
 set failures 0
 if {abs($measured_utilization - 100 * $utilization) > $utilization_tolerance} {

@@ -3,6 +3,7 @@ import argparse
 import glob
 import os
 import random
+import re
 import subprocess
 import sys
 
@@ -45,14 +46,17 @@ endmodule
 
 def read_chains(path):
     chains = {}
+    members = set()
     with open(path) as handle:
         for line in handle:
             words = line.split()
             if words and words[0] == "chain":
                 chains[int(words[1])] = (words[2], int(words[3]), words[4] == "inverting")
+            elif len(words) == 1:
+                members.add(words[0].replace("\\", ""))
     if sorted(chains) != list(range(CHAINS)):
         sys.exit(f"scan_shift: {path} lists chains {sorted(chains)}, expected 0 to {CHAINS - 1}")
-    return chains
+    return chains, members
 
 
 def top_ports(netlist):
@@ -97,6 +101,63 @@ def cell_models(work):
     return models
 
 
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
+SIGNAL = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\s*\[\s*\d+\s*\])?")
+
+
+def signal_name(text):
+    return re.sub(r"\s+", "", text.lstrip("\\"))
+
+
+# Spare flops (spare_ prefix) stay off the chains. One whose clock pin has left the net of its
+# group's tie cell, or whose QN drives a load, has been taken into use by an ECO and is not
+# scanned.
+def spare_flops(netlist, members):
+    text = open(netlist).read()
+    start = text.index("module majorca_spe")
+    body = text[text.index(";", start) + 1:text.index("endmodule", start)]
+    uses = {}
+    flops = {}
+    ties = {}
+    instances = 0
+    for match in INSTANCE.finditer(body):
+        master, name, pins = match.groups()
+        if master in ("input", "output", "inout", "wire", "assign"):
+            continue
+        instances += 1
+        connections = {}
+        for pin, expression in CONNECTION.findall(pins):
+            connections[pin] = signal_name(expression)
+            for net in SIGNAL.findall(expression):
+                uses[signal_name(net)] = uses.get(signal_name(net), 0) + 1
+        name = name.lstrip("\\")
+        if name.startswith("spare_") and master.startswith("SDFH"):
+            flops[name] = connections
+        elif name.startswith("spare_") and master.startswith("TIE") and connections:
+            ties[name] = next(iter(connections.values()))
+    for match in re.finditer(r"^\s*assign\s+(.*?);", body, re.M | re.S):
+        for net in SIGNAL.findall(match.group(1)):
+            uses[signal_name(net)] = uses.get(signal_name(net), 0) + 1
+    if instances == 0:
+        sys.exit(f"scan_shift: no cell instances read from {netlist}")
+    ports = {port.lstrip("\\").split("[")[0] for port in top_ports(netlist)}
+    taken = []
+    for name, connections in sorted(flops.items()):
+        group = re.match(r"spare_\d+_\d+_\d+_", name)
+        tie = ties.get(group.group(0) + "tie") if group else None
+        output = connections.get("QN", "")
+        loaded = output != "" and (uses.get(output, 0) > 1 or output.split("[")[0] in ports)
+        if (not tie or connections.get("CLK") != tie or loaded) and name not in members:
+            taken.append(name)
+    off = [name for name in flops if name not in members]
+    print(f"spare flops: {len(flops)}, {len(off)} off the chains")
+    if taken:
+        print(f"unscanned flops: {len(taken)} spare flops taken into use off the chains: {', '.join(taken)}")
+    else:
+        print("unscanned flops: 0")
+
+
 # the first lag at which the output repeats the input, straight or inverted
 def measure(pattern, observed, length_limit):
     for length in range(1, length_limit + 1):
@@ -115,7 +176,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
-    chains = read_chains(args.chains)
+    chains, members = read_chains(args.chains)
     longest = max(length for _, length, _ in chains.values())
     cycles = longest + MARGIN
     args.work = os.path.abspath(args.work)
@@ -159,6 +220,7 @@ def main():
         passed = found == (length, inverting)
         failures += 0 if passed else 1
         print(f"{chain:>5} {clock:<8} {expected:>14} {measured:>14}  {'pass' if passed else 'FAIL'}")
+    spare_flops(args.netlist, members)
     if failures:
         sys.exit(f"scan_shift: {failures} chains failed")
     print(f"scan_shift: all {CHAINS} chains shift, {cycles} cycles")

@@ -127,6 +127,14 @@ for name in good:func good:shift skew:func skew:shift; do
     CHECK_SCRIPT=scripts/clock_table.tcl "${openroad[@]}" $cases/two_threads.tcl
 done
 
+# an unused spare flop stays out of the table, and one that an ECO has clocked counts in it
+derive $work/clock_tree_good.v $work/clock_tree_spares.v 's/^endmodule$/  TIELOx1_ASAP7_75t_L spare_00_00_0_tie (.L(spare_00_00_0_tie));\n  SDFHx1_ASAP7_75t_L spare_00_00_0_flop_0 (.CLK(spare_00_00_0_tie), .D(spare_00_00_0_tie), .SE(spare_00_00_0_tie), .SI(spare_00_00_0_tie), .QN());\n  SDFHx1_ASAP7_75t_L spare_01_00_0_flop_0 (.CLK(clock_leaf[2]), .D(scan_en), .SE(scan_en), .SI(scan_en), .QN());\nendmodule/'
+build_db clock_spares $work/clock_tree_spares.v "215.2 134.5" $cases/clock_tree_spares_place.tcl
+run_case clock_table_spares pass "clock table: every group within the limits" "^clk +flops top +16 " \
+  "^flops: 17 tabled, 0 reached by no clock, 1 unused spares" -- \
+  env CHECK_DB=$work/clock_spares.odb SIGNOFF_MODE=func TABLE=$work/clock_table_spares.txt \
+  CHECK_SCRIPT=scripts/clock_table.tcl "${openroad[@]}" $cases/two_threads.tcl
+
 # the committed table from both modes' records, and records that a run cut short or garbled
 run_case clock_rst_good pass "clock table: .* all [0-9]+ limit checks met" -- \
   env PASS_NAME="self-test" tclsh scripts/clock_table_rst.tcl $work/clock_table_good.rst \
@@ -167,6 +175,62 @@ run_case scan_shift_cut fail "scan_shift: 1 chains failed" "^ +9 clk +2 true +br
   python3 scripts/scan_shift.py --netlist $work/scan_cut.v --chains $cases/scan_chains.txt --work $work/scan_cut
 run_case scan_shift_chain_file fail "scan_shift: 1 chains failed" "^ +4 clk +3 inv +2 true +FAIL" -- \
   python3 scripts/scan_shift.py --netlist $cases/scan_chains.v --chains $work/scan_wrong.txt --work $work/scan_wrong
+run_case scan_shift_spares pass "scan_shift: all 16 chains shift" "^spare flops: 3, 3 off the chains" \
+  "^unscanned flops: 2 spare flops taken into use off the chains: spare_01_00_0_flop_0, spare_02_00_0_flop_0$" -- \
+  python3 scripts/scan_shift.py --netlist $cases/scan_spares.v --chains $cases/scan_chains.txt --work $work/scan_spares
+
+# spare cells
+# The good case has two groups on 11.5 um2 of logic, so it states its own area share and
+# distance limit. Without them the design's limits hold, which the area case shows.
+spare_case=(SPARE_LIST=$cases/spares.txt SPARE_DISTANCE_UM=20 "SPARE_AREA_PERCENT=20 30")
+derive $cases/spares.v $work/spares_untied.v 's/\(spare_01_00_0_nand_1 (.A(spare_01_00_0_tie), .B(\)spare_01_00_0_tie)/\1)/'
+derive $cases/spares.v $work/spares_clocked.v 's/\(spare_00_00_0_flop_0 (.CLK(\)spare_00_00_0_tie)/\1clk)/'
+derive $cases/spares.v $work/spares_mix.v '/ spare_01_00_0_xor_0 /d'
+derive $cases/spares.v $work/spares_output.v 's/\(spare_00_00_0_inv_1 (.A(spare_00_00_0_tie), .Y(\))/\1y)/'
+derive $cases/spares.v $work/spares_revision.v 's/revision_1 (.A(low\[1\])/revision_1 (.A(high[0])/'
+derive $cases/spares.txt $work/spares_listing.txt '$a spare_01_00_1 30.00 5.00'
+build_db spares_good $cases/spares.v "42.16 22.16" $cases/spares_place.tcl
+build_db spares_split $cases/spares.v "42.16 22.16" $cases/spares_split_place.tcl
+for name in untied clocked mix output revision; do
+  build_db spares_$name $work/spares_$name.v "42.16 22.16" $cases/spares_place.tcl
+done
+for name in good untied clocked mix output revision split; do
+  case $name in
+    good) expect=(pass "spare check passed" "^pass +spare_distance +SDFHx1 +at most +[0-9.]+ um" "^pass +revision_ties") ;;
+    untied) expect=(fail "^FAIL +spare_ties +spare_01_00_0_nand_1/B open" "spare check: 1 failures") ;;
+    clocked) expect=(fail "^FAIL +spare_flops +spare_00_00_0_flop_0 clocked from clk" "^FAIL +spare_ties +spare_00_00_0_flop_0/CLK on clk") ;;
+    mix) expect=(fail "^FAIL +spare_groups +spare_01_00_0 lacks xor_0" "^FAIL +spare_distance +XOR2x2") ;;
+    output) expect=(fail "^FAIL +spare_ties +spare_00_00_0_inv_1/Y drives y" "spare check: 1 failures") ;;
+    revision) expect=(fail "^FAIL +revision_ties +g_bit\[1\] has 0 of its pair driving a load" "spare check: 1 failures") ;;
+    split) expect=(fail "^FAIL +revision_ties +g_bit\[3\] split" "spare check: 1 failures") ;;
+  esac
+  run_case spares_$name "${expect[@]}" -- \
+    env CHECK_DB=$work/spares_$name.odb "${spare_case[@]}" "${openroad[@]}" scripts/check_spares.tcl
+done
+run_case spares_far fail "^FAIL +spare_distance +XOR2x2 +at most +[0-9.]+ um .*limit 8\.0 um" "spare check: 9 failures" -- \
+  env CHECK_DB=$work/spares_good.odb "${spare_case[@]}" SPARE_DISTANCE_UM=8 "${openroad[@]}" scripts/check_spares.tcl
+run_case spares_listing fail "^FAIL +spare_count +listed but absent: spare_01_00_1" "spare check: 1 failures" -- \
+  env CHECK_DB=$work/spares_good.odb "${spare_case[@]}" SPARE_LIST=$work/spares_listing.txt "${openroad[@]}" scripts/check_spares.tcl
+run_case spares_area fail "^FAIL +spare_area .*limits 1\.0 to 2\.0%, design limit" "spare check: 1 failures" -- \
+  env CHECK_DB=$work/spares_good.odb SPARE_LIST=$cases/spares.txt SPARE_DISTANCE_UM=20 "${openroad[@]}" scripts/check_spares.tcl
+
+# shares and utilization with and without spares
+run_case cell_shares_spares pass "^spare cells +26 +3\.0 um2" \
+  "^SLVT +8 +9\.8% of instances, 14\.3% without spares \(limit 32%, judged with spares\)" "cell shares: within the limits" -- \
+  env CHECK_DB=$work/spares_good.odb CHECK_SCRIPT=scripts/cell_shares.tcl "${openroad[@]}" $cases/two_threads.tcl
+run_case outline_spares fail "core 798\.4 um2 at 1\.8% with spares, 1\.4% without" "FAIL utilization" -- \
+  env CHECK_DB=$work/spares_good.odb CHECK_SCRIPT=scripts/outline.tcl "${openroad[@]}" $cases/two_threads.tcl
+
+# scan chains of the floorplan check with a spare flop off them, and with a stray flop
+# The case has no macros, pins or revision ties, so the check fails on those in both runs.
+derive $cases/floorplan_chains.v $work/floorplan_stray.v \
+  's/^endmodule$/  SDFHx1_ASAP7_75t_R stray_flop (.CLK(clk), .D(scan_en), .SE(scan_en), .SI(scan_en), .QN());\nendmodule/'
+build_db floorplan_spare $cases/floorplan_chains.v "30 20"
+build_db floorplan_stray $work/floorplan_stray.v "30 20"
+run_case floorplan_spare fail "^pass +scan_chains +16 chains of( 1){16} flops, 1 spare flops off the chains" "^FAIL +revision_ties" -- \
+  env CHECK_DB=$work/floorplan_spare.odb "${openroad[@]}" scripts/check_floorplan.tcl
+run_case floorplan_stray fail "^FAIL +scan_chains +16 of 17 scan flops on chains" -- \
+  env CHECK_DB=$work/floorplan_stray.odb "${openroad[@]}" scripts/check_floorplan.tcl
 
 # reset X
 # sign_valid keeps its old value in reset instead of clearing, so it stays unknown.
