@@ -252,7 +252,8 @@ removing them all before placement left ``repair_design`` with thousands of
 nets of high fanout and it did not finish.
 
 The placement stage fails when a constraint query matches nothing, when
-``check_setup`` reports an unconstrained or unclocked endpoint, when a macro
+``check_setup`` reports an unconstrained endpoint or an unclocked register
+other than a spare flop, when a macro
 lies outside the core, overlaps another or is not in N or FN, or when a
 supply pin or grid shape is unconnected.
 
@@ -289,6 +290,93 @@ chains at once in Icarus with ``scan_en`` high, and finds the length and the
 inversion of each chain from the delay and polarity at which the pattern
 reappears at ``scan_out``. It fails when a chain shows no such delay or when
 the figures differ from the chain file.
+
+Spare cells
+-----------
+
+The block carries spare cells so that a fix after tape-out can be made in
+metal and vias alone. ``flow/spares.tcl`` places them in a stage of its own
+after global placement and scan stitching, before placement repair and the
+clock tree, so that repair and the tree are built around them.
+
+The core is cut into tiles of 20 x 20 um. Every tile that holds at least
+1 um2 of standard cells gets one spare group for each started 140 um2 of
+logic, so that the dense tiles over the hypothesis lanes, the cost trees and
+the MAC array get two or three groups and the sparse tiles one. A tile with
+several groups is cut into as many vertical strips, and each group starts at
+the area-weighted centre of the logic in its strip. Detailed placement then
+legalizes the groups with the rest. Every group has the same mix, which
+follows the netlist. The release 1.1 synthesis maps to 19,138 flops, 14,897
+XNOR2 and 5,992 XOR2, 18,413 inverters and buffers, 14,273 NAND2 and NOR2,
+32,279 AND-OR and OR-AND gates (5,854 of them inverting) and 17,315 AND and
+OR gates, and a fix in a datapath, a decode or a register needs those
+functions. A group provides them in inverting form,
+which composes any function with the inverters, and one scan flop of the
+core's only kind.
+
+=============  =====  ===================  =========================================
+cell           count  area (um2)           use
+=============  =====  ===================  =========================================
+INVx2          2      0.058 each           polarity, small logic
+BUFx2          1      0.073                drive, delay
+NAND2x1        2      0.087 each           gating, decode
+NOR2x1         2      0.087 each           gating, decode
+AOI21x1        1      0.117                and-or terms, muxing
+OAI21x1        1      0.117                or-and terms, muxing
+XOR2x2         1      0.160                adder, parity and compare bits
+XNOR2x2        1      0.160                adder, parity and compare bits
+SDFHx1         1      0.365                a new state bit
+TIELOx1        1      0.044                ties every input of the group
+=============  =====  ===================  =========================================
+
+A group of 13 cells takes 1.50 um2. All cells are LVT, the flavor of the
+core's flops. Every input of a group, the flop's clock, data, scan input and
+scan enable included, is tied to the group's own tie-low net
+(``spare_CC_RR_K_low``), and every output is open. The gates, the tie cell
+and the tie net are dont_touch. The flops are not, because a dont_touch flop
+stops the clock-tree builder, and they are off the tree with their clock pin
+on the tie net. Instances are named ``spare_CC_RR_K_ROLE`` by tile column,
+tile row, group and role. The spare flops are left out of the scan chains
+and of the chain rule of the floorplan check by the prefix ``spare_``, and
+the placement gate allows them, and only them, among the unclocked
+registers.
+
+=============================  ================  ======================================
+quantity                       release 1.1 pass  source
+=============================  ================  ======================================
+groups                         228               spares stage, ``spares.txt``
+spare cells                    2,964             floorplan check (``spare_area``)
+spare area                     342.4 um2         floorplan check (``spare_area``)
+share of the logic at the      1.81%             floorplan check (``spare_area``)
+spares stage
+greatest distance from any     32.9 um           floorplan check (``spare_distance``)
+standard cell to a spare of
+each kind
+=============================  ================  ======================================
+
+The figures are those of the spares stage of the release 1.1 pass. The
+floorplan check fails when the mix or the count of groups differs from the
+rule, when the spares take less than 1% or more than 2% of the logic area
+without spares, when any kind lies more than 40 um from a standard cell
+(measured on 2 um bins, with the bin's half diagonal added), when an input
+is not on its group's tie net or an output drives a load, when a spare
+flop is reached from a clock, or when the dont_touch marks differ from the
+above. CI's placement without the timer gives up to 37.6 um. The greatest
+distances lie at the sparse logic between the line buffers along the north
+edge, and the rest of the logic is within about 20 um of every kind.
+
+Metal revision ties
+~~~~~~~~~~~~~~~~~~~
+
+The eight bits of the metal revision in ``REVISION`` (interface description,
+Registers) come from ``spe_metal_revision``: each bit has a tie-high and a
+tie-low cell, and only the one that the revision selects drives the bit. The
+module instantiates the cells, so synthesis neither folds the constant into
+the read multiplexer nor merges it with the die's tie net. The spares stage
+places the 16 cells side by side in one row next to the register file's
+read logic, low and high of each bit abutting, and fixes them with
+dont_touch. Stepping a bit moves its load from one cell's output to its
+neighbour's, a change of a short wire and its vias.
 
 Measured size
 -------------
@@ -334,11 +422,15 @@ channel_width       45 um between the store pin faces, within 5 um
 channel_density     cells between the store pin faces at most 55% of the rows
 routing_layers      signal and clock layers end at M7, no signal wire or pin
                     above M7
-scan_chains         every flop is a scan flop on exactly one of 16 chains from
-                    ``scan_in[i]`` to ``scan_out[i]`` (through buffers), chain
-                    15 on ``ring_clk`` and the others on ``clk``, chains 0 to
-                    14 within one flop of each other in length, no chain
-                    ending on a synchronizer's first stage
+scan_chains         every flop but the spares is a scan flop on exactly one of
+                    16 chains from ``scan_in[i]`` to ``scan_out[i]`` (through
+                    buffers), chain 15 on ``ring_clk`` and the others on
+                    ``clk``, chains 0 to 14 within one flop of each other in
+                    length, no chain ending on a synchronizer's first stage,
+                    no spare flop on a chain
+spare_*             the spare rule (Spare cells) and the revision ties, eight
+                    abutting pairs, fixed, dont_touch, one cell of each
+                    driving its bit
 ==================  ==========================================================
 
 The utilization limit of 60% leaves room for the repair buffers on top of

@@ -319,7 +319,7 @@ link between two nodes on the models of both.
 Scan
 ----
 
-Every flop is a scan flop on one of 16 chains. Chain ``i`` runs from
+Every flop but the spare flops is a scan flop on one of 16 chains. Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold the flops of ``clk``,
 cut into vertical stripes of equal count, and chain 15 holds the flops of
 ``ring_clk`` alone, so no chain crosses between the clocks. The SRAMs are not
@@ -357,6 +357,31 @@ final netlist of the closing pass for 1,471 cycles (200 more than the longest
 chain), with ``scan_en`` at 1, both clocks pulsed together at 100 MHz and the
 resets and data inputs left undriven. It found every chain's length and
 inversion as the chain file gives them (run record Closing pass, Own checks).
+
+Spare cells and metal revision
+------------------------------
+
+From release 1.1 the block carries spare cells for a change in metal and
+vias alone: 228 groups of 13 cells on a 20 um tile grid, denser where the
+logic is denser, each with two inverters, a buffer, two NAND2, two NOR2, an
+AOI21, an OAI21, an XOR2, an XNOR2, one SDFHx1 and a tie-low on every input
+(floorplan description, Spare cells). Every kind lies within 40 um of any
+standard cell. The spares are named ``spare_*``, their outputs are open, and
+they appear in the netlist view as cells without a load.
+
+The spare flops are off the scan chains and off the clock tree. A spare flop
+that a metal change takes into use gets its clock from a nearby leaf of the
+tree and stays out of the chains, so it is an unscanned flop. Its scan
+enable and scan input stay on the tie-low, so it captures D in both modes,
+and a test program must treat its state as unknown after a shift. The scan
+check counts and names such flops.
+
+``REVISION`` (address 6) reads the release in bits 15:8 and the metal
+revision in bits 7:0, 0 as release 1.1 is drawn. Each bit is driven by one
+of two abutting tie cells, ``u_ring.u_regs.u_revision.g_bit[N].u_high`` and
+``.u_low``. To step the revision, each bit that changes has its load moved
+from the one cell's output to the other's, in metal and vias. A part can
+then tell its metal revision by a register read.
 
 Models
 ------

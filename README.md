@@ -36,6 +36,28 @@ and its hand-off views equal the committed ones. Two further DRC draws
 (seeds 2 and 3) on its GDS passed. What the release leaves open is listed
 under What is open.
 
+**Release 1.1** is in progress on main and is not signed off; release 1.0
+stays the signed-off state, and `git checkout v1.0` followed by `make
+signoff` builds it. Release 1.1 adds what a fix after tape-out in metal and
+vias alone needs: spare cells (floorplan description, Spare cells), a
+`REVISION` register whose metal revision comes from tie-high and tie-low
+pairs (interface description, Registers), and a metal-only ECO stage.
+Done and open on main:
+
+| item | state |
+|---|---|
+| `REVISION` register (address 6), tie pairs kept through synthesis and fixed side by side | done; bench, model self-test and mutants pass on the 1.1 RTL (29 of 30, 19 of 20 control, the survivors of 1.0) |
+| spare cells after global placement, off the chains and the clock tree | done; 228 groups, 2,964 cells, 342.4 um2 in the release 1.1 pass; the floorplan check's spare rule passes |
+| own checks with and without spares (scan shift, clock table, cell shares, outline, picture) | done; self-test 37 of 37 |
+| metal-only ECO stage (`make metal-eco`) and its sign-off configuration | in progress |
+| trial ECO (revision 0x01 and a sticky drop flag, eco/trial/design.patch) | the patch and its bench pass; the ECO on the 1.1 database is not yet made |
+| release 1.1 pass with `--record`, fresh-clone `make signoff`, release run | the candidate pass is running (runs/candidate_pass.rst); the rest is not yet made |
+
+The committed views, clock table and runs/signoff.csv are still those of
+release 1.0, so a sign-off run on a 1.1 build fails `rebuilt` and `record`
+until the candidate pass's views are committed. The targets table below is
+release 1.0's.
+
 The picture shows the floorplan of the final database (the seventh pass's
 picture; the closing pass's DEF is byte for byte the same): line buffers
 along the north edge, coefficient banks at the west and the two
