@@ -33,6 +33,7 @@ CTS_DB := $(FLOW_BUILD)/cts/$(TOP).odb
 GROUTE_DB := $(FLOW_BUILD)/groute/$(TOP).odb
 ROUTE_DB := $(FLOW_BUILD)/route/$(TOP).odb
 ECO_DB := $(FLOW_BUILD)/eco/$(TOP).odb
+SWAP_DB := $(FLOW_BUILD)/swap/$(TOP).odb
 FINAL_DB := $(FLOW_BUILD)/final/$(TOP).odb
 FINAL_GDS := $(FLOW_BUILD)/final/$(TOP).gds
 VIEWS_DIR := $(FLOW_BUILD)/views
@@ -54,7 +55,7 @@ ROUTE_HOLD_FLOOR_PS ?= 50
 ROUTE_END_ITER ?= 24
 export ROUTE_SETUP_FLOOR_PS ROUTE_HOLD_FLOOR_PS ROUTE_END_ITER
 
-.PHONY: synth floorplan pins pdn gplace spares place cts groute route eco final gds views ci-flow ci signoff check-floorplan \
+.PHONY: synth floorplan pins pdn gplace spares place cts groute route eco swap final gds views ci-flow ci signoff check-floorplan \
   scan-shift clock-table cell-shares outline picture check-selftest clean-flow FORCE
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -67,6 +68,7 @@ cts: $(CTS_DB)
 groute: $(GROUTE_DB)
 route: $(ROUTE_DB)
 eco: $(ECO_DB)
+swap: $(SWAP_DB)
 final: $(FINAL_DB) $(FINAL_GDS)
 gds: $(FINAL_GDS)
 views: $(VIEWS)
@@ -135,11 +137,14 @@ $(FLOW_BUILD)/route/inputs.sha: $(GROUTE_DB) FORCE
 $(FLOW_BUILD)/eco/inputs.sha: $(ROUTE_DB) FORCE
 	$(call content_stamp,$(ROUTE_DB) flow/setup.tcl flow/lib.tcl flow/eco.tcl constraints/$(TOP).sdc,$(ROUTE_END_ITER))
 
-# the ECO on extracted wires runs between routing and fill; ROUTE_ECO=0 takes the routed
-# database straight to fill
+$(FLOW_BUILD)/swap/inputs.sha: $(ECO_DB) FORCE
+	$(call content_stamp,$(ECO_DB) flow/setup.tcl flow/lib.tcl flow/swap.tcl constraints/$(TOP).sdc $(PLATFORM_DIR)/rcx_patterns.rules,)
+
+# the ECO on extracted wires and the threshold swaps after it run between routing and fill;
+# ROUTE_ECO=0 takes the routed database straight to fill
 ROUTE_ECO ?= 1
 export ROUTE_ECO
-FINAL_SOURCE_DB := $(if $(filter 1,$(ROUTE_ECO)),$(ECO_DB),$(ROUTE_DB))
+FINAL_SOURCE_DB := $(if $(filter 1,$(ROUTE_ECO)),$(SWAP_DB),$(ROUTE_DB))
 
 $(FLOW_BUILD)/final/inputs.sha: $(FINAL_SOURCE_DB) FORCE
 	$(call content_stamp,$(FINAL_SOURCE_DB) flow/setup.tcl flow/lib.tcl flow/ports.tcl flow/finish.tcl,$(ROUTE_ECO))
@@ -189,6 +194,9 @@ $(ROUTE_DB): $(FLOW_BUILD)/route/inputs.sha
 
 $(ECO_DB): $(FLOW_BUILD)/eco/inputs.sha
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(@D)/eco.log > /dev/null
+
+$(SWAP_DB): $(FLOW_BUILD)/swap/inputs.sha
+	$(OPENROAD) flow/swap.tcl 2>&1 | tee $(@D)/swap.log > /dev/null
 
 $(FINAL_DB): $(FLOW_BUILD)/final/inputs.sha
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(@D)/finish.log > /dev/null
@@ -290,4 +298,5 @@ check-selftest:
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/floorplan $(FLOW_BUILD)/pins $(FLOW_BUILD)/pdn $(FLOW_BUILD)/gplace $(FLOW_BUILD)/spares $(FLOW_BUILD)/place \
-	  $(FLOW_BUILD)/cts $(FLOW_BUILD)/groute $(FLOW_BUILD)/route $(FLOW_BUILD)/eco $(FLOW_BUILD)/final $(VIEWS_DIR)
+	  $(FLOW_BUILD)/cts $(FLOW_BUILD)/groute $(FLOW_BUILD)/route $(FLOW_BUILD)/eco $(FLOW_BUILD)/swap $(FLOW_BUILD)/final $(VIEWS_DIR)
+include eco/metal_eco.mk

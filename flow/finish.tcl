@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/ports.tcl
-load_design [expr {$::env(ROUTE_ECO) ? "eco" : "route"}]
+load_design [expr {$::env(ROUTE_ECO) ? "swap" : "route"}]
 
 # fill
 # The filler cells carry their flavor's implant, and the placer fills each gap with the
