@@ -8,8 +8,9 @@ but for the synthesis, which ``make synth`` had run there from 10:07 to 10:14 an
 pass took over unchanged by its content stamp.
 Its views, clock table and runs/signoff.csv are to be committed as the release candidate,
 which a later fresh-clone ``make signoff`` must repeat. The stage scripts that the pass ran
-are those of commit 17f5bcf; the commits before it changed the spares stage while global
-placement ran, ahead of the spares stage itself. Every OpenROAD stage runs at six threads.
+are those of commit ef33a47; the commits before 17f5bcf changed the spares stage while global
+placement ran, ahead of the spares stage itself, and ef33a47 added the swap stage after the
+ECO stage (ECO). Every OpenROAD stage runs at six threads.
 
 Flow
 ----
@@ -46,12 +47,39 @@ ECO
 ---
 
 The ECO stage started at 12:41 on the routed database. Its first round read -26.1 ps setup
-at SS and -1.3 ps hold at FF on the stage's own extraction, and changed 444 cells and the
-pins of 1,137 nets before its reroute of the whole design. The pass was still in the ECO
-stage when this record was written.
+at SS and -1.3 ps hold at FF on the stage's own extraction, changed 444 cells and the pins of
+1,137 nets, and routed the whole design again along the kept guides in 37 minutes (41,203,
+5,271, 3,598, 82, 17, 17 and 0 violations, peak 28.6 GB). On the patched wires it read::
+
+    ss setup wns -1.8 ps, tns -5.1 ps, hold wns 13.1 ps, tns 0.0 ps
+    ff setup wns 162.6 ps, tns 0.0 ps, hold wns 7.3 ps, tns 0.0 ps
+    eco round 1: 0 slew and 0 capacitance violations on the patched wires
+
+The stage runs further rounds only for slew and capacitance misses, so it ended at 13:37 with
+setup missed by 1.8 ps. In release 1.0 the same loop had ended at +3.0 ps after two rounds.
+Each reroute of the whole design moves setup by a few picoseconds either way, so another
+round would again end near zero. The last misses are now mended without routing: a new
+stage, ``flow/swap.tcl`` between the ECO and fill, gives the slowest cell of the worst path at
+SS the next faster flavor of the same cell while setup is under +5 ps. The flavors share
+footprint and pin shapes, so every wire stays as routed and only the implant layers change.
+The make was stopped during its first sign-off run (which had passed lock, size, bench,
+structure, design, coverage, equiv, grid, gatesim and mutants, and failed ``rebuilt`` on the
+release 1.0 views as expected) and started again at 14:24. The swap stage read the ECO
+database's wires as the ECO stage had and made five swaps::
+
+    swap: -1.8 ps, place9460 BUFx10_ASAP7_75t_L -> BUFx10_ASAP7_75t_SL
+    swap: 2.7 ps, place15557 BUFx3_ASAP7_75t_L -> BUFx3_ASAP7_75t_SL
+    swap: 3.5 ps, _222007_ OA21x2_ASAP7_75t_R -> OA21x2_ASAP7_75t_L
+    swap: 3.7 ps, _228411_ OA21x2_ASAP7_75t_R -> OA21x2_ASAP7_75t_L
+    swap: 3.9 ps, _234215_ OA21x2_ASAP7_75t_R -> OA21x2_ASAP7_75t_L
+    ss setup wns 6.3 ps, tns 0.0 ps, hold wns 13.1 ps, tns 0.0 ps
+    ff setup wns 166.4 ps, tns 0.0 ps, hold wns 7.3 ps, tns 0.0 ps
+
+A trial of the same stage on the ECO database in a scratch folder had given the same five
+swaps and figures. The final stage, the GDS and the views followed.
 
 Not yet run
 -----------
 
-The final stage, the views, the sign-off run and the project's own checks of this pass, and
-the fresh-clone pass and release run that follow it.
+The sign-off run and the project's own checks of this pass were running when this record was
+written. The fresh-clone pass and the release run that follow it are not yet made.

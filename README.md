@@ -49,7 +49,8 @@ Done and open on main:
 | `REVISION` register (address 6), tie pairs kept through synthesis and fixed side by side | done; bench, model self-test and mutants pass on the 1.1 RTL (29 of 30, 19 of 20 control, the survivors of 1.0) |
 | spare cells after global placement, off the chains and the clock tree | done; 228 groups, 2,964 cells, 342.4 um2 in the release 1.1 pass; the floorplan check's spare rule passes |
 | own checks with and without spares (scan shift, clock table, cell shares, outline, picture) | done; self-test 37 of 37 |
-| metal-only ECO stage (`make metal-eco`) and its sign-off configuration | in progress |
+| metal-only ECO stage (`make metal-eco`) and its sign-off configuration | written; shown to hold every other wire on scratch designs only, not yet run on a routed database of this block |
+| threshold swaps after the ECO stage (`make swap`) | done; five swaps took the candidate pass from -1.8 to +6.3 ps setup at SS without rerouting |
 | trial ECO (revision 0x01 and a sticky drop flag, eco/trial/design.patch) | the patch and its bench pass; the ECO on the 1.1 database is not yet made |
 | release 1.1 pass with `--record`, fresh-clone `make signoff`, release run | the candidate pass is running (runs/candidate_pass.rst); the rest is not yet made |
 
@@ -139,10 +140,12 @@ Python 3, and the ASAP7 platform of the OpenROAD flow in `$FLOW_HOME`.
 | `python3 model/test_model.py` | reference model self-test, and that the committed cases equal a fresh generation |
 | `python3 model/gen_cases.py` | regenerates the bench cases in tests/cases |
 | `signoff run signoff/majorca_spe.toml --only design,bench` | the bench on the RTL |
-| `make place` | synthesis, floorplan, pins, grid and placement in build/flow |
+| `make place` | synthesis, floorplan, pins, grid, global placement with scan stitching, the spares stage and placement in build/flow |
 | `make groute` | the clock tree, and global routing with hold repair |
 | `make route` | detailed routing to iteration `ROUTE_END_ITER` (24), started only above the slack floors `ROUTE_SETUP_FLOOR_PS` and `ROUTE_HOLD_FLOOR_PS` |
-| `make eco` | far-load mend, slew, setup and hold repair on extracted parasitics of the routed wires, then a detailed route of the whole design along the kept guides, up to three rounds while a slew or capacitance miss is left; `ROUTE_ECO=0` leaves it out of the final database |
+| `make eco` | far-load mend, slew, setup and hold repair on extracted parasitics of the routed wires, then a detailed route of the whole design along the kept guides, up to three rounds while a slew or capacitance miss is left; `ROUTE_ECO=0` leaves it and the swaps out of the final database |
+| `make swap` | threshold swaps on the ECO database's wires: while setup at SS is under +5 ps, the slowest cell of the worst path takes the next faster flavor of the same footprint, without rerouting; fails if hold is then missed |
+| `make metal-eco METAL_ECO_START=DIR METAL_ECO_FILE=FILE` | a metal-only ECO on the final database in DIR (never rebuilt): the reconnections of FILE (eco/metal_eco.mk gives the format), the changed nets routed with every other wire held, and database, GDS, views and sign-off configuration in build/metal_eco; `make metal-eco-signoff` runs that configuration |
 | `make signoff` | the whole flow to GDS and the hand-off views, then the full sign-off run (`SIGNOFF_ARGS=--record` to record its figures) and the project's own checks |
 | `make views` | hand-off views in build/flow/views: LEF, Liberty at SS, TT and FF (a session each), SDC of both modes, netlist (also gzipped), SPEF, pin order and a link to the GDS; the small ones and the gzipped netlist are committed in views/ (views/README.rst) |
 | `make clock-table` | insertion delay and skew per sink group at SS and FF in both modes on the views' extracted wires; writes views/clock_table.rst (`PASS_NAME` names the pass) and fails on a missed limit |
