@@ -219,8 +219,8 @@ $(FINAL_GDS): $(FINAL_DB)
 
 # floorplan picture, drawn by scripts/floorplan_picture.py from the final DEF and the LEFs
 # The picture holds the die and core, the macros by role with their pin edges, the density of
-# the standard cells and the M8 and M9 straps, and no signal routing. runs/floorplan.png is a
-# copy from the seventh pass.
+# the standard cells, the M8 and M9 straps and the spare cells, and no signal routing.
+# runs/floorplan.png is a copy from the release 1.1 candidate pass.
 FLOORPLAN_PICTURE := $(FLOW_BUILD)/final/floorplan.png
 picture: $(FLOORPLAN_PICTURE)
 

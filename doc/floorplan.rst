@@ -13,13 +13,13 @@ the rules below hold for any size.
 
 The picture below is drawn by ``make picture``
 (``scripts/floorplan_picture.py``) from the DEF of the final database of the
-seventh pass (run record Seventh pass), byte for byte the closing pass's DEF,
-and shows the macros by role with their pin edges in dark grey, the standard
-cells shaded by density and the M8 and M9 supply straps, without signal
-routing.
+release 1.1 candidate pass (run record Release 1.1 candidate pass), and shows
+the macros by role with their pin edges in dark grey, the standard cells
+shaded by density, the M8 and M9 supply straps and the spare cells in green,
+without signal routing.
 
 .. image:: ../runs/floorplan.png
-   :alt: floorplan of the seventh pass with the macros named by role
+   :alt: floorplan of the release 1.1 candidate pass with the macros named by role and the spare cells
 
 Outline
 -------

@@ -9,7 +9,7 @@ least-cost signs to the entropy stage. It is one flat hard macro on ASAP7 at
 1.0 GHz with 15 SRAM macros, delivered to chip integration as GDS, LEF,
 Liberty, SDC, netlist and pin order.
 
-![floorplan of the final database: macros by role, standard-cell density and the M8/M9 supply straps](runs/floorplan.png)
+![floorplan of the final database: macros by role, standard-cell density, the M8/M9 supply straps and the spare cells](runs/floorplan.png)
 
 **Release 1.0** is commit `223a706`, on the RTL frozen at commit `9e8617c`,
 and it is **signed off** (runs/release_1.0.rst). From a fresh clone of
@@ -59,10 +59,10 @@ release 1.0, so a sign-off run on a 1.1 build fails `rebuilt` and `record`
 until the candidate pass's views are committed. The targets table below is
 release 1.0's.
 
-The picture shows the floorplan of the final database (the seventh pass's
-picture; the closing pass's DEF is byte for byte the same): line buffers
-along the north edge, coefficient banks at the west and the two
-template-store columns facing each other across the 45 um channel.
+The picture shows the floorplan of the final database of the release 1.1
+candidate pass (runs/candidate_pass.rst): line buffers along the north edge,
+coefficient banks at the west, the two template-store columns facing each
+other across the 45 um channel, and the 2,964 spare cells in green.
 
 ## Targets and results
 
