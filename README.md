@@ -163,7 +163,10 @@ netlist view and its rebuilt entry. CI passed at `7f69d2d` too (8 steps,
 passed at `ed1167d`, the release record's commit (8 steps, 0 failed, 33
 minutes), from a clone in a folder with no locked limits beside it, so its
 lock step printed `LOCK N/A` and compared nothing; `signoff lock` in the
-working checkout prints `LOCK PASS`.
+working checkout prints `LOCK PASS`. On the release 1.1 work, CI passed at
+`ef33a47` from a fresh clone with an empty HOME (8 steps, 0 failed, 32
+minutes, lock compared and passed); its flow step ran the new spares stage
+and the floorplan check with the spare rule.
 
 build/ is a work folder and is not committed; each stage reruns when the
 content of its inputs changes.
