@@ -3,13 +3,14 @@ load_design eco
 set ::clock_tree_built 1
 read_sdc $root/constraints/$design.sdc
 
-# extracted parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/swap/routed.spef
+# parasitics of the routed wires, as the ECO stage extracted them from its last round
+# Extraction in this session would reorder the wires and drop the router's patches, and the
+# GDS streamed from such a database broke the V1 enclosure and corner spacing rules.
+set spef [lindex [lsort -dictionary [glob $build/eco/patched_*.spef]] end]
 foreach corner $corners {
-  read_spef -corner $corner $build/swap/routed.spef
+  read_spef -corner $corner $spef
 }
+puts "swap: parasitics from $spef"
 report_slack_by_corner
 
 # threshold swaps on the last setup misses
