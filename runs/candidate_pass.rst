@@ -8,9 +8,9 @@ but for the synthesis, which ``make synth`` had run there from 10:07 to 10:14 an
 pass took over unchanged by its content stamp.
 Its views, clock table and runs/signoff.csv are to be committed as the release candidate,
 which a later fresh-clone ``make signoff`` must repeat. The stage scripts that the pass ran
-are those of commit ef33a47; the commits before 17f5bcf changed the spares stage while global
-placement ran, ahead of the spares stage itself, and ef33a47 added the swap stage after the
-ECO stage (ECO). Every OpenROAD stage runs at six threads.
+are those of commit 2c383f6; the commits before 17f5bcf changed the spares stage while global
+placement ran, ahead of the spares stage itself, and ef33a47 and 2c383f6 added the swap stage
+after the ECO stage (ECO). Every OpenROAD stage runs at six threads.
 
 Flow
 ----
@@ -76,7 +76,22 @@ database's wires as the ECO stage had and made five swaps::
     ff setup wns 166.4 ps, tns 0.0 ps, hold wns 7.3 ps, tns 0.0 ps
 
 A trial of the same stage on the ECO database in a scratch folder had given the same five
-swaps and figures. The final stage, the GDS and the views followed.
+swaps and figures. The final stage, the GDS and the views followed, and the sign-off run
+started at 14:38. It passed lock, size, structure, bench, design, coverage, equiv, gatesim,
+mutants, rtl, crossings, power and grid, failed ``rebuilt`` on the release 1.0 views as
+expected, and failed ``lvs`` and ``drc`` on the GDS::
+
+    fail gds/wires: 16 wires, vias or pins of the database are missing from the GDS: on M2 at 262.194 27.117 um, ...
+    fail rule/V1.M2.EN.2: 43702 of 'enclosure of V1 by M2 on one side : 5nm' ...
+    fail rule/M3.S.6: 2812 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+
+These are the markers of the fifth pass (runs/fifth_pass.rst), whose database had been written
+after an extraction: the swap stage extracted the wires again in its own session and then
+wrote the database, and extraction rewrites the routed wires as plain paths without the
+router's patches. The run was stopped at 15:05. The swap stage now reads the patched SPEF
+that the ECO stage extracted from the same wires, in a session that never extracts, and made
+the same five swaps with the same figures. The make was started again at 15:07 from the swap
+stage.
 
 Not yet run
 -----------
