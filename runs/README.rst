@@ -77,6 +77,13 @@ closing pass, ECO round 1       ECO reroute      +7.7        0             +4.7 
 same, ECO round 2               ECO reroute      +3.0        0             +8.0    -         0      -
 same, sign-off run              sign-off         +3.0        0             +3.0    -         0      20,613
 release run (release 1.0)       sign-off         +3.0        0             +3.0    -         0      20,613
+1.1 candidate, placement        placement        0.0         0             -       -         -      -
+same, clock tree                clock tree       +1.0        0             +9.0    -         -      -
+same, global route              global route     -29.2       -1.63         +5.8    0         -      -
+same, detailed route            detailed route   -26.1       -0.29         -1.3    -         0      -
+same, ECO round 1               ECO reroute      -1.8        -0.005        +7.3    -         0      -
+same, threshold swaps           swap             +6.3        0             +7.3    -         -      -
+same, first sign-off (stopped)  sign-off         -           -             -       -         46927  -
 ==============================  ===============  ==========  ============  ======  ========  =====  ========
 
 (1) post-synthesis, without wires.
@@ -114,7 +121,7 @@ on the third pass's routed database, routing the whole design again and routing 
 changed nets (eco_trial.rst). The rows from ``fourth pass, placement`` to ``same, sign-off
 run`` are the fourth pass, ``make signoff`` at commit 12ab625 on the RTL of 596d42b from an
 empty build folder, whose slack after the detailed route and the ECO is the stages' own
-extraction (fourth_pass.rst). Records: release_1.0.rst, closing_pass.rst, seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, cell_count.rst, cts_trial.rst, third_pass.rst,
+extraction (fourth_pass.rst). Records: candidate_pass.rst, release_1.0.rst, closing_pass.rst, seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, cell_count.rst, cts_trial.rst, third_pass.rst,
 setup_trial.rst, eco_trial.rst, clock_leaves.rst, rtl_names.rst, signoff_pass.rst, routed_pass.rst, synthesis_options.rst, route_trial.rst,
 full_pass.rst, function.rst (admission rule and the mutant answers),
 first_synthesis.rst (cell counts and the cut), placement.rst
@@ -135,6 +142,13 @@ pass's, its views equal the committed ones, and its sign-off run printed SIGNOFF
 (closing_pass.rst). The ``release run`` row is ``signoff run --release`` on the closing pass's
 build, alone on the machine (5,828 s), which printed SIGNOFF PASS with ``record`` judged
 (release_1.0.rst).
+
+The ``1.1 candidate`` rows are ``make signoff SIGNOFF_ARGS=--record`` on the release 1.1 RTL
+with the spares stage, in the working checkout; the ECO stage ended after one round at
+-1.8 ps, the swap stage mended that without rerouting, and the first sign-off run on the
+swapped database was stopped once drc and lvs had failed on wires that an extraction in the
+swap session had rewritten (candidate_pass.rst; its DRC column counts the judged markers of
+the 143 windows, 43,702 of them V1 enclosure).
 
 The three ``MAC lanes`` rows are the flow's synthesis on the RTL of 9e8617c with the top's
 lane count changed in a copy, without layout. With 24 lanes the synthesis stops in
