@@ -304,7 +304,11 @@ so in the last column.
      - medium
      - Both paths are reported before and after the spares in the release
        1.1 pass, with the stage that holds each.
-     - runs/release_1.1.rst (not yet made).
+     - runs/candidate_pass.rst: unchanged by the spares at placement
+       (+49.5 ps and +7.0 ps with ideal clocks); on the candidate's final
+       wires +67.8 ps and +53.8 ps, with the worst setup (+6.3 ps at SS,
+       held by the swap stage) and hold (+7.3 ps at FF) on other MAC store
+       paths. The release record is not yet made.
    * - P1
      - The committed 1.0 views and runs/signoff.csv cannot match a 1.1
        build, so ``rebuilt`` and ``record`` fail in a single fresh-clone

@@ -93,6 +93,29 @@ that the ECO stage extracted from the same wires, in a session that never extrac
 the same five swaps with the same figures. The make was started again at 15:07 from the swap
 stage.
 
+Thin paths
+----------
+
+``scripts/report_paths.tcl`` on the final database and the views' SPEF (both corners loaded,
+the flow's constraints with ``scan_en`` free) reads the two thin paths of release 1.0 and the
+worst of the candidate:
+
+=============================================================  ===========  =========
+path                                                           release 1.0  candidate
+=============================================================  ===========  =========
+setup at SS, ``u_mac.acc[13][0]`` to ``u_mac.r_store[33][7]``  +3.0 ps      +67.8 ps
+hold at FF, ``coef_data[97]`` to ``u_intake.head_data[97]``    +3.0 ps      +53.8 ps
+worst setup at SS                                              +3.0 ps      +6.3 ps
+worst hold at FF                                               +3.0 ps      +7.3 ps
+=============================================================  ===========  =========
+
+The worst setup path now runs from ``u_mac.g_acc[15].first`` to ``u_mac.r_store[23][15]``,
+the same accumulate-to-store family, and is held by the swap stage's +5 ps target. The worst
+hold path runs from ``u_hyp.u_lanes.load_value[311]`` to ``u_mac.r_store[48][4]`` and is held
+by the ECO round's hold repair. The release 1.0 figures are the sign-off run's; the candidate's
+are the flow's timing on the same extraction, which the sign-off run restates in its own
+modes.
+
 Not yet run
 -----------
 
