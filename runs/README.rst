@@ -84,6 +84,7 @@ same, detailed route            detailed route   -26.1       -0.29         -1.3 
 same, ECO round 1               ECO reroute      -1.8        -0.005        +7.3    -         0      -
 same, threshold swaps           swap             +6.3        0             +7.3    -         -      -
 same, first sign-off (stopped)  sign-off         -           -             -       -         46927  -
+same, second sign-off run       sign-off         +6.3        0             +3.0    -         0      20,892
 ==============================  ===============  ==========  ============  ======  ========  =====  ========
 
 (1) post-synthesis, without wires.
@@ -148,7 +149,8 @@ with the spares stage, in the working checkout; the ECO stage ended after one ro
 -1.8 ps, the swap stage mended that without rerouting, and the first sign-off run on the
 swapped database was stopped once drc and lvs had failed on wires that an extraction in the
 swap session had rewritten (candidate_pass.rst; its DRC column counts the judged markers of
-the 143 windows, 43,702 of them V1 enclosure).
+the 143 windows, 43,702 of them V1 enclosure). The second sign-off run failed only
+``rebuilt``, on the release 1.0 views, and the clock table missed the skew limit by 0.2 ps.
 
 The three ``MAC lanes`` rows are the flow's synthesis on the RTL of 9e8617c with the top's
 lane count changed in a copy, without layout. With 24 lanes the synthesis stops in

@@ -116,8 +116,54 @@ by the ECO round's hold repair. The release 1.0 figures are the sign-off run's; 
 are the flow's timing on the same extraction, which the sign-off run restates in its own
 modes.
 
-Not yet run
------------
+Sign-off run and own checks
+---------------------------
 
-The sign-off run and the project's own checks of this pass were running when this record was
-written. The fresh-clone pass and the release run that follow it are not yet made.
+The second sign-off run started at 15:13 and ended at 16:34 (routing, its last group, at
+4,832 s). It printed::
+
+    SIGNOFF FAIL majorca_spe (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
+
+``rebuilt`` fails because the committed views are those of release 1.0 (LEF and pin order are
+equal, the Liberty views, SDC views and netlist differ), as the order of the release 1.1 pass
+provides. Every other group passes, drc on 143 of 714 windows and lvs included. The run wrote
+its 16 figures to runs/signoff.csv.
+
+=========================  ===============  ===================
+figure                     release 1.0      candidate
+=========================  ===============  ===================
+setup at SS, ``func``      +3.0 ps          +6.3 ps
+setup, ``shift``           +6.44 ns         +6.43 ns
+hold at FF                 +3.0 ps          +3.0 ps (2.96)
+clock skew (command)       -                73.1 ps
+IR drop                    2.86%            2.86%
+power at TT (estimate)     161.3 mW         161.2 mW
+cell area                  20,612.9 um2     20,891.8 um2
+wire length                1,134,050 um     1,119,703 um
+synthesized cells          129,798          129,978
+=========================  ===============  ===================
+
+Of the project's own checks, the scan shift check shifted all 16 chains (1,471 cycles), the
+cell shares passed (144,419 cells, SLVT 13.8% with spares and 14.1% without, hold buffers
+3.7%), the outline passed (54.2% with spares, 53.7% without) and the reset check passed. The
+clock table failed::
+
+    FAIL func, clk at SS: skew 80.2 ps over all sinks (limit 80.0 ps)
+    FAIL shift, clk at SS: skew 80.2 ps over all sinks (limit 80.0 ps)
+
+The earliest ``clk`` sink is a ``u_mac`` flop at 243 ps and the latest a ``u_fetch`` flop at
+324 ps at SS (FF: 77 ps). Release 1.0 had 75.0 ps. The spares moved the placement, and the
+tree that the same clock-tree script built on it spreads 5 ps further. The miss is 0.2 ps, so
+the candidate is not taken: its views, clock table and runs/signoff.csv were not committed,
+and the make ended with status 2. The figures above are this run's and rest on the
+typical-only SRAM views, so timing and power are estimates.
+
+Next
+----
+
+- The clock-skew miss is to be mended after the tree on the routed database without
+  rerouting, in the way the swap stage mends setup: the leaf buffers of the latest sinks take
+  a faster flavor of the same footprint (or those of the earliest a slower one) until the skew
+  over all sinks is under the limit with a margin, with setup and hold held. The candidate
+  pass then runs again from the swap stage.
+- The fresh-clone ``make signoff`` of the release candidate and the release run.
