@@ -158,6 +158,17 @@ the candidate is not taken: its views, clock table and runs/signoff.csv were not
 and the make ended with status 2. The figures above are this run's and rest on the
 typical-only SRAM views, so timing and power are estimates.
 
+A trial of a skew mend in the swap stage, run in the same build folder at 16:48, measured
+the spread with the wrong unit and slowed twenty leaf buffers; it was stopped during the
+final stage, which deleted the final database, and the script was not kept. ``make views``
+with the committed swap stage then rebuilt the swap, final and view stages from 16:56 to
+17:05. The swaps, the LEF, the pin order, the three Liberty views and the gzipped netlist
+equal the candidate's byte for byte. The two SDC views differ only in the order of the two
+``set_timing_derate`` lines of ``fakeram7_64x256`` against those of the other macros, which
+``write_sdc`` wrote in another order. ``rebuilt`` compares the SDC views as files, so a
+fresh-clone pass can fail it on that order alone; the views step must write those lines in a
+fixed order before the release pass.
+
 Next
 ----
 
