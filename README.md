@@ -52,6 +52,7 @@ Done and open on main:
 | metal-only ECO stage (`make metal-eco`) and its sign-off configuration | written; shown to hold every other wire on scratch designs only, not yet run on a routed database of this block |
 | threshold swaps after the ECO stage (`make swap`) | done; five swaps took the candidate pass from -1.8 to +6.3 ps setup at SS without rerouting |
 | trial ECO (revision 0x01 and a sticky drop flag, eco/trial/design.patch) | the patch and its bench pass; the ECO on the 1.1 database is not yet made |
+| order of the derate lines in the SDC views | open: a rebuild of the view stage wrote two `set_timing_derate` lines of the SDC views in another order, which `rebuilt` would fail on |
 | release 1.1 pass with `--record`, fresh-clone `make signoff`, release run | open: the candidate pass printed SIGNOFF FAIL with only `rebuilt` failed (the committed views are 1.0's, as planned), setup +6.3 ps and hold +3.0 ps, but its own clock table missed the skew limit by 0.2 ps (80.2 ps at SS against 80), so it was not taken (runs/candidate_pass.rst); the fresh-clone pass and the release run are not yet made |
 
 The committed views, clock table and runs/signoff.csv are still those of
