@@ -282,12 +282,13 @@ so in the last column.
      - Spare groups are placed after global placement (Floorplan, Spare
        cells). ``REVISION`` (address 6) carries a metal revision whose bits
        come from tie-high and tie-low pairs kept through synthesis and fixed
-       side by side (Interface, Registers). A metal-only ECO stage reroutes
-       only the changed nets (Integration, Metal-only changes).
+       side by side (Interface, Registers). A metal-only ECO stage
+       (``make metal-eco``) reroutes only the changed nets.
      - Bench runs ``ring`` and ``reset_ring`` read ``REVISION``; they fail
        on a revision of 0x04 (a copy of the RTL, run by hand). The spare
-       rule of the floorplan check. The trial ECO (runs/metal_eco_trial.rst)
-       is not yet made.
+       rule of the floorplan check. The trial ECO is made
+       (runs/metal_eco_trial.rst), with ``frozen`` failing on its
+       configuration.
    * - R-E
      - The integration notes named ``u_mac.r_store[15][15]$_SDFFCE_PN1P_/CLK``
        as the reference pin of the ``clk`` port budgets, but the delivered
@@ -326,21 +327,26 @@ so in the last column.
      - The trial's RTL, model and bench changes are a patch applied to a
        copy (``eco/apply.sh``), and the ECO stage starts from a database
        named by path and has a sign-off configuration of its own.
-     - ``make metal-eco``; runs/metal_eco_trial.rst (not yet made).
+     - ``make metal-eco``; runs/metal_eco_trial.rst (the trial started from
+       the candidate's final folder by path and rebuilt nothing of it).
    * - P3
      - An own comparison of the GDS would duplicate the command's ``frozen``
        check and miss the threshold-voltage layers.
      - low
      - The ECO's configuration judges the metal-only property with
        ``[frozen]`` (``base_layers`` and the held metal and via layers).
-     - runs/metal_eco_trial.rst (not yet made).
+     - runs/metal_eco_trial.rst: every kept kind and layer unchanged, 0 cells
+       added, moved or resized; ``frozen`` fails on its ``except`` list,
+       which is open.
    * - P4
      - The only reroute that works is the whole design's, which changes
        every metal and via mask.
      - high
      - The ECO stage routes the changed nets in a session where every other
        net is special, and splices their wires back.
-     - runs/metal_eco_trial.rst (not yet made).
+     - runs/metal_eco_trial.rst: 143,875 held nets equal the start's; the
+       changed nets' whole wires are removed, so M1 to M7 change, which is
+       open.
    * - P5
      - Spare scan flops stop scan stitching ("N scan flops but M reached")
        or fail the chain rule of the floorplan check.

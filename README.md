@@ -49,9 +49,9 @@ Done and open on main:
 | `REVISION` register (address 6), tie pairs kept through synthesis and fixed side by side | done; bench, model self-test and mutants pass on the 1.1 RTL (29 of 30, 19 of 20 control, the survivors of 1.0) |
 | spare cells after global placement, off the chains and the clock tree | done; 228 groups, 2,964 cells, 342.4 um2 in the release 1.1 pass; the floorplan check's spare rule passes |
 | own checks with and without spares (scan shift, clock table, cell shares, outline, picture) | done; self-test 37 of 37 |
-| metal-only ECO stage (`make metal-eco`) and its sign-off configuration | written; shown to hold every other wire on scratch designs only, not yet run on a routed database of this block |
+| metal-only ECO stage (`make metal-eco`) and its sign-off configuration | run once on this block (the trial below): every other net's wiring held and equal to the start's; open: its configuration writer lists the used spares under `except`, which `frozen` fails, and it removes the whole wire of each changed net, so M1 to M7 change |
 | threshold swaps after the ECO stage (`make swap`) | done; five swaps took the candidate pass from -1.8 to +6.3 ps setup at SS without rerouting |
-| trial ECO (revision 0x01 and a sticky drop flag, eco/trial/design.patch) | the patch and its bench pass; the ECO on the 1.1 database is not yet made |
+| trial ECO (revision 0x01 and a sticky drop flag, eco/trial/design.patch, eco/trial/trial.eco) | made on the candidate's final database with six spare gates, one spare flop and the revision tie (runs/metal_eco_trial.rst): 0 cells added, moved or resized, 16 nets rerouted; structure, bench, equiv, gatesim, slack and electrical pass; `frozen` fails on the configuration's `except` list; routing, DRC, LVS and the rest not run; its clock table fails as the candidate's does |
 | order of the derate lines in the SDC views | open: a rebuild of the view stage wrote two `set_timing_derate` lines of the SDC views in another order, which `rebuilt` would fail on |
 | release 1.1 pass with `--record`, fresh-clone `make signoff`, release run | open: the candidate pass printed SIGNOFF FAIL with only `rebuilt` failed (the committed views are 1.0's, as planned), setup +6.3 ps and hold +3.0 ps, but its own clock table missed the skew limit by 0.2 ps (80.2 ps at SS against 80), so it was not taken (runs/candidate_pass.rst); the fresh-clone pass and the release run are not yet made |
 
