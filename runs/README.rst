@@ -85,6 +85,7 @@ same, ECO round 1               ECO reroute      -1.8        -0.005        +7.3 
 same, threshold swaps           swap             +6.3        0             +7.3    -         -      -
 same, first sign-off (stopped)  sign-off         -           -             -       -         46927  -
 same, second sign-off run       sign-off         +6.3        0             +3.0    -         0      20,892
+metal-only ECO trial            sign-off (part)  +6.3        0             +3.0    -         -      -
 ==============================  ===============  ==========  ============  ======  ========  =====  ========
 
 (1) post-synthesis, without wires.
@@ -122,7 +123,7 @@ on the third pass's routed database, routing the whole design again and routing 
 changed nets (eco_trial.rst). The rows from ``fourth pass, placement`` to ``same, sign-off
 run`` are the fourth pass, ``make signoff`` at commit 12ab625 on the RTL of 596d42b from an
 empty build folder, whose slack after the detailed route and the ECO is the stages' own
-extraction (fourth_pass.rst). Records: candidate_pass.rst, release_1.0.rst, closing_pass.rst, seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, cell_count.rst, cts_trial.rst, third_pass.rst,
+extraction (fourth_pass.rst). Records: candidate_pass.rst, metal_eco_trial.rst, release_1.0.rst, closing_pass.rst, seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, cell_count.rst, cts_trial.rst, third_pass.rst,
 setup_trial.rst, eco_trial.rst, clock_leaves.rst, rtl_names.rst, signoff_pass.rst, routed_pass.rst, synthesis_options.rst, route_trial.rst,
 full_pass.rst, function.rst (admission rule and the mutant answers),
 first_synthesis.rst (cell counts and the cut), placement.rst
@@ -151,6 +152,9 @@ swapped database was stopped once drc and lvs had failed on wires that an extrac
 swap session had rewritten (candidate_pass.rst; its DRC column counts the judged markers of
 the 143 windows, 43,702 of them V1 enclosure). The second sign-off run failed only
 ``rebuilt``, on the release 1.0 views, and the clock table missed the skew limit by 0.2 ps.
+The ``metal-only ECO trial`` row is ``make metal-eco`` on the candidate's final database with
+eco/trial/trial.eco and the groups frozen, equiv, structure, bench, gatesim, slack and
+electrical of its own configuration; frozen failed on its except list (metal_eco_trial.rst).
 
 The three ``MAC lanes`` rows are the flow's synthesis on the RTL of 9e8617c with the top's
 lane count changed in a copy, without layout. With 24 lanes the synthesis stops in
