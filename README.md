@@ -42,7 +42,9 @@ signoff` builds it. Release 1.1 adds what a fix after tape-out in metal and
 vias alone needs: spare cells (floorplan description, Spare cells), a
 `REVISION` register whose metal revision comes from tie-high and tie-low
 pairs (interface description, Registers), and a metal-only ECO stage.
-Done and open on main:
+Done and open on main (the 1.1 figures are from the candidate pass, whose
+stage scripts are those of commit `2c383f6`, and from the trial ECO on its
+final database):
 
 | item | state |
 |---|---|
