@@ -22,6 +22,22 @@ proc replace_in_view {file pattern replacement} {
   close $channel
 }
 
+# write_sdc puts the derates of the macro cells in no fixed order, and the sign-off run
+# compares the SDC views as files, so those lines are sorted in place.
+proc sort_derates {file} {
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set places [lsearch -all -regexp $lines {^set_timing_derate .*\[get_lib_cells }]
+  set sorted [lsort [lmap place $places {lindex $lines $place}]]
+  foreach place $places line $sorted {
+    lset lines $place $line
+  }
+  set channel [open $file w]
+  puts -nonewline $channel [join $lines \n]
+  close $channel
+}
+
 # The views are timed without the port drivers of the constraints, because the parent block
 # adds its own. With them, every arc would carry the driving cell once more.
 set ::clock_tree_built 1
@@ -32,6 +48,7 @@ read_sdc $root/constraints/$design.sdc
 # shift mode constraints
 if {$::SIGNOFF_MODE eq "shift"} {
   write_sdc -no_timestamp $views/${design}_shift.sdc
+  sort_derates $views/${design}_shift.sdc
   label_view $views/${design}_shift.sdc #
   exit
 }
@@ -66,6 +83,7 @@ if {$corner eq "tt"} {
   label_view $views/$design.v //
 
   write_sdc -no_timestamp $views/${design}_func.sdc
+  sort_derates $views/${design}_func.sdc
   label_view $views/${design}_func.sdc #
   write_pin_order $views/$design.pins
   label_view $views/$design.pins #
