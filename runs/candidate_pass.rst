@@ -166,8 +166,8 @@ with the committed swap stage then rebuilt the swap, final and view stages from 
 equal the candidate's byte for byte. The two SDC views differ only in the order of the two
 ``set_timing_derate`` lines of ``fakeram7_64x256`` against those of the other macros, which
 ``write_sdc`` wrote in another order. ``rebuilt`` compares the SDC views as files, so a
-fresh-clone pass can fail it on that order alone; the views step must write those lines in a
-fixed order before the release pass.
+fresh-clone pass can fail it on that order alone. The views step now sorts those lines in
+place (commit bde400f); both orders sort to the same file.
 
 Next
 ----

@@ -54,7 +54,7 @@ final database):
 | metal-only ECO stage (`make metal-eco`) and its sign-off configuration | run once on this block (the trial below): every other net's wiring held and equal to the start's; open: its configuration writer lists the used spares under `except`, which `frozen` fails, and it removes the whole wire of each changed net, so M1 to M7 change |
 | threshold swaps after the ECO stage (`make swap`) | done; five swaps took the candidate pass from -1.8 to +6.3 ps setup at SS without rerouting |
 | trial ECO (revision 0x01 and a sticky drop flag, eco/trial/design.patch, eco/trial/trial.eco) | made on the candidate's final database with six spare gates, one spare flop and the revision tie (runs/metal_eco_trial.rst): 0 cells added, moved or resized, 16 nets rerouted; structure, bench, equiv, gatesim, slack and electrical pass; `frozen` fails on the configuration's `except` list; routing, DRC, LVS and the rest not run; its clock table fails as the candidate's does |
-| order of the derate lines in the SDC views | open: a rebuild of the view stage wrote two `set_timing_derate` lines of the SDC views in another order, which `rebuilt` would fail on |
+| order of the derate lines in the SDC views | a rebuild of the view stage wrote two `set_timing_derate` lines of the SDC views in another order, which `rebuilt` would fail on; the views step now sorts those lines (commit `bde400f`), not yet shown over two full builds |
 | release 1.1 pass with `--record`, fresh-clone `make signoff`, release run | open: the candidate pass printed SIGNOFF FAIL with only `rebuilt` failed (the committed views are 1.0's, as planned), setup +6.3 ps and hold +3.0 ps, but its own clock table missed the skew limit by 0.2 ps (80.2 ps at SS against 80), so it was not taken (runs/candidate_pass.rst); the fresh-clone pass and the release run are not yet made |
 
 The committed views, clock table and runs/signoff.csv are still those of
