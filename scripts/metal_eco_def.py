@@ -373,7 +373,13 @@ def config(args):
             if not words or words[0].startswith("#"):
                 continue
             (touched if words[1] == "touched" else held).append(words[0])
-    spares = sorted(cell for cell in cells if cell.startswith("spare_"))
+    # A rewired spare keeps its master and place, so it changes only the kinds that compare
+    # connections, and frozen fails an except name that matches no change.
+    with open(args.template) as handle:
+        keep = set(tomllib.loads(handle.read())["frozen"]["keep"])
+    spares = []
+    if keep & {"netlist", "logic", "clock_tree"}:
+        spares = sorted(cell for cell in cells if cell.startswith("spare_"))
     quoted = lambda names: "[" + ", ".join(json.dumps(name) for name in names) + "]"
     values = {"eco_build": args.eco_build, "eco_start": args.eco_start, "eco_synth": args.eco_synth}
     with open(args.template) as handle:
