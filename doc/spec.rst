@@ -199,10 +199,11 @@ shape                  positions  groups  reads    store cycles  budget at 1.25
 Only 4x8 and 8x4 blocks exceed the budget alone (42 against 40 cycles). The
 rate is therefore defined over uniform 4:2:0 partitions: an area coded in one
 luma shape throughout, with its chroma blocks, every block at its maximum
-number of candidates. A luma shape W x H carries chroma blocks of
-``max(W,8)/2 x max(H,8)/2`` in each of Cb and Cr, one pair for every
-``max(W,8) x max(H,8)`` luma area. Samples count luma and chroma. The worst
-partition is 4x16 luma with 4x8 chroma:
+number of candidates, with each area's luma blocks sent first, then its Cb
+block, then its Cr block (the coding order of H.266). A luma shape W x H
+carries chroma blocks of ``max(W,8)/2 x max(H,8)/2`` in each of Cb and Cr, one
+pair for every ``max(W,8) x max(H,8)`` luma area. Samples count luma and
+chroma. The worst partition is 4x16 luma with 4x8 chroma:
 ``(2 * 73 + 2 * 42) / (128 + 64) = 1.20`` cycles a sample, which leaves two
 cycles of overhead a block under 1.25.
 
