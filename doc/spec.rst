@@ -331,11 +331,11 @@ candidate, then multiplies them by the basis values of four positions a cycle,
 so a candidate takes ``ceil(P / 4)`` cycles. It replicates the ``P`` entries
 into every group slot, writes zeros in the unused lanes, and writes the
 1,024-bit word for candidate ``k`` to address ``32*half + k`` of the template
-store as soon as the word is complete. Blocks alternate between the halves. A
-half is written only after the walk of the block that used it before has
-issued its last read. Eight candidates take at most 128 cycles (32x32), which
-is less than the previous block's store cycles for every shape, so the
-templates of a block are written while the block ahead of it walks.
+store as soon as the word is complete. It takes one block at a time, and
+blocks alternate between the halves. A block's templates start when the walk
+two blocks ahead has issued its last read, so the walk waits whenever a
+block's template cycles exceed the store cycles of the block ahead of it (a
+4x8 block after a 4x4 block, 24 cycles against 8).
 
 Neighbor fetch
 ~~~~~~~~~~~~~~
