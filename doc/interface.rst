@@ -92,13 +92,13 @@ The block's fields are taken from its first beat. Later beats of the block
 must carry ``first = 0``, and their other header bits are ignored. A transform
 type of 3 is decoded as DCT-II, and a component of 3 gives a block with no
 available neighbor, whose sign word carries its count and mask with all signs
-zero. Either one adds one to ``ERROR_COUNT``.
+zero. Either one, or both together, adds one to ``ERROR_COUNT``.
 
 A first beat that arrives before the current block's last beat ends that block
 early. The missing coefficients are taken as zero, the block is processed and
 gives its sign word, ``ERROR_COUNT`` increases by one, and the new beat starts
 the next block. A beat with ``first = 0`` that arrives while no block is open
-is discarded.
+is discarded and not counted.
 
 Prediction beats
 ----------------
@@ -116,10 +116,10 @@ Matching the two streams
 
 The engine pairs the two west streams by tag. When the first beats of both
 streams are waiting and their tags differ, the older block is dropped whole
-from its stream and adds one to ``DROP_COUNT``. The coefficient block with tag
-``tc`` is older than the prediction block with tag ``tp`` when
-``(tp - tc) mod 16`` is 1 to 8. In normal traffic the tags agree and nothing
-is dropped.
+from its stream, adds one to ``DROP_COUNT`` and nothing to ``ERROR_COUNT``. The
+coefficient block with tag ``tc`` is older than the prediction block with tag
+``tp`` when ``(tp - tc) mod 16`` is 1 to 8. In normal traffic the tags agree
+and nothing is dropped.
 
 Neighbor writes
 ---------------
