@@ -4,8 +4,9 @@ Majorca-SPE interface
 The engine has five interfaces: two west input streams (coefficients and
 prediction boundary), the north neighbor writes, the east sign words and the
 south register ring. Every data port uses valid and ready. A transfer happens
-at a rising clock edge at which both are high. Every input is registered at
-the port and every output comes from a register. A ready output may be low
+at a rising clock edge at which both are high. A producer may lower valid, or
+change its beat, before the transfer. Every input is registered at the port
+and every output comes from a register. A ready output may be low
 while valid is low, and the engine never waits for valid before raising ready.
 
 Ports
