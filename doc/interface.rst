@@ -154,9 +154,12 @@ Visibility
 A neighbor write accepted before or in the same cycle as a block's first
 prediction beat is visible to that block, and one accepted in a later cycle is
 not. The engine holds ``nbr_ready`` low from the cycle after a first prediction
-beat is accepted until that block's neighbors have been read. A producer must
-therefore not make the neighbor writes wait for the coefficients of a block
-whose prediction beats it has already sent. A block whose columns reach past
+beat is accepted until that block's neighbors have been read. A write can
+therefore wait for as long as first prediction beats keep arriving, so a
+producer writes a block's neighbors before its prediction beats. A producer
+must not make the neighbor writes wait for the coefficients of a block
+whose prediction beats it has already sent, nor make that block's coefficient
+beats wait for a neighbor write. A block whose columns reach past
 the last column group wraps to group 0, and a block whose rows reach past the
 CTU wraps to row group 0.
 
