@@ -155,6 +155,8 @@ clock         ``func``         ``shift``       sinks
 ``ring_clk``  200 MHz, async   100 MHz         the ring node
 ============  ===============  ==============  ============================================
 
+Either clock may run below its ``func`` frequency, at any ratio to the other.
+
 Insertion
 ~~~~~~~~~
 

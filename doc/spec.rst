@@ -444,6 +444,8 @@ clock          ``func``            ``shift``  sinks
 ``ring_clk``   200 MHz, async      100 MHz    ring node
 =============  ==================  =========  ==================================================
 
+Either clock may run below its ``func`` frequency, at any ratio to the other.
+
 Each reset is synchronized into its own domain by two registers and used
 synchronously, because no ASAP7 scan flop has an asynchronous reset. It takes
 effect two cycles after the pin falls, and a beat accepted in those two cycles
