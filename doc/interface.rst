@@ -4,8 +4,9 @@ Majorca-SPE interface
 The engine has five interfaces: two west input streams (coefficients and
 prediction boundary), the north neighbor writes, the east sign words and the
 south register ring. Every data port uses valid and ready. A transfer happens
-at a rising clock edge at which both are high. Every input is registered at
-the port and every output comes from a register. A ready output may be low
+at a rising clock edge at which both are high. A producer may lower valid, or
+change its beat, before the transfer. Every input is registered at the port
+and every output comes from a register. A ready output may be low
 while valid is low, and the engine never waits for valid before raising ready.
 
 Ports
@@ -92,13 +93,13 @@ The block's fields are taken from its first beat. Later beats of the block
 must carry ``first = 0``, and their other header bits are ignored. A transform
 type of 3 is decoded as DCT-II, and a component of 3 gives a block with no
 available neighbor, whose sign word carries its count and mask with all signs
-zero. Either one adds one to ``ERROR_COUNT``.
+zero. Either one, or both together, adds one to ``ERROR_COUNT``.
 
 A first beat that arrives before the current block's last beat ends that block
 early. The missing coefficients are taken as zero, the block is processed and
 gives its sign word, ``ERROR_COUNT`` increases by one, and the new beat starts
 the next block. A beat with ``first = 0`` that arrives while no block is open
-is discarded.
+is discarded and not counted.
 
 Prediction beats
 ----------------
@@ -116,10 +117,10 @@ Matching the two streams
 
 The engine pairs the two west streams by tag. When the first beats of both
 streams are waiting and their tags differ, the older block is dropped whole
-from its stream and adds one to ``DROP_COUNT``. The coefficient block with tag
-``tc`` is older than the prediction block with tag ``tp`` when
-``(tp - tc) mod 16`` is 1 to 8. In normal traffic the tags agree and nothing
-is dropped.
+from its stream, adds one to ``DROP_COUNT`` and nothing to ``ERROR_COUNT``. The
+coefficient block with tag ``tc`` is older than the prediction block with tag
+``tp`` when ``(tp - tc) mod 16`` is 1 to 8. In normal traffic the tags agree
+and nothing is dropped.
 
 Neighbor writes
 ---------------
@@ -153,9 +154,12 @@ Visibility
 A neighbor write accepted before or in the same cycle as a block's first
 prediction beat is visible to that block, and one accepted in a later cycle is
 not. The engine holds ``nbr_ready`` low from the cycle after a first prediction
-beat is accepted until that block's neighbors have been read. A producer must
-therefore not make the neighbor writes wait for the coefficients of a block
-whose prediction beats it has already sent. A block whose columns reach past
+beat is accepted until that block's neighbors have been read. A write can
+therefore wait for as long as first prediction beats keep arriving, so a
+producer writes a block's neighbors before its prediction beats. A producer
+must not make the neighbor writes wait for the coefficients of a block
+whose prediction beats it has already sent, nor make that block's coefficient
+beats wait for a neighbor write. A block whose columns reach past
 the last column group wraps to group 0, and a block whose rows reach past the
 CTU wraps to row group 0.
 

@@ -199,10 +199,11 @@ shape                  positions  groups  reads    store cycles  budget at 1.25
 Only 4x8 and 8x4 blocks exceed the budget alone (42 against 40 cycles). The
 rate is therefore defined over uniform 4:2:0 partitions: an area coded in one
 luma shape throughout, with its chroma blocks, every block at its maximum
-number of candidates. A luma shape W x H carries chroma blocks of
-``max(W,8)/2 x max(H,8)/2`` in each of Cb and Cr, one pair for every
-``max(W,8) x max(H,8)`` luma area. Samples count luma and chroma. The worst
-partition is 4x16 luma with 4x8 chroma:
+number of candidates, with each area's luma blocks sent first, then its Cb
+block, then its Cr block (the coding order of H.266). A luma shape W x H
+carries chroma blocks of ``max(W,8)/2 x max(H,8)/2`` in each of Cb and Cr, one
+pair for every ``max(W,8) x max(H,8)`` luma area. Samples count luma and
+chroma. The worst partition is 4x16 luma with 4x8 chroma:
 ``(2 * 73 + 2 * 42) / (128 + 64) = 1.20`` cycles a sample, which leaves two
 cycles of overhead a block under 1.25.
 
@@ -330,11 +331,11 @@ candidate, then multiplies them by the basis values of four positions a cycle,
 so a candidate takes ``ceil(P / 4)`` cycles. It replicates the ``P`` entries
 into every group slot, writes zeros in the unused lanes, and writes the
 1,024-bit word for candidate ``k`` to address ``32*half + k`` of the template
-store as soon as the word is complete. Blocks alternate between the halves. A
-half is written only after the walk of the block that used it before has
-issued its last read. Eight candidates take at most 128 cycles (32x32), which
-is less than the previous block's store cycles for every shape, so the
-templates of a block are written while the block ahead of it walks.
+store as soon as the word is complete. It takes one block at a time, and
+blocks alternate between the halves. A block's templates start when the walk
+two blocks ahead has issued its last read, so the walk waits whenever a
+block's template cycles exceed the store cycles of the block ahead of it (a
+4x8 block after a 4x4 block, 24 cycles against 8).
 
 Neighbor fetch
 ~~~~~~~~~~~~~~
@@ -442,6 +443,8 @@ clock          ``func``            ``shift``  sinks
 ``clk``        1.0 GHz             100 MHz    every core register, all 16 SRAM clock pins
 ``ring_clk``   200 MHz, async      100 MHz    ring node
 =============  ==================  =========  ==================================================
+
+Either clock may run below its ``func`` frequency, at any ratio to the other.
 
 Each reset is synchronized into its own domain by two registers and used
 synchronously, because no ASAP7 scan flop has an asynchronous reset. It takes
