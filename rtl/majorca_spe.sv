@@ -63,6 +63,23 @@ module majorca_spe (
     .rst      (ring_rst)
   );
 
+  // port handshakes
+  // each ready and valid register clears one edge after the synchronized reset rises, so the
+  // reset masks it for that cycle, in which the logic behind the port is already in reset
+  logic coef_ready_q;
+  logic pred_ready_q;
+  logic nbr_ready_q;
+  logic sign_valid_q;
+  logic ring_in_ready_q;
+  logic ring_out_valid_q;
+
+  assign coef_ready     = coef_ready_q && !rst;
+  assign pred_ready     = pred_ready_q && !rst;
+  assign nbr_ready      = nbr_ready_q && !rst;
+  assign sign_valid     = sign_valid_q && !rst;
+  assign ring_in_ready  = ring_in_ready_q && !ring_rst;
+  assign ring_out_valid = ring_out_valid_q && !ring_rst;
+
   // the chains are stitched after placement
   assign scan_out = '0;
 
@@ -136,7 +153,7 @@ module majorca_spe (
     .rst              (rst),
     .scan_en          (scan_en),
     .coef_valid       (coef_valid),
-    .coef_ready       (coef_ready),
+    .coef_ready       (coef_ready_q),
     .coef_hdr         (coef_hdr),
     .coef_data        (coef_data),
     .pred_head_valid  (pred_head_valid),
@@ -234,10 +251,10 @@ module majorca_spe (
     .rst             (rst),
     .scan_en         (scan_en),
     .nbr_valid       (nbr_valid),
-    .nbr_ready       (nbr_ready),
+    .nbr_ready       (nbr_ready_q),
     .nbr_data        (nbr_data),
     .pred_valid      (pred_valid),
-    .pred_ready      (pred_ready),
+    .pred_ready      (pred_ready_q),
     .pred_first      (pred_first),
     .pred_tag        (pred_tag),
     .pred_data       (pred_data),
@@ -288,7 +305,7 @@ module majorca_spe (
     .res_valid  (res_valid),
     .res_ready  (res_ready),
     .res_word   (res_word),
-    .sign_valid (sign_valid),
+    .sign_valid (sign_valid_q),
     .sign_ready (sign_ready),
     .sign_data  (sign_data),
     .evt_block  (evt_block)
@@ -300,10 +317,10 @@ module majorca_spe (
     .ring_clk       (ring_clk),
     .ring_rst       (ring_rst),
     .ring_in_valid  (ring_in_valid),
-    .ring_in_ready  (ring_in_ready),
+    .ring_in_ready  (ring_in_ready_q),
     .ring_in_first  (ring_in_first),
     .ring_in_data   (ring_in_data),
-    .ring_out_valid (ring_out_valid),
+    .ring_out_valid (ring_out_valid_q),
     .ring_out_ready (ring_out_ready),
     .ring_out_first (ring_out_first),
     .ring_out_data  (ring_out_data),
