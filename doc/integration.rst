@@ -235,9 +235,12 @@ Resets
 
 Both resets are active low and asynchronous at the pins. No ASAP7 scan flop
 has an asynchronous reset, so each pin goes through a two-register synchronizer
-on its own clock and is used synchronously. It takes effect two cycles of
-that clock after the pin falls, and releases two cycles after the pin rises.
-Each domain's reset is also synchronized into the other domain.
+on its own clock and is used synchronously. The domain's logic sees the reset
+from the third rising edge after the pin falls to the second after it rises,
+and each ready and valid output is gated with the synchronized reset. The
+edges at which the ports stop and take beats again are given in the interface
+description, section Resets. Each domain's reset is also synchronized into the
+other domain.
 
 ==============  ============  ==========================  =================================================
 pin             clock         synchronizer                also seen by
@@ -258,9 +261,7 @@ engine tolerates: design review finding S1 covers a 4 ns core reset that
 The specification imposes no order of release. A reset of one domain alone
 leaves the other running, and each outcome is defined below. At power-up the
 testbench holds both resets low for twelve ``clk`` cycles, releases
-``ring_rst_n`` first and ``rst_n`` about four ``ring_clk`` cycles later. While
-a domain is in reset its ports hold ready and valid low, and a beat accepted
-in the two cycles before the reset acts is dropped.
+``ring_rst_n`` first and ``rst_n`` about four ``ring_clk`` cycles later.
 
 Core reset
 ~~~~~~~~~~

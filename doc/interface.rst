@@ -5,8 +5,9 @@ The engine has five interfaces: two west input streams (coefficients and
 prediction boundary), the north neighbor writes, the east sign words and the
 south register ring. Every data port uses valid and ready. A transfer happens
 at a rising clock edge at which both are high. Every input is registered at
-the port and every output comes from a register. A ready output may be low
-while valid is low, and the engine never waits for valid before raising ready.
+the port and every output comes from a register, each ready and valid through
+one gate with its domain's synchronized reset. A ready output may be low while
+valid is low, and the engine never waits for valid before raising ready.
 
 Ports
 -----
@@ -259,9 +260,23 @@ caused it.
 Resets
 ------
 
-Each reset is synchronized into its own domain and acts two cycles after its
-pin falls. While a domain is in reset its ports hold ready and valid low. A
-beat accepted in the two cycles before the reset acts is dropped.
+Each reset pin is sampled by two registers on its own domain's clock, and the
+domain's ports follow it at the edges below. Edges are rising edges of that
+clock. The pin falls between edges E0 and E1 and rises between R0 and R1,
+where R0 is E1 or a later edge.
+
+==========  ====================================================================================
+edges       ports of the domain
+==========  ====================================================================================
+E1, E2      work as before, and an input beat taken here is dropped with the traffic in flight
+E3 to R3    take and offer nothing, with ready and valid low
+from R4     take beats again
+==========  ====================================================================================
+
+Ready and valid fall after E2 and ready rises again after R3. A pulse that
+covers E1 alone (R0 is E1) therefore stops the ports at E3 and E4, and they
+take beats again at E5. A pin edge inside the setup window of E1 or R1 may be
+seen one edge later, which moves the edges that follow it by one.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~

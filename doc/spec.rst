@@ -444,12 +444,16 @@ clock          ``func``            ``shift``  sinks
 =============  ==================  =========  ==================================================
 
 Each reset is synchronized into its own domain by two registers and used
-synchronously, because no ASAP7 scan flop has an asynchronous reset. It takes
-effect two cycles after the pin falls, and a beat accepted in those two cycles
-belongs to the aborted traffic and is dropped. Each reset is also synchronized
-into the other domain. Every crossing between the domains goes through
-``spe_sync`` or the four-phase register handshake, and is bounded in the SDC
-by ``set_max_delay -ignore_clock_latency``.
+synchronously, because no ASAP7 scan flop has an asynchronous reset. The
+domain's logic sees it from the third rising edge after the pin falls, and a
+beat accepted at the two edges before belongs to the aborted traffic and is
+dropped. The port handshake registers clear only at that third edge, so each
+ready and valid output is the AND of its register and the domain's
+synchronized reset, and no port takes or offers a beat at an edge at which the
+logic behind it is in reset. Each reset is also synchronized into the other
+domain. Every crossing between the domains goes through ``spe_sync`` or the
+four-phase register handshake, and is bounded in the SDC by
+``set_max_delay -ignore_clock_latency``.
 
 Clock gates are ``ICGx*`` cells behind ``spe_clock_gate``, with the test enable
 on ``scan_en``. Every flop is scanned in 16 chains, chain 15 alone on
