@@ -77,7 +77,8 @@
       "+test=latency",
       "+test=reset_core +seed=4",
       "+test=reset_ring +seed=5",
-      "+test=ring +seed=6"
+      "+test=ring +seed=6",
+      "+test=west_lead +seed=8"
     ]
   },
   "spec": "doc/spec.rst",

@@ -750,6 +750,25 @@ def latency():
     return case
 
 
+# one west stream sent a whole block ahead of the other
+
+def lead():
+    case = CaseFile("lead", 1515)
+    rng = case.rng
+    blocks = []
+    for w, h in model.SHAPES:
+        if w * h // 16 > 2:
+            for comp in (model.COMP_LUMA, rng.choice((model.COMP_CB, model.COMP_CR))):
+                blocks.append(block(rng, w, h, 16, "mid", comp=comp,
+                                    col=rng.randint(0, 40 if comp == 0 else 20),
+                                    row=rng.randint(0, 24 if comp == 0 else 8)))
+    write_words(case, set().union(*(word_indices(b) for b in blocks)), spread=150)
+    case.barrier()
+    for b in blocks:
+        case.block(b)
+    return case
+
+
 def reset_traffic(name, seed, kind):
     case = CaseFile(name, seed)
     rng = case.rng
@@ -774,6 +793,7 @@ CASES = {
     "margins": margins,
     "lines": residual_lines,
     "latency": latency,
+    "lead": lead,
     "reset_core": lambda: reset_traffic("reset_core", 1111, MAY_BE_MISSING),
     "reset_ring": lambda: reset_traffic("reset_ring", 1212, 0),
 }

@@ -1709,7 +1709,99 @@ module majorca_spe_tb;
     expect_read(dut_hop, REG_ERRORS, 32'd0);
   endtask
 
+  // parts of a test, chosen by +part
+  string part;
+
+  function automatic logic in_part(input string name);
+    return part == "" || part == name;
+  endfunction
+
+  function automatic string shape_of(input int b);
+    return $sformatf("%0dx%0d", 4 << tab_hdr[b][8:7], 4 << tab_hdr[b][10:9]);
+  endfunction
+
+  // the neighbor writes of a table case, which table_case leaves out
+  task automatic push_case_neighbors();
+    for (int i = 0; i < DEPTH && rec[i][299:296] != 4'd0; i++)
+      if (rec[i][299:296] == 4'd3) begin
+        nbr_rec[nbr_tail]   = i;
+        nbr_mod[nbr_tail]   = '0;
+        nbr_epoch[nbr_tail] = 0;
+        nbr_pair[nbr_tail]  = 1'b0;
+        nbr_tail++;
+      end
+  endtask
+
+  // one west stream of a block taken whole before the other is offered
+  task automatic lead_block(input int b, input logic pred_first, input string label);
+    int coef_start;
+    int pred_start;
+    int waited;
+
+    coef_start = coef_tail;
+    pred_start = pred_tail;
+    push_word(tab_word[b], 1'b1);
+    for (int stream = 0; stream < 2; stream++) begin
+      if (pred_first == (stream == 0))
+        push_pred(b, 0, tab_pbeats[b]);
+      else
+        push_coef(b, 0, tab_beats[b], '0);
+      waited = 0;
+      while (coef_head < coef_tail || pred_head < pred_tail) begin
+        tick();
+        waited++;
+        if (waited > 2000)
+          fail($sformatf("%s: block %0d (%s, tag %0d) took %0d of %0d coefficient beats and %0d of %0d prediction beats, then nothing for 2000 cycles",
+                         label, b, shape_of(b), tab_hdr[b][3:0], coef_head - coef_start, tab_beats[b],
+                         pred_head - pred_start, tab_pbeats[b]));
+      end
+    end
+  endtask
+
+  task automatic west_lead_test();
+    int count;
+
+    table_case("lead");
+    push_case_neighbors();
+    core_drain();
+
+    // idle engine before every block
+    count = 0;
+    if (in_part("A"))
+      for (int b = 0; b < tab_count; b++)
+        if (tab_pbeats[b] >= 3) begin
+          lead_block(b, 1'b1, "west lead, prediction first");
+          core_drain();
+          count++;
+        end
+    if (in_part("B"))
+      for (int b = 0; b < tab_count; b++)
+        if (tab_beats[b] > 2) begin
+          lead_block(b, 1'b0, "west lead, coefficients first");
+          core_drain();
+          count++;
+        end
+
+    // blocks back to back, the leading stream one block ahead
+    if (in_part("A")) begin
+      for (int b = 0; b < tab_count; b++)
+        lead_block(b, 1'b1, "west lead, prediction first, back to back");
+      core_drain();
+    end
+    if (in_part("B")) begin
+      for (int b = 0; b < tab_count; b++)
+        lead_block(b, 1'b0, "west lead, coefficients first, back to back");
+      core_drain();
+    end
+    if (count == 0)
+      fail("west lead: no block was sent");
+    $display("west lead: %0d blocks from an idle engine, %0d blocks in all", count, words_seen);
+  endtask
+
   // stimulus
+  string tests;
+  int    from;
+
   initial begin
     failed          = 1'b0;
     cycle           = 0;
@@ -1801,8 +1893,10 @@ module majorca_spe_tb;
       nbr_pair[i]  = 1'b0;
     end
 
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
+    if (!$value$plusargs("test=%s", tests))
+      tests = "workload";
+    if (!$value$plusargs("part=%s", part))
+      part = "";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
@@ -1820,76 +1914,88 @@ module majorca_spe_tb;
     core_on = 1'b1;
     ring_on = 1'b1;
 
-    case (test)
-      "workload": begin
-        watchdog = 120000;
-        queue_case("workload", 1'b1);
-        core_drain();
-        workload_figures();
-      end
-      "stalls": begin
-        watchdog = 200000;
-        stall_pct      = 30;
-        sign_stall_pct = 30;
-        ring_stall_pct = 30;
-        background_on  = 1'b1;
-        fork
-          ring_background();
-        join_none
-        queue_case("random", 1'b0);
-        core_drain();
-        background_on = 1'b0;
-        wait (background_done);
-        ring_drain();
-        ring_ticks(200);
-        ring_quiet(10);
-      end
-      "shapes": begin
-        watchdog = 150000;
-        stall_pct      = 10;
-        sign_stall_pct = 10;
-        run_case("shapes");
-        run_case("edges");
-      end
-      "review": begin
-        watchdog = 150000;
-        run_case("r3_ctu");
-        run_case("r7_few");
-        run_case("r9_extreme");
-        run_case("ties");
-        run_case("visibility");
-      end
-      "margins": begin
-        watchdog = 100000;
-        run_case("margins");
-        run_case("lines");
-      end
-      "counters": begin
-        watchdog = 200000;
-        counter_test();
-      end
-      "latency": begin
-        watchdog = 60000;
-        queue_case("latency", 1'b1);
-        core_drain();
-        latency_check();
-      end
-      "reset_core": begin
-        watchdog = 100000;
-        reset_core_test();
-        core_reset(8);
-        expect_read(0, REG_BLOCKS, 32'd0);
-      end
-      "reset_ring": begin
-        watchdog = 200000;
-        reset_ring_test();
-      end
-      "ring": begin
-        watchdog = 200000;
-        ring_test();
-      end
-      default: fail({"unknown test ", test});
-    endcase
+    // a run may chain tests, separated by commas
+    from = 0;
+    for (int at = 0; at <= tests.len(); at++) begin
+      if (at < tests.len() && tests[at] != ",")
+        continue;
+      test = tests.substr(from, at - 1);
+      from = at + 1;
+      case (test)
+        "workload": begin
+          watchdog = 120000;
+          queue_case("workload", 1'b1);
+          core_drain();
+          workload_figures();
+        end
+        "stalls": begin
+          watchdog = 200000;
+          stall_pct      = 30;
+          sign_stall_pct = 30;
+          ring_stall_pct = 30;
+          background_on  = 1'b1;
+          fork
+            ring_background();
+          join_none
+          queue_case("random", 1'b0);
+          core_drain();
+          background_on = 1'b0;
+          wait (background_done);
+          ring_drain();
+          ring_ticks(200);
+          ring_quiet(10);
+        end
+        "shapes": begin
+          watchdog = 150000;
+          stall_pct      = 10;
+          sign_stall_pct = 10;
+          run_case("shapes");
+          run_case("edges");
+        end
+        "review": begin
+          watchdog = 150000;
+          run_case("r3_ctu");
+          run_case("r7_few");
+          run_case("r9_extreme");
+          run_case("ties");
+          run_case("visibility");
+        end
+        "margins": begin
+          watchdog = 100000;
+          run_case("margins");
+          run_case("lines");
+        end
+        "counters": begin
+          watchdog = 200000;
+          counter_test();
+        end
+        "latency": begin
+          watchdog = 60000;
+          queue_case("latency", 1'b1);
+          core_drain();
+          latency_check();
+        end
+        "reset_core": begin
+          watchdog = 100000;
+          reset_core_test();
+          core_reset(8);
+          expect_read(0, REG_BLOCKS, 32'd0);
+        end
+        "reset_ring": begin
+          watchdog = 200000;
+          reset_ring_test();
+        end
+        "ring": begin
+          watchdog = 200000;
+          ring_test();
+        end
+        "west_lead": begin
+          watchdog = cycle + 60000;
+          west_lead_test();
+        end
+        default: fail({"unknown test ", test});
+      endcase
+    end
 
     if (rx_count != rx_taken)
       fail($sformatf("%0d ring frames came back unasked", rx_count - rx_taken));
