@@ -769,6 +769,54 @@ def lead():
     return case
 
 
+# 8x8 latency behind paced and mixed blocks
+
+def full_block(rng, w, h, col, row):
+    b = block(rng, w, h, 16, "large", comp=model.COMP_LUMA, col=col, row=row)
+    if model.select_candidates(b.coefs, w, h)[0] != model.max_candidates(w, h):
+        raise RuntimeError("a paced block lacks candidates")
+    return b
+
+
+def paced():
+    case = CaseFile("paced", 1616)
+    rng = case.rng
+    blocks = []
+
+    # a 32x32 block and two 8x8 blocks, once for each coefficient pace from one to four cycles
+    for pace in range(4):
+        blocks.append(full_block(rng, 32, 32, 16 * pace, 0))
+        blocks += [full_block(rng, 8, 8, 16 * pace + 2 * i, 8) for i in range(2)]
+
+    # shapes whose walks start late, ahead of an 8x8 block
+    col = 0
+    for w, h in ((32, 32), (8, 4), (32, 8), (4, 4), (16, 4), (8, 4), (8, 8)):
+        blocks.append(full_block(rng, w, h, col, 16))
+        col += w // 4
+    write_words(case, set().union(*(word_indices(b) for b in blocks)), spread=150)
+    case.barrier()
+    for b in blocks:
+        case.block(b)
+    return case
+
+
+def mixed():
+    case = CaseFile("mixed", 1717)
+    rng = case.rng
+    blocks = []
+    for _ in range(240):
+        w, h = (8, 8) if rng.random() < 0.3 else rng.choice(model.SHAPES)
+        comp = rng.choices((0, 1, 2), (70, 15, 15))[0]
+        blocks.append(block(rng, w, h, rng.choice((16, 16, rng.randint(0, 16))), "mid", comp=comp,
+                            col=rng.randint(0, 40 if comp == 0 else 20),
+                            row=rng.randint(0, 31 if comp == 0 else 15)))
+    write_words(case, set().union(*(word_indices(b) for b in blocks)), spread=150)
+    case.barrier()
+    for b in blocks:
+        case.block(b)
+    return case
+
+
 def reset_traffic(name, seed, kind):
     case = CaseFile(name, seed)
     rng = case.rng
@@ -794,6 +842,8 @@ CASES = {
     "lines": residual_lines,
     "latency": latency,
     "lead": lead,
+    "paced": paced,
+    "mixed": mixed,
     "reset_core": lambda: reset_traffic("reset_core", 1111, MAY_BE_MISSING),
     "reset_ring": lambda: reset_traffic("reset_ring", 1212, 0),
 }

@@ -1798,6 +1798,119 @@ module majorca_spe_tb;
     $display("west lead: %0d blocks from an idle engine, %0d blocks in all", count, words_seen);
   endtask
 
+  // prediction beats offered at once, coefficient beat i no earlier than pace*i cycles later (pace 0 draws each gap)
+  task automatic paced_block(input int b, input int pace, input logic pred_ahead);
+    int     block;
+    int     pred_start;
+    int     ahead;
+    int     waited;
+    longint at;
+
+    block = block_count;
+    blk_tag[block]       = tab_hdr[b][3:0];
+    blk_lw[block]        = tab_hdr[b][8:7];
+    blk_lh[block]        = tab_hdr[b][10:9];
+    blk_segment[block]   = -1;
+    blk_last_coef[block] = -1;
+    blk_sign[block]      = -1;
+    block_count++;
+    push_word(tab_word[b], 1'b1);
+    exp_block[exp_tail - 1] = block;
+
+    pred_start = pred_tail;
+    push_pred(b, 0, tab_pbeats[b]);
+    at = cycle;
+    for (int i = 0; i < tab_beats[b]; i++) begin
+      ahead = pred_start + (i < tab_pbeats[b] ? i : tab_pbeats[b] - 1);
+      waited = 0;
+      while (cycle < at || (pred_ahead && pred_head <= ahead)) begin
+        tick();
+        waited++;
+        if (waited > 5000)
+          fail($sformatf("latency: block %0d (%s) hung before coefficient beat %0d", b, shape_of(b), i));
+      end
+      push_coef(b, i, i + 1, '0);
+      coef_block[coef_tail - 1] = block;
+      at += pace > 0 ? pace : 1 + $urandom % 4;
+    end
+  endtask
+
+  task automatic latency_part(input int first, input string label, inout longint worst, inout string worst_label);
+    longint latency;
+    longint most;
+    int     checked;
+
+    most    = 0;
+    checked = 0;
+    for (int b = first; b < block_count; b++)
+      if (blk_lw[b] == 1 && blk_lh[b] == 1) begin
+        if (blk_sign[b] < 0 || blk_last_coef[b] < 0)
+          fail($sformatf("latency, %s: 8x8 block %0d has no sign word", label, b));
+        latency = blk_sign[b] - blk_last_coef[b];
+        if (latency > most)
+          most = latency;
+        checked++;
+      end
+    if (checked == 0)
+      fail({"latency, ", label, ": no 8x8 block"});
+    $display("latency, %s: %0d 8x8 blocks, at most %0d cycles", label, checked, most);
+    if (most > worst) begin
+      worst       = most;
+      worst_label = label;
+    end
+  endtask
+
+  task automatic latency_paced_test();
+    longint worst;
+    string  worst_label;
+    int     first;
+
+    worst       = 0;
+    worst_label = "";
+    expect_read(dut_hop, REG_ADMIT, ADMIT_RESET);
+    table_case("paced");
+    if (tab_count != 19)
+      fail("latency: the paced case does not hold 19 blocks");
+    push_case_neighbors();
+    core_drain();
+
+    // a 32x32 block paced at one beat every one to four cycles, then two 8x8 blocks at full rate
+    if (in_part("A"))
+      for (int pace = 1; pace <= 4; pace++) begin
+        first = block_count;
+        for (int b = 3 * pace - 3; b < 3 * pace; b++)
+          paced_block(b, b == 3 * pace - 3 ? pace : 1, 1'b0);
+        core_drain();
+        latency_part(first, $sformatf("32x32 block at one beat every %0d cycles", pace), worst, worst_label);
+      end
+
+    // seven shapes ending in an 8x8 block, with and without each prediction beat taken ahead of its coefficient beat
+    if (in_part("B"))
+      for (int ahead = 1; ahead >= 0; ahead--) begin
+        first = block_count;
+        for (int b = 12; b < 19; b++)
+          paced_block(b, 1, 1'(ahead));
+        core_drain();
+        latency_part(first, ahead ? "mixed shapes, prediction beats ahead" : "mixed shapes, streams apart",
+                     worst, worst_label);
+      end
+
+    if (in_part("mixed")) begin
+      table_case("mixed");
+      push_case_neighbors();
+      core_drain();
+      first = block_count;
+      for (int b = 0; b < tab_count; b++)
+        paced_block(b, $urandom % 5, 1'b1);
+      core_drain();
+      latency_part(first, "random shapes and paces", worst, worst_label);
+    end
+
+    $display("FIGURE sign_latency_cycles %0d", worst);
+    if (worst > 144)
+      fail($sformatf("8x8 sign latency %0d cycles is over 144 (%s)", worst, worst_label));
+  endtask
+
   // stimulus
   string tests;
   int    from;
@@ -1992,6 +2105,10 @@ module majorca_spe_tb;
         "west_lead": begin
           watchdog = cycle + 60000;
           west_lead_test();
+        end
+        "latency_paced": begin
+          watchdog = cycle + 100000;
+          latency_paced_test();
         end
         default: fail({"unknown test ", test});
       endcase
