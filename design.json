@@ -78,7 +78,7 @@
       "+test=reset_core +seed=4",
       "+test=reset_ring +seed=5",
       "+test=ring +seed=6",
-      "+test=west_lead,latency_paced +seed=8"
+      "+test=west_lead,latency_paced,reset_edges +seed=8"
     ]
   },
   "spec": "doc/spec.rst",

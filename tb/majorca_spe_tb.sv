@@ -439,6 +439,41 @@ module majorca_spe_tb;
     end
   end
 
+  // outputs from the third edge after a reset pin falls, while the pin is low and at the edge after it rises
+  logic  core_edge_watch;
+  int    core_fall_edges;
+  logic  core_pin_was;
+  logic  ring_edge_watch;
+  int    ring_fall_edges;
+  logic  ring_pin_was;
+  string edge_note;
+
+  always @(posedge clk) begin
+    int edge_number;
+
+    if (core_edge_watch) begin
+      edge_number = core_fall_edges + 1;
+      if (edge_number >= 3 && (!rst_n || !core_pin_was) && (coef_ready || pred_ready || nbr_ready || sign_valid))
+        fail($sformatf("%s: at clk edge E%0d, inside the core reset, coef_ready %0b pred_ready %0b nbr_ready %0b sign_valid %0b",
+                       edge_note, edge_number, coef_ready, pred_ready, nbr_ready, sign_valid));
+      core_fall_edges <= edge_number;
+      core_pin_was    <= rst_n;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    int edge_number;
+
+    if (ring_edge_watch) begin
+      edge_number = ring_fall_edges + 1;
+      if (edge_number >= 3 && (!ring_rst_n || !ring_pin_was) && (ring_in_ready || ring_out_valid))
+        fail($sformatf("%s: at ring_clk edge E%0d, inside the ring reset, ring_in_ready %0b ring_out_valid %0b",
+                       edge_note, edge_number, ring_in_ready, ring_out_valid));
+      ring_fall_edges <= edge_number;
+      ring_pin_was    <= ring_rst_n;
+    end
+  end
+
   // ring master
   logic [7:0] tx_byte  [BYTES];
   logic       tx_start [BYTES];
@@ -1911,6 +1946,189 @@ module majorca_spe_tb;
       fail($sformatf("8x8 sign latency %0d cycles is over 144 (%s)", worst, worst_label));
   endtask
 
+  // ring_rst_n over two ring_clk edges, and a SCRATCH write offered from its rise
+  task automatic ring_edge_case(input int fall_ps, input int rise_ps, input logic [31:0] value);
+    logic [47:0] seen;
+    int          mark;
+    int          waited;
+
+    ring_drain();
+    if (tx_valid || rx_count != rx_taken)
+      fail("reset edges: the ring is busy before the reset");
+    edge_note = $sformatf("reset edges A: ring_rst_n fell %0d ps before E1 and rose %0d ps after E2", fall_ps, rise_ps);
+    @(posedge ring_clk);
+    #(5.0 - fall_ps / 1000.0);
+    ring_fall_edges = 0;
+    ring_pin_was    = 1'b0;
+    ring_edge_watch = 1'b1;
+    ring_rst_n      = 1'b0;
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    #(rise_ps / 1000.0);
+    ring_rst_n = 1'b1;
+
+    // the hop byte goes on the port at once, as the master would at an edge
+    mark = tx_tail;
+    send_frame(make_frame(dut_hop, REG_SCRATCH, 1'b1, value));
+    tx_data  = tx_byte[mark % BYTES];
+    tx_first = 1'b1;
+    tx_valid = 1'b1;
+
+    waited = 0;
+    while (rx_count <= rx_taken) begin
+      ring_tick();
+      waited++;
+      if (waited > 400)
+        fail($sformatf("%s: the SCRATCH write offered from the rise was not answered (%0d of 6 bytes taken)",
+                       edge_note, tx_head - mark));
+    end
+    ring_edge_watch = 1'b0;
+    seen = rx_frame[rx_taken % FRAMES];
+    rx_taken++;
+    if (seen[7:0] != 8'hff || seen[14:13] != 2'd1 || seen[47:16] != value)
+      fail($sformatf("%s: the SCRATCH write came back as %012h", edge_note, seen));
+    expect_read(dut_hop, REG_SCRATCH, value);
+  endtask
+
+  // rst_n over two clk edges, and an 8x8 block without available neighbors offered from its rise
+  task automatic core_edge_case(input int fall_ps, input int rise_ps, input int b);
+    logic [299:0] record;
+    int           coef_start;
+    int           pred_start;
+    int           waited;
+
+    core_drain();
+    edge_note = $sformatf("reset edges B: rst_n fell %0d ps before E1 and rose %0d ps after E2", fall_ps, rise_ps);
+    @(posedge clk);
+    #(period_ns - fall_ps / 1000.0);
+    core_fall_edges = 0;
+    core_pin_was    = 1'b0;
+    core_edge_watch = 1'b1;
+    rst_n           = 1'b0;
+    @(posedge clk);
+    @(posedge clk);
+    #(rise_ps / 1000.0);
+    rst_n = 1'b1;
+
+    // both first beats go on the ports at once, as the producer would at an edge
+    coef_start = coef_tail;
+    pred_start = pred_tail;
+    push_coef(b, 0, tab_beats[b], '0);
+    push_pred(b, 0, tab_pbeats[b]);
+    push_word(tab_word[b], 1'b1);
+    record     = rec[coef_rec[coef_start]];
+    coef_hdr   = record[31:0];
+    coef_data  = record[287:32];
+    coef_valid = 1'b1;
+    record     = rec[pred_rec[pred_start]];
+    pred_data  = record[159:0];
+    pred_tag   = record[163:160];
+    pred_first = record[164];
+    pred_valid = 1'b1;
+
+    waited = 0;
+    while (exp_head < exp_tail) begin
+      tick();
+      waited++;
+      if (waited > 2000)
+        fail($sformatf("%s: the %s block offered from the rise gave no sign word (%0d of %0d coefficient beats and %0d of %0d prediction beats taken)",
+                       edge_note, shape_of(b), coef_head - coef_start, tab_beats[b], pred_head - pred_start, tab_pbeats[b]));
+    end
+    core_edge_watch = 1'b0;
+  endtask
+
+  // rst_n over several edges with blocks in flight, then a block that must come through
+  task automatic core_long_case(input int phase_ps, input int hold, input int b);
+    int coef_start;
+
+    core_drain();
+    stall_pct      = 10;
+    sign_stall_pct = 60;
+    coef_start = coef_tail;
+    push_block(b, 1'b0);
+    push_block(b + 1, 1'b0);
+    wait_coef_taken(coef_start + hold % 6);
+    edge_note = $sformatf("reset edges C: rst_n fell %0d ps after E0 and was held %0d cycles", phase_ps, hold);
+    @(posedge clk);
+    #(phase_ps / 1000.0);
+    core_fall_edges = 0;
+    core_pin_was    = 1'b0;
+    core_edge_watch = 1'b1;
+    rst_n           = 1'b0;
+    ticks(hold);
+    flush_core();
+    stall_pct      = 0;
+    sign_stall_pct = 0;
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    ticks(4);
+    core_edge_watch = 1'b0;
+    push_block(b + 2, 1'b1);
+    core_drain();
+  endtask
+
+  // ring_rst_n over several ring_clk edges, idle or inside a frame, then a write that must come through
+  task automatic ring_long_case(input int phase_ps, input int hold, input int mode, input logic [31:0] value);
+    logic [47:0] seen;
+
+    ring_drain();
+    if (mode == 1) begin
+      send_frame(make_frame(dut_hop, REG_SCRATCH, 1'b1, ~value));
+      wait_din(din_frames + 1, 2 + hold % 4);
+    end else if (mode == 2) begin
+      send_frame(make_frame(dut_hop, REG_SCRATCH, 1'b1, ~value));
+      wait_dout(dout_frames + 1, 1 + hold % 5);
+    end
+    edge_note = $sformatf("reset edges C: ring_rst_n fell %0d ps after E0 and was held %0d ring cycles", phase_ps, hold);
+    @(posedge ring_clk);
+    #(phase_ps / 1000.0);
+    ring_fall_edges = 0;
+    ring_pin_was    = 1'b0;
+    ring_edge_watch = 1'b1;
+    ring_rst_n      = 1'b0;
+    ring_ticks(hold);
+    #0.9;
+    ring_rst_n = 1'b1;
+    ring_ticks(6);
+    ring_edge_watch = 1'b0;
+    ring_drain();
+
+    // a frame cut by the reset is lost, or answered once
+    if (rx_count > rx_taken + 1)
+      fail({edge_note, ": a ring frame came back twice"});
+    if (rx_count == rx_taken + 1)
+      wait_frame(seen);
+    expect_write(dut_hop, REG_SCRATCH, value, 1);
+    expect_read(dut_hop, REG_SCRATCH, value);
+  endtask
+
+  task automatic reset_edges_test();
+    int ring_falls [5] = '{20, 250, 500, 750, 1000};
+    int ring_rises [5] = '{20, 600, 1200, 1800, 2400};
+    int core_falls [4] = '{20, 100, 200, 300};
+    int core_rises [4] = '{20, 150, 300, 450};
+
+    table_case("reset_ring");
+    for (int b = 1; b < 32; b += 2)
+      if (tab_hdr[b][8:7] != 2'd1 || tab_hdr[b][10:9] != 2'd1 || tab_hdr[b][31:30] != 2'd0)
+        fail("reset edges: the odd blocks of the reset_ring case are not 8x8 blocks without neighbors");
+
+    if (in_part("A"))
+      for (int i = 0; i < 25; i++)
+        ring_edge_case(ring_falls[i % 5], ring_rises[i / 5], 32'h5ca1_0000 + i);
+    if (in_part("B"))
+      for (int i = 0; i < 16; i++)
+        core_edge_case(core_falls[i % 4], core_rises[i / 4], 2 * i + 1);
+    if (in_part("C")) begin
+      for (int i = 0; i < 10; i++)
+        core_long_case(50 + 100 * i, 4 + i % 5, 3 * i);
+      for (int i = 0; i < 10; i++)
+        ring_long_case(250 + 500 * i, 4 + i % 4, i % 3, 32'h10c0_0000 + i);
+    end
+    stall_pct      = 0;
+    sign_stall_pct = 0;
+  endtask
+
   // stimulus
   string tests;
   int    from;
@@ -2001,6 +2219,13 @@ module majorca_spe_tb;
     dut_hop         = 0;
     node_hop        = 1;
     access_cycles   = 0;
+    core_edge_watch = 1'b0;
+    core_fall_edges = 0;
+    core_pin_was    = 1'b1;
+    ring_edge_watch = 1'b0;
+    ring_fall_edges = 0;
+    ring_pin_was    = 1'b1;
+    edge_note       = "";
     for (int i = 0; i < QUEUE; i++) begin
       pred_pair[i] = 1'b0;
       nbr_pair[i]  = 1'b0;
@@ -2109,6 +2334,10 @@ module majorca_spe_tb;
         "latency_paced": begin
           watchdog = cycle + 100000;
           latency_paced_test();
+        end
+        "reset_edges": begin
+          watchdog = cycle + 100000;
+          reset_edges_test();
         end
         default: fail({"unknown test ", test});
       endcase
