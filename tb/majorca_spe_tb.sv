@@ -439,6 +439,41 @@ module majorca_spe_tb;
     end
   end
 
+  // outputs from the third edge after a reset pin falls, while the pin is low and at the edge after it rises
+  logic  core_edge_watch;
+  int    core_fall_edges;
+  logic  core_pin_was;
+  logic  ring_edge_watch;
+  int    ring_fall_edges;
+  logic  ring_pin_was;
+  string edge_note;
+
+  always @(posedge clk) begin
+    int edge_number;
+
+    if (core_edge_watch) begin
+      edge_number = core_fall_edges + 1;
+      if (edge_number >= 3 && (!rst_n || !core_pin_was) && (coef_ready || pred_ready || nbr_ready || sign_valid))
+        fail($sformatf("%s: at clk edge E%0d, inside the core reset, coef_ready %0b pred_ready %0b nbr_ready %0b sign_valid %0b",
+                       edge_note, edge_number, coef_ready, pred_ready, nbr_ready, sign_valid));
+      core_fall_edges <= edge_number;
+      core_pin_was    <= rst_n;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    int edge_number;
+
+    if (ring_edge_watch) begin
+      edge_number = ring_fall_edges + 1;
+      if (edge_number >= 3 && (!ring_rst_n || !ring_pin_was) && (ring_in_ready || ring_out_valid))
+        fail($sformatf("%s: at ring_clk edge E%0d, inside the ring reset, ring_in_ready %0b ring_out_valid %0b",
+                       edge_note, edge_number, ring_in_ready, ring_out_valid));
+      ring_fall_edges <= edge_number;
+      ring_pin_was    <= ring_rst_n;
+    end
+  end
+
   // ring master
   logic [7:0] tx_byte  [BYTES];
   logic       tx_start [BYTES];
@@ -1709,7 +1744,395 @@ module majorca_spe_tb;
     expect_read(dut_hop, REG_ERRORS, 32'd0);
   endtask
 
+  // parts of a test, chosen by +part
+  string part;
+
+  function automatic logic in_part(input string name);
+    return part == "" || part == name;
+  endfunction
+
+  function automatic string shape_of(input int b);
+    return $sformatf("%0dx%0d", 4 << tab_hdr[b][8:7], 4 << tab_hdr[b][10:9]);
+  endfunction
+
+  // the neighbor writes of a table case, which table_case leaves out
+  task automatic push_case_neighbors();
+    for (int i = 0; i < DEPTH && rec[i][299:296] != 4'd0; i++)
+      if (rec[i][299:296] == 4'd3) begin
+        nbr_rec[nbr_tail]   = i;
+        nbr_mod[nbr_tail]   = '0;
+        nbr_epoch[nbr_tail] = 0;
+        nbr_pair[nbr_tail]  = 1'b0;
+        nbr_tail++;
+      end
+  endtask
+
+  // one west stream of a block taken whole before the other is offered
+  task automatic lead_block(input int b, input logic pred_first, input string label);
+    int coef_start;
+    int pred_start;
+    int waited;
+
+    coef_start = coef_tail;
+    pred_start = pred_tail;
+    push_word(tab_word[b], 1'b1);
+    for (int stream = 0; stream < 2; stream++) begin
+      if (pred_first == (stream == 0))
+        push_pred(b, 0, tab_pbeats[b]);
+      else
+        push_coef(b, 0, tab_beats[b], '0);
+      waited = 0;
+      while (coef_head < coef_tail || pred_head < pred_tail) begin
+        tick();
+        waited++;
+        if (waited > 2000)
+          fail($sformatf("%s: block %0d (%s, tag %0d) took %0d of %0d coefficient beats and %0d of %0d prediction beats, then nothing for 2000 cycles",
+                         label, b, shape_of(b), tab_hdr[b][3:0], coef_head - coef_start, tab_beats[b],
+                         pred_head - pred_start, tab_pbeats[b]));
+      end
+    end
+  endtask
+
+  task automatic west_lead_test();
+    int count;
+
+    table_case("lead");
+    push_case_neighbors();
+    core_drain();
+
+    // idle engine before every block
+    count = 0;
+    if (in_part("A"))
+      for (int b = 0; b < tab_count; b++)
+        if (tab_pbeats[b] >= 3) begin
+          lead_block(b, 1'b1, "west lead, prediction first");
+          core_drain();
+          count++;
+        end
+    if (in_part("B"))
+      for (int b = 0; b < tab_count; b++)
+        if (tab_beats[b] > 2) begin
+          lead_block(b, 1'b0, "west lead, coefficients first");
+          core_drain();
+          count++;
+        end
+
+    // blocks back to back, the leading stream one block ahead
+    if (in_part("A")) begin
+      for (int b = 0; b < tab_count; b++)
+        lead_block(b, 1'b1, "west lead, prediction first, back to back");
+      core_drain();
+    end
+    if (in_part("B")) begin
+      for (int b = 0; b < tab_count; b++)
+        lead_block(b, 1'b0, "west lead, coefficients first, back to back");
+      core_drain();
+    end
+    if (count == 0)
+      fail("west lead: no block was sent");
+    $display("west lead: %0d blocks from an idle engine, %0d blocks in all", count, words_seen);
+  endtask
+
+  // prediction beats offered at once, coefficient beat i no earlier than pace*i cycles later (pace 0 draws each gap)
+  task automatic paced_block(input int b, input int pace, input logic pred_ahead);
+    int     block;
+    int     pred_start;
+    int     ahead;
+    int     waited;
+    longint at;
+
+    block = block_count;
+    blk_tag[block]       = tab_hdr[b][3:0];
+    blk_lw[block]        = tab_hdr[b][8:7];
+    blk_lh[block]        = tab_hdr[b][10:9];
+    blk_segment[block]   = -1;
+    blk_last_coef[block] = -1;
+    blk_sign[block]      = -1;
+    block_count++;
+    push_word(tab_word[b], 1'b1);
+    exp_block[exp_tail - 1] = block;
+
+    pred_start = pred_tail;
+    push_pred(b, 0, tab_pbeats[b]);
+    at = cycle;
+    for (int i = 0; i < tab_beats[b]; i++) begin
+      ahead = pred_start + (i < tab_pbeats[b] ? i : tab_pbeats[b] - 1);
+      waited = 0;
+      while (cycle < at || (pred_ahead && pred_head <= ahead)) begin
+        tick();
+        waited++;
+        if (waited > 5000)
+          fail($sformatf("latency: block %0d (%s) hung before coefficient beat %0d", b, shape_of(b), i));
+      end
+      push_coef(b, i, i + 1, '0);
+      coef_block[coef_tail - 1] = block;
+      at += pace > 0 ? pace : 1 + $urandom % 4;
+    end
+  endtask
+
+  task automatic latency_part(input int first, input string label, inout longint worst, inout string worst_label);
+    longint latency;
+    longint most;
+    int     checked;
+
+    most    = 0;
+    checked = 0;
+    for (int b = first; b < block_count; b++)
+      if (blk_lw[b] == 1 && blk_lh[b] == 1) begin
+        if (blk_sign[b] < 0 || blk_last_coef[b] < 0)
+          fail($sformatf("latency, %s: 8x8 block %0d has no sign word", label, b));
+        latency = blk_sign[b] - blk_last_coef[b];
+        if (latency > most)
+          most = latency;
+        checked++;
+      end
+    if (checked == 0)
+      fail({"latency, ", label, ": no 8x8 block"});
+    $display("latency, %s: %0d 8x8 blocks, at most %0d cycles", label, checked, most);
+    if (most > worst) begin
+      worst       = most;
+      worst_label = label;
+    end
+  endtask
+
+  task automatic latency_paced_test();
+    longint worst;
+    string  worst_label;
+    int     first;
+
+    worst       = 0;
+    worst_label = "";
+    expect_read(dut_hop, REG_ADMIT, ADMIT_RESET);
+    table_case("paced");
+    if (tab_count != 19)
+      fail("latency: the paced case does not hold 19 blocks");
+    push_case_neighbors();
+    core_drain();
+
+    // a 32x32 block paced at one beat every one to four cycles, then two 8x8 blocks at full rate
+    if (in_part("A"))
+      for (int pace = 1; pace <= 4; pace++) begin
+        first = block_count;
+        for (int b = 3 * pace - 3; b < 3 * pace; b++)
+          paced_block(b, b == 3 * pace - 3 ? pace : 1, 1'b0);
+        core_drain();
+        latency_part(first, $sformatf("32x32 block at one beat every %0d cycles", pace), worst, worst_label);
+      end
+
+    // seven shapes ending in an 8x8 block, with and without each prediction beat taken ahead of its coefficient beat
+    if (in_part("B"))
+      for (int ahead = 1; ahead >= 0; ahead--) begin
+        first = block_count;
+        for (int b = 12; b < 19; b++)
+          paced_block(b, 1, 1'(ahead));
+        core_drain();
+        latency_part(first, ahead ? "mixed shapes, prediction beats ahead" : "mixed shapes, streams apart",
+                     worst, worst_label);
+      end
+
+    if (in_part("mixed")) begin
+      table_case("mixed");
+      push_case_neighbors();
+      core_drain();
+      first = block_count;
+      for (int b = 0; b < tab_count; b++)
+        paced_block(b, $urandom % 5, 1'b1);
+      core_drain();
+      latency_part(first, "random shapes and paces", worst, worst_label);
+    end
+
+    $display("FIGURE sign_latency_cycles %0d", worst);
+    if (worst > 144)
+      fail($sformatf("8x8 sign latency %0d cycles is over 144 (%s)", worst, worst_label));
+  endtask
+
+  // ring_rst_n over two ring_clk edges, and a SCRATCH write offered from its rise
+  task automatic ring_edge_case(input int fall_ps, input int rise_ps, input logic [31:0] value);
+    logic [47:0] seen;
+    int          mark;
+    int          waited;
+
+    ring_drain();
+    if (tx_valid || rx_count != rx_taken)
+      fail("reset edges: the ring is busy before the reset");
+    edge_note = $sformatf("reset edges A: ring_rst_n fell %0d ps before E1 and rose %0d ps after E2", fall_ps, rise_ps);
+    @(posedge ring_clk);
+    #(5.0 - fall_ps / 1000.0);
+    ring_fall_edges = 0;
+    ring_pin_was    = 1'b0;
+    ring_edge_watch = 1'b1;
+    ring_rst_n      = 1'b0;
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    #(rise_ps / 1000.0);
+    ring_rst_n = 1'b1;
+
+    // the hop byte goes on the port at once, as the master would at an edge
+    mark = tx_tail;
+    send_frame(make_frame(dut_hop, REG_SCRATCH, 1'b1, value));
+    tx_data  = tx_byte[mark % BYTES];
+    tx_first = 1'b1;
+    tx_valid = 1'b1;
+
+    waited = 0;
+    while (rx_count <= rx_taken) begin
+      ring_tick();
+      waited++;
+      if (waited > 400)
+        fail($sformatf("%s: the SCRATCH write offered from the rise was not answered (%0d of 6 bytes taken)",
+                       edge_note, tx_head - mark));
+    end
+    ring_edge_watch = 1'b0;
+    seen = rx_frame[rx_taken % FRAMES];
+    rx_taken++;
+    if (seen[7:0] != 8'hff || seen[14:13] != 2'd1 || seen[47:16] != value)
+      fail($sformatf("%s: the SCRATCH write came back as %012h", edge_note, seen));
+    expect_read(dut_hop, REG_SCRATCH, value);
+  endtask
+
+  // rst_n over two clk edges, and an 8x8 block without available neighbors offered from its rise
+  task automatic core_edge_case(input int fall_ps, input int rise_ps, input int b);
+    logic [299:0] record;
+    int           coef_start;
+    int           pred_start;
+    int           waited;
+
+    core_drain();
+    edge_note = $sformatf("reset edges B: rst_n fell %0d ps before E1 and rose %0d ps after E2", fall_ps, rise_ps);
+    @(posedge clk);
+    #(period_ns - fall_ps / 1000.0);
+    core_fall_edges = 0;
+    core_pin_was    = 1'b0;
+    core_edge_watch = 1'b1;
+    rst_n           = 1'b0;
+    @(posedge clk);
+    @(posedge clk);
+    #(rise_ps / 1000.0);
+    rst_n = 1'b1;
+
+    // both first beats go on the ports at once, as the producer would at an edge
+    coef_start = coef_tail;
+    pred_start = pred_tail;
+    push_coef(b, 0, tab_beats[b], '0);
+    push_pred(b, 0, tab_pbeats[b]);
+    push_word(tab_word[b], 1'b1);
+    record     = rec[coef_rec[coef_start]];
+    coef_hdr   = record[31:0];
+    coef_data  = record[287:32];
+    coef_valid = 1'b1;
+    record     = rec[pred_rec[pred_start]];
+    pred_data  = record[159:0];
+    pred_tag   = record[163:160];
+    pred_first = record[164];
+    pred_valid = 1'b1;
+
+    waited = 0;
+    while (exp_head < exp_tail) begin
+      tick();
+      waited++;
+      if (waited > 2000)
+        fail($sformatf("%s: the %s block offered from the rise gave no sign word (%0d of %0d coefficient beats and %0d of %0d prediction beats taken)",
+                       edge_note, shape_of(b), coef_head - coef_start, tab_beats[b], pred_head - pred_start, tab_pbeats[b]));
+    end
+    core_edge_watch = 1'b0;
+  endtask
+
+  // rst_n over several edges with blocks in flight, then a block that must come through
+  task automatic core_long_case(input int phase_ps, input int hold, input int b);
+    int coef_start;
+
+    core_drain();
+    stall_pct      = 10;
+    sign_stall_pct = 60;
+    coef_start = coef_tail;
+    push_block(b, 1'b0);
+    push_block(b + 1, 1'b0);
+    wait_coef_taken(coef_start + hold % 6);
+    edge_note = $sformatf("reset edges C: rst_n fell %0d ps after E0 and was held %0d cycles", phase_ps, hold);
+    @(posedge clk);
+    #(phase_ps / 1000.0);
+    core_fall_edges = 0;
+    core_pin_was    = 1'b0;
+    core_edge_watch = 1'b1;
+    rst_n           = 1'b0;
+    ticks(hold);
+    flush_core();
+    stall_pct      = 0;
+    sign_stall_pct = 0;
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    ticks(4);
+    core_edge_watch = 1'b0;
+    push_block(b + 2, 1'b1);
+    core_drain();
+  endtask
+
+  // ring_rst_n over several ring_clk edges, idle or inside a frame, then a write that must come through
+  task automatic ring_long_case(input int phase_ps, input int hold, input int mode, input logic [31:0] value);
+    logic [47:0] seen;
+
+    ring_drain();
+    if (mode == 1) begin
+      send_frame(make_frame(dut_hop, REG_SCRATCH, 1'b1, ~value));
+      wait_din(din_frames + 1, 2 + hold % 4);
+    end else if (mode == 2) begin
+      send_frame(make_frame(dut_hop, REG_SCRATCH, 1'b1, ~value));
+      wait_dout(dout_frames + 1, 1 + hold % 5);
+    end
+    edge_note = $sformatf("reset edges C: ring_rst_n fell %0d ps after E0 and was held %0d ring cycles", phase_ps, hold);
+    @(posedge ring_clk);
+    #(phase_ps / 1000.0);
+    ring_fall_edges = 0;
+    ring_pin_was    = 1'b0;
+    ring_edge_watch = 1'b1;
+    ring_rst_n      = 1'b0;
+    ring_ticks(hold);
+    #0.9;
+    ring_rst_n = 1'b1;
+    ring_ticks(6);
+    ring_edge_watch = 1'b0;
+    ring_drain();
+
+    // a frame cut by the reset is lost, or answered once
+    if (rx_count > rx_taken + 1)
+      fail({edge_note, ": a ring frame came back twice"});
+    if (rx_count == rx_taken + 1)
+      wait_frame(seen);
+    expect_write(dut_hop, REG_SCRATCH, value, 1);
+    expect_read(dut_hop, REG_SCRATCH, value);
+  endtask
+
+  task automatic reset_edges_test();
+    int ring_falls [5] = '{20, 250, 500, 750, 1000};
+    int ring_rises [5] = '{20, 600, 1200, 1800, 2400};
+    int core_falls [4] = '{20, 100, 200, 300};
+    int core_rises [4] = '{20, 150, 300, 450};
+
+    table_case("reset_ring");
+    for (int b = 1; b < 32; b += 2)
+      if (tab_hdr[b][8:7] != 2'd1 || tab_hdr[b][10:9] != 2'd1 || tab_hdr[b][31:30] != 2'd0)
+        fail("reset edges: the odd blocks of the reset_ring case are not 8x8 blocks without neighbors");
+
+    if (in_part("A"))
+      for (int i = 0; i < 25; i++)
+        ring_edge_case(ring_falls[i % 5], ring_rises[i / 5], 32'h5ca1_0000 + i);
+    if (in_part("B"))
+      for (int i = 0; i < 16; i++)
+        core_edge_case(core_falls[i % 4], core_rises[i / 4], 2 * i + 1);
+    if (in_part("C")) begin
+      for (int i = 0; i < 10; i++)
+        core_long_case(50 + 100 * i, 4 + i % 5, 3 * i);
+      for (int i = 0; i < 10; i++)
+        ring_long_case(250 + 500 * i, 4 + i % 4, i % 3, 32'h10c0_0000 + i);
+    end
+    stall_pct      = 0;
+    sign_stall_pct = 0;
+  endtask
+
   // stimulus
+  string tests;
+  int    from;
+
   initial begin
     failed          = 1'b0;
     cycle           = 0;
@@ -1796,13 +2219,22 @@ module majorca_spe_tb;
     dut_hop         = 0;
     node_hop        = 1;
     access_cycles   = 0;
+    core_edge_watch = 1'b0;
+    core_fall_edges = 0;
+    core_pin_was    = 1'b1;
+    ring_edge_watch = 1'b0;
+    ring_fall_edges = 0;
+    ring_pin_was    = 1'b1;
+    edge_note       = "";
     for (int i = 0; i < QUEUE; i++) begin
       pred_pair[i] = 1'b0;
       nbr_pair[i]  = 1'b0;
     end
 
-    if (!$value$plusargs("test=%s", test))
-      test = "workload";
+    if (!$value$plusargs("test=%s", tests))
+      tests = "workload";
+    if (!$value$plusargs("part=%s", part))
+      part = "";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
@@ -1820,76 +2252,96 @@ module majorca_spe_tb;
     core_on = 1'b1;
     ring_on = 1'b1;
 
-    case (test)
-      "workload": begin
-        watchdog = 120000;
-        queue_case("workload", 1'b1);
-        core_drain();
-        workload_figures();
-      end
-      "stalls": begin
-        watchdog = 200000;
-        stall_pct      = 30;
-        sign_stall_pct = 30;
-        ring_stall_pct = 30;
-        background_on  = 1'b1;
-        fork
-          ring_background();
-        join_none
-        queue_case("random", 1'b0);
-        core_drain();
-        background_on = 1'b0;
-        wait (background_done);
-        ring_drain();
-        ring_ticks(200);
-        ring_quiet(10);
-      end
-      "shapes": begin
-        watchdog = 150000;
-        stall_pct      = 10;
-        sign_stall_pct = 10;
-        run_case("shapes");
-        run_case("edges");
-      end
-      "review": begin
-        watchdog = 150000;
-        run_case("r3_ctu");
-        run_case("r7_few");
-        run_case("r9_extreme");
-        run_case("ties");
-        run_case("visibility");
-      end
-      "margins": begin
-        watchdog = 100000;
-        run_case("margins");
-        run_case("lines");
-      end
-      "counters": begin
-        watchdog = 200000;
-        counter_test();
-      end
-      "latency": begin
-        watchdog = 60000;
-        queue_case("latency", 1'b1);
-        core_drain();
-        latency_check();
-      end
-      "reset_core": begin
-        watchdog = 100000;
-        reset_core_test();
-        core_reset(8);
-        expect_read(0, REG_BLOCKS, 32'd0);
-      end
-      "reset_ring": begin
-        watchdog = 200000;
-        reset_ring_test();
-      end
-      "ring": begin
-        watchdog = 200000;
-        ring_test();
-      end
-      default: fail({"unknown test ", test});
-    endcase
+    // a run may chain tests, separated by commas
+    from = 0;
+    for (int at = 0; at <= tests.len(); at++) begin
+      if (at < tests.len() && tests[at] != ",")
+        continue;
+      test = tests.substr(from, at - 1);
+      from = at + 1;
+      case (test)
+        "workload": begin
+          watchdog = 120000;
+          queue_case("workload", 1'b1);
+          core_drain();
+          workload_figures();
+        end
+        "stalls": begin
+          watchdog = 200000;
+          stall_pct      = 30;
+          sign_stall_pct = 30;
+          ring_stall_pct = 30;
+          background_on  = 1'b1;
+          fork
+            ring_background();
+          join_none
+          queue_case("random", 1'b0);
+          core_drain();
+          background_on = 1'b0;
+          wait (background_done);
+          ring_drain();
+          ring_ticks(200);
+          ring_quiet(10);
+        end
+        "shapes": begin
+          watchdog = 150000;
+          stall_pct      = 10;
+          sign_stall_pct = 10;
+          run_case("shapes");
+          run_case("edges");
+        end
+        "review": begin
+          watchdog = 150000;
+          run_case("r3_ctu");
+          run_case("r7_few");
+          run_case("r9_extreme");
+          run_case("ties");
+          run_case("visibility");
+        end
+        "margins": begin
+          watchdog = 100000;
+          run_case("margins");
+          run_case("lines");
+        end
+        "counters": begin
+          watchdog = 200000;
+          counter_test();
+        end
+        "latency": begin
+          watchdog = 60000;
+          queue_case("latency", 1'b1);
+          core_drain();
+          latency_check();
+        end
+        "reset_core": begin
+          watchdog = 100000;
+          reset_core_test();
+          core_reset(8);
+          expect_read(0, REG_BLOCKS, 32'd0);
+        end
+        "reset_ring": begin
+          watchdog = 200000;
+          reset_ring_test();
+        end
+        "ring": begin
+          watchdog = 200000;
+          ring_test();
+        end
+        "west_lead": begin
+          watchdog = cycle + 60000;
+          west_lead_test();
+        end
+        "latency_paced": begin
+          watchdog = cycle + 100000;
+          latency_paced_test();
+        end
+        "reset_edges": begin
+          watchdog = cycle + 100000;
+          reset_edges_test();
+        end
+        default: fail({"unknown test ", test});
+      endcase
+    end
 
     if (rx_count != rx_taken)
       fail($sformatf("%0d ring frames came back unasked", rx_count - rx_taken));
