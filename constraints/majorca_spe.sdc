@@ -27,9 +27,27 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # scan_en selects the mode: 0 holds every scan flop on D and every clock gate on its enable,
 # 1 shifts the chains and opens the gates
 # The layout flow times the functional clocks with scan_en left free (mode flow), so that the
-# shift paths get hold repair and scan_en gets its buffer tree. Sign-off holds it in each mode.
-if {$mode ne "flow"} {
-  set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# shift paths get hold repair and scan_en gets its buffer tree. Sign-off holds it at 0 in func
+# and, in shift, at 1 on the scan flops alone.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# shift: the scan flops' enables
+# The netlist from synthesis has no chains yet, so its scan inputs drive nothing and the
+# query below may match nothing there. Once they drive logic, a scan flop must be found.
+if {$mode eq "shift"} {
+  set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH* && name !~ spare_*" *]
+  set scan_loads [get_pins -quiet -of_objects [get_nets -quiet scan_in*] -filter "direction == input"]
+  if {![llength $scan_flops] && [llength $scan_loads]} {
+    error "majorca_spe.sdc: the scan inputs drive logic, but no scan flop is found to hold in shift"
+  }
+}
+if {$mode eq "shift" && [llength $scan_flops]} {
+  # Shift holds 1 on the SE pins of the scan flops and leaves scan_en and the clock gates' SE
+  # pins free, because OpenSTA passes no clock edge through an ICG whose SE is held at 1 and
+  # would leave every register behind a gate untimed. Spare flops keep SE on their tie.
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
 }
 
 # on-chip variation

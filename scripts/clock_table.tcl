@@ -11,12 +11,6 @@ if {[info exists ::env(CHECK_SPEF)]} {
   estimate_parasitics -placement
 }
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift mode the gated
-# registers would drop out. The tree is the same in both modes, and the case is lifted here.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
 # limits of the specification
 set insertion_limit 350.0
 set skew_limit 80.0
