@@ -155,6 +155,30 @@ run_case clock_rst_garbled fail "line [0-9]+: no figure at word 3 of 'skew clk s
   tclsh scripts/clock_table_rst.tcl $work/clock_table_garbled.rst \
   $work/clock_table_good_func.records $work/clock_table_garbled_shift.records
 
+# shift timing
+# A clock gate, a flop on clk and a flop behind the gate on one chain. The constraints with
+# scan_en held at 1 on the port pass no clock edge through the gate. Without scan chains the
+# constraints read clean, and with chains but no scan flop they stop.
+derive constraints/majorca_spe.sdc $work/shift_port.sdc \
+  's/set_case_analysis 1 \[get_pins -of_objects \$scan_flops -filter "name == SE"\]/set_case_analysis 1 [get_ports scan_en]/'
+derive $cases/shift_gates.v $work/shift_unread.v \
+  's/SDFHx1_ASAP7_75t_R \([a-z_]*\) (.CLK(\([a-z_]*\)), .D(\([a-z_]*\)), .SE(scan_en), .SI([^)]*)/DFFHQNx1_ASAP7_75t_R \1 (.CLK(\2), .D(\3)/'
+derive $cases/shift_gates.v $work/shift_unfound.v \
+  's/SDFHx1_ASAP7_75t_R \([a-z_]*\) (.CLK(\([a-z_]*\)), .D([a-z_]*), .SE(scan_en), .SI(\([^)]*\))/DFFHQNx1_ASAP7_75t_R \1 (.CLK(\2), .D(\3)/'
+build_db shift_gates $cases/shift_gates.v "20 15"
+build_db shift_unread $work/shift_unread.v "20 15"
+build_db shift_unfound $work/shift_unfound.v "20 15"
+run_case shift_timing_good pass "shift timing: every chained scan flop is clocked and its SI timed" "^gated +1 +1 +1$" -- \
+  env CHECK_DB=$work/shift_gates.odb CHECK_SCRIPT=scripts/shift_timing.tcl "${openroad[@]}" $cases/two_threads.tcl
+run_case shift_timing_port fail "FAIL gated flop gated_flop: SI has no setup check" "^gated +1 +0 +0$" \
+  "shift timing: 2 problems" -- \
+  env CHECK_DB=$work/shift_gates.odb CHECK_SDC=$work/shift_port.sdc CHECK_SCRIPT=scripts/shift_timing.tcl \
+  "${openroad[@]}" $cases/two_threads.tcl
+run_case shift_timing_unread fail "FAIL no scan flop on a chain" "shift timing: 1 problems" -- \
+  env CHECK_DB=$work/shift_unread.odb CHECK_SCRIPT=scripts/shift_timing.tcl "${openroad[@]}" $cases/two_threads.tcl
+run_case shift_timing_unfound fail "the scan inputs drive logic, but no scan flop is found to hold in shift" -- \
+  env CHECK_DB=$work/shift_unfound.odb CHECK_SCRIPT=scripts/shift_timing.tcl "${openroad[@]}" $cases/two_threads.tcl
+
 # outline
 # The clock-tree netlist at the formula's die, 48% utilization, and a square of the right area.
 build_db outline_utilization $cases/clock_tree.v "228.0 142.5"
