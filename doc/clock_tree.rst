@@ -6,8 +6,8 @@ functional mode and at 100 MHz in scan shift. It clocks every core flop, the
 62 clock gates (``ICGx2_ASAP7_75t_L`` behind ``spe_clock_gate``) and the 16
 SRAM clock pins. ``ring_clk`` runs at 200 MHz, or 100 MHz in shift, and
 clocks only the ring node. The block has no clock mux, so both modes use the
-same tree, and the modes differ only in the clock periods and in the value
-of ``scan_en`` at the clock gates.
+same tree, and the modes differ only in the clock periods and in the scan
+enable, held at 0 in functional mode and at 1 on the scan flops in shift.
 
 Trees are built by ``flow/cts.tcl`` after placement, the setup repair of the
 placement stage and the stitching of the scan chains.
@@ -162,9 +162,10 @@ placement and leaves the joined table in the stage's build folder. Placement
 estimates put every clock pin of the fourth pass's routed database 25 to
 90 ps later than the extraction.
 
-OpenSTA passes no clock edge through a clock gate whose ``SE`` is held at 1.
-In shift mode the table therefore lifts the case analysis on ``scan_en``.
-The tree and its delays are the same in both modes.
+OpenSTA passes no clock edge through a clock gate whose ``SE`` is held at 1,
+so the shift constraints hold 1 on the scan flops' ``SE`` pins and leave the
+gates' ``SE`` pins free. The table reads the constraints of each mode as they
+are, and the tree and its delays are the same in both modes.
 
 Measured trees
 --------------

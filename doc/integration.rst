@@ -144,8 +144,9 @@ Clocks
 ------
 
 Both clocks enter at the south edge. The block has no clock mux, so one tree
-serves both modes, and the modes differ only in the periods and in the value
-of ``scan_en`` at the clock gates.
+serves both modes, and the modes differ only in the periods and in the scan
+enable, which ``func`` holds at 0 and ``shift`` at 1 (Crossings and
+exceptions).
 
 ============  ===============  ==============  ============================================
 clock         ``func``         ``shift``       sinks
@@ -226,9 +227,23 @@ hold check. A parent that times the block's netlist must keep these bounds.
 An asynchronous clock group between ``clk`` and ``ring_clk`` would remove
 them.
 
-``scan_en`` is held by case analysis, at 0 in ``func`` and at 1 in ``shift``.
-Only the layout flow, in a mode of its own, timed it as a signal: five
-``clk`` periods (5,000 ps) of maximum delay and no hold check.
+In ``func``, ``scan_en`` is held at 0 by case analysis on the port. In
+``shift`` the case analysis holds 1 on the ``SE`` pin of every scan flop but
+the spare flops, and leaves ``scan_en`` and the ``SE`` pins of the 62 clock
+gates free. OpenSTA passes no clock edge through an ICG whose ``SE`` is held
+at 1, so a constant on the port would leave every register behind a gate
+without a setup or hold check. ``scan_en`` is therefore timed in ``shift``
+into the clock gates' ``SE`` pins, with the 3,000 ps of every ``shift`` port,
+and its paths to the scan flops end on the held pins. The layout flow, in a
+mode of its own, gives ``scan_en`` five ``clk`` periods (5,000 ps) of maximum
+delay and no hold check.
+
+``views/majorca_spe_shift.sdc`` carries the constant as one
+``set_case_analysis`` line for each held ``SE`` pin, named as in the netlist
+view. A parent that times the block's netlist in ``shift`` must hold these
+pins under the block's instance, and must not hold ``scan_en`` or the scan
+enable that drives it at 1 by case analysis, which would stop the clock at
+the block's gates.
 
 Resets
 ------
@@ -347,10 +362,10 @@ since ``scan_en`` is the gates' test enable. The test program must hold
 ``scan_out`` within the 30% of the period that the ``shift`` mode gives every
 port. A full load takes 1,271 shift cycles, those of the longest chain.
 Capture, with ``scan_en`` at 0, is timed by the ``func`` mode at up to 1.0 GHz
-on ``clk`` and 200 MHz on ``ring_clk``. The change of ``scan_en`` between
-shift and capture is timed only by the layout flow's bound of 5,000 ps and not
-at sign-off, so the program should change it at least 5 ns ahead of the next
-clock edge.
+on ``clk`` and 200 MHz on ``ring_clk``. At the scan flops the change of
+``scan_en`` between shift and capture is timed only by the layout flow's bound
+of 5,000 ps and not at sign-off, so the program should change it at least
+5 ns ahead of the next clock edge.
 
 ``scripts/scan_shift.py`` shifted a random pattern through all 16 chains of the
 final netlist of the closing pass for 1,471 cycles (200 more than the longest
@@ -466,6 +481,11 @@ faults`` (run record Release 1.0). The following were not made or not judged.
 * The Liberty models cover the ``func`` mode only.
 * Power is the workload's at TT, and the drop rests on the estimated macro
   power. Neither was run at another corner or on the parent's grid.
+* The closing pass's ``shift`` mode held ``scan_en`` at 1 on the port, so no
+  register behind the 62 clock gates had a setup or hold check in ``shift``,
+  and ``views/majorca_spe_shift.sdc`` holds the port in the same way. The
+  ``shift`` figures of the next sign-off run are the first with those
+  registers timed.
 * The change of ``scan_en`` was not timed at sign-off, and no test patterns
   or fault coverage exist. The scan check shifted the chains only.
 * Nothing was run with two instances. There was no parent placement, timing
@@ -498,12 +518,14 @@ SRAM pins ahead of the flop mean            17 ps             -                 
 port skew                                   22 ps             22 ps             23 ps             ``clocks``
 clock slew                                  -                 38 ps             -                 ``clocks``
 setup slack, ``func``                       +3.0 ps           +143.6 ps         +202.0 ps         ``slack``
-setup slack, ``shift``                      +6.44 ns          +6.61 ns          +6.70 ns          ``slack``
-hold slack, both modes                      +13.4 ps          +11.0 ps          +3.0 ps           ``slack``
+setup slack, ``shift``                      next run          next run          next run          ``slack``
+hold slack, ``func``                        +13.4 ps          +11.0 ps          +3.0 ps           ``slack``
+hold slack, ``shift``                       next run          next run          next run          ``slack``
 pins over the 320 ps slew limit             0, worst 276 ps   0, worst 252 ps   0, worst 254 ps   ``electrical``
 ==========================================  ================  ================  ================  ====================
 
-The clock table gave the same figures in ``func`` and ``shift``.
+The ``shift`` slacks are to be filled from the next sign-off run (What was not
+run). The clock table gave the same figures in ``func`` and ``shift``.
 
 =================================  ===================================================  ============================
 figure                             value                                                source

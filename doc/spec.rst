@@ -453,7 +453,10 @@ by ``set_max_delay -ignore_clock_latency``.
 
 Clock gates are ``ICGx*`` cells behind ``spe_clock_gate``, with the test enable
 on ``scan_en``. Every flop is scanned in 16 chains, chain 15 alone on
-``ring_clk``. The SRAMs are not in the chains.
+``ring_clk``. The SRAMs are not in the chains. The ``func`` constraints hold
+``scan_en`` at 0. The ``shift`` constraints hold 1 on the scan flops' ``SE``
+pins and leave the clock gates' test enables free, because the timer passes no
+clock edge through a gate whose test enable is held at 1.
 
 Insertion delay is at most 350 ps to every sink, SRAM clock pins included, and
 skew at most 80 ps, in both modes at SS and FF. SRAM clock pins are taken off
