@@ -138,7 +138,7 @@ $(FLOW_BUILD)/eco/inputs.sha: $(ROUTE_DB) FORCE
 	$(call content_stamp,$(ROUTE_DB) flow/setup.tcl flow/lib.tcl flow/eco.tcl constraints/$(TOP).sdc,$(ROUTE_END_ITER))
 
 $(FLOW_BUILD)/swap/inputs.sha: $(ECO_DB) FORCE
-	$(call content_stamp,$(ECO_DB) $(wildcard $(FLOW_BUILD)/eco/patched_*.spef) flow/setup.tcl flow/lib.tcl flow/swap.tcl constraints/$(TOP).sdc,)
+	$(call content_stamp,$(ECO_DB) $(wildcard $(FLOW_BUILD)/eco/patched_*.spef) flow/setup.tcl flow/lib.tcl flow/swap.tcl flow/skew_swap.tcl constraints/$(TOP).sdc,)
 
 # the ECO on extracted wires and the threshold swaps after it run between routing and fill;
 # ROUTE_ECO=0 takes the routed database straight to fill

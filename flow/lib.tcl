@@ -115,3 +115,35 @@ proc sram_clock_pins {} {
   }
   return $pins
 }
+
+# latest rising arrival at a clock pin, per clock and corner, in ps
+proc clock_arrivals {pin} {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner clock]} {
+      continue
+    }
+    set time [expr {1e12 * [$path arrival]}]
+    if {![dict exists $found $clock $corner] || $time > [dict get $found $clock $corner]} {
+      dict set found $clock $corner $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# whether a net is driven by a tie cell, as the clock pins of unused spare flops are
+proc tie_net {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}

@@ -63,6 +63,9 @@ while {[llength $swaps] < $swap_limit} {
 puts "swap: [llength $swaps] cells to a faster flavor"
 report_slack_by_corner
 
+source $flow_dir/skew_swap.tcl
+report_slack_by_corner
+
 # a swap speeds the paths through the cell at every corner, so hold must still be met
 set failures {}
 foreach corner $corners {
@@ -81,6 +84,10 @@ if {[llength $failures]} {
 set listing [open $build/swap/swaps.txt w]
 puts $listing "# instance from to worst_ps_before"
 foreach entry $swaps {
+  puts $listing [join $entry " "]
+}
+puts $listing "# clock skew: instance from to clock corner skew_ps_before"
+foreach entry $skew_swaps {
   puts $listing [join $entry " "]
 }
 close $listing

@@ -17,40 +17,9 @@ set skew_limit 80.0
 set early_limit 30.0
 set units {u_intake u_mac u_tmpl_gen u_tmpl_store u_fetch u_hyp u_sign_out u_ring}
 
-# latest rising arrival at a clock pin, per clock and corner, in ps
-proc arrivals {pin} {
-  set found {}
-  set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner clock]} {
-      continue
-    }
-    set time [expr {1e12 * [$path arrival]}]
-    if {![dict exists $found $clock $corner] || $time > [dict get $found $clock $corner]} {
-      dict set found $clock $corner $time
-    }
-  }
-  $paths finish
-  return $found
-}
-
 # sinks by group: each SRAM kind, and the flops of each unit
 # Unused spare flops have their clock pin on a tie net and are left out. A spare flop that an
 # ECO has put on the clock is tabled like any other flop, in the top group.
-proc tie_net {net} {
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT" && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 sta::worst_slack_cmd max
 set sinks [dict create]
 foreach iterm [sram_clock_pins] {
@@ -117,7 +86,7 @@ foreach clock {clk ring_clk} {
     set pins [dict get $sinks $group]
     set times [dict create]
     foreach pin $pins {
-      set found [arrivals $pin]
+      set found [clock_arrivals $pin]
       if {![dict exists $found $clock]} {
         continue
       }
