@@ -109,13 +109,14 @@ module spe_nbr_fetch (
     end
   end
 
-  // prediction skid
-  logic [1:0]        skid_count;
-  logic              skid_write_ptr;
-  logic              skid_read_ptr;
-  logic [1:0]        skid_first;
-  logic [1:0][3:0]   skid_tag;
-  logic [1:0][159:0] skid_data;
+  // prediction skid, four entries so that a whole block can wait for its
+  // coefficients
+  logic [2:0]        skid_count;
+  logic [1:0]        skid_write_ptr;
+  logic [1:0]        skid_read_ptr;
+  logic [3:0]        skid_first;
+  logic [3:0][3:0]   skid_tag;
+  logic [3:0][159:0] skid_data;
   logic              pred_accept;
   logic              skid_pop;
 
@@ -131,21 +132,21 @@ module spe_nbr_fetch (
     end
   end
 
-  logic [1:0] skid_count_next;
+  logic [2:0] skid_count_next;
 
-  assign skid_count_next = skid_count + 2'(pred_accept) - 2'(skid_pop);
+  assign skid_count_next = skid_count + 3'(pred_accept) - 3'(skid_pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      skid_count     <= 2'd0;
-      skid_write_ptr <= 1'b0;
-      skid_read_ptr  <= 1'b0;
+      skid_count     <= 3'd0;
+      skid_write_ptr <= 2'd0;
+      skid_read_ptr  <= 2'd0;
       pred_ready     <= 1'b0;
     end else begin
       skid_count     <= skid_count_next;
-      skid_write_ptr <= skid_write_ptr ^ pred_accept;
-      skid_read_ptr  <= skid_read_ptr ^ skid_pop;
-      pred_ready     <= skid_count_next != 2'd2;
+      skid_write_ptr <= skid_write_ptr + 2'(pred_accept);
+      skid_read_ptr  <= skid_read_ptr + 2'(skid_pop);
+      pred_ready     <= skid_count_next != 3'd4;
     end
   end
 
@@ -153,7 +154,7 @@ module spe_nbr_fetch (
   logic         head_first;
   logic [159:0] head_data;
 
-  assign head_valid    = skid_count != 2'd0;
+  assign head_valid    = skid_count != 3'd0;
   assign head_first    = skid_first[skid_read_ptr];
   assign head_data     = skid_data[skid_read_ptr];
   assign pred_head_tag = skid_tag[skid_read_ptr];
@@ -238,20 +239,20 @@ module spe_nbr_fetch (
   end
 
   // neighbor write hold
-  logic [1:0] first_count;
-  logic [1:0] first_count_next;
+  logic [2:0] first_count;
+  logic [2:0] first_count_next;
   logic       block_open_next;
 
-  assign first_count_next = first_count + 2'(pred_accept && pred_first) - 2'(skid_pop && head_first);
+  assign first_count_next = first_count + 3'(pred_accept && pred_first) - 3'(skid_pop && head_first);
   assign block_open_next  = fetch_push || (block_open && !(issue && last_slot));
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      first_count <= 2'd0;
+      first_count <= 3'd0;
       nbr_ready   <= 1'b0;
     end else begin
       first_count <= first_count_next;
-      nbr_ready   <= !block_open_next && (first_count_next == 2'd0);
+      nbr_ready   <= !block_open_next && (first_count_next == 3'd0);
     end
   end
 
