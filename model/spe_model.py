@@ -608,15 +608,87 @@ def ceil_div(a, b):
     return -(-a // b)
 
 
-def admit(mac_ahead, walk_ahead, admit_limit, w, h, mac_lanes=16):
-    """Admission counters: (admitted, mac_ahead, walk_ahead) after a block at the head."""
-    beats = w * h // 16
+# admission: pipeline bounds and idle front-end times, as in spe_coef_intake
+MAC_PIPE = 14
+TEMPLATE_PIPE = 5
+WALK_GAP = 2
+RANK_WAIT = 10
+FETCH_WAIT = 8
+SETTLE = 6
+
+# first beat to walk start on an idle engine, beats at full rate, as measured
+FRONT = {(4, 4): 28, (8, 4): 38, (16, 4): 56, (32, 4): 105,
+         (4, 8): 37, (8, 8): 45, (16, 8): 64, (32, 8): 128,
+         (4, 16): 53, (8, 16): 63, (16, 16): 88, (32, 16): 184,
+         (4, 32): 100, (8, 32): 128, (16, 32): 184, (32, 32): 328}
+
+
+def boundary_cycles(w, h, mac_lanes=16):
+    if w + h <= 16:
+        return max(w, h) * (16 // mac_lanes)
+    return (-(-w // 16) * w + -(-h // 16) * h) * (16 // mac_lanes)
+
+
+def walk_reads(w, h, n):
+    if n == 0:
+        return 0
+    _, gbits, walk_bits, _ = groups(n, w, h)
+    return gbits + (1 << walk_bits)
+
+
+def mac_time(w, h, mac_lanes=16):
+    return mac_cycles(w, h, mac_lanes) + MAC_PIPE
+
+
+def template_time(w, h, n):
+    return n * (w + h) // 4 + TEMPLATE_PIPE
+
+
+def behind(w, h, mac_lanes=16):
+    """Cycles after the block ahead can start its walk that a block's own units may still need."""
     n = max_candidates(w, h)
-    mac_done = max(mac_ahead, beats) + mac_cycles(w, h, mac_lanes)
-    ready = max(mac_done, beats + n * ceil_div(w + h, 4) + 12)
-    if walk_ahead > ready + admit_limit:
-        return False, mac_ahead, walk_ahead
-    return True, mac_done, max(walk_ahead, ready) + store_cycles(w, h, n) + 2
+    need = max(template_time(w, h, n), mac_time(w, h, mac_lanes))
+    after = max(2 + boundary_cycles(w, h, mac_lanes) + MAC_PIPE, 2 + (w + h) // 4 + FETCH_WAIT)
+    return max(WALK_GAP + after, need)
+
+
+@dataclass
+class Front:
+    """The paired block that walks next, and how far its units are."""
+    w: int
+    h: int
+    n: int
+    template_left: int = None
+    mac_left: int = None
+
+
+def front_bound(walk_left, front):
+    """Cycles until the front block can start its walk: after the walk ahead with the front
+    block's template writes, its templates, its residual and its boundary words."""
+    template = front.template_left
+    if template is None:
+        template = RANK_WAIT + template_time(front.w, front.h, front.n)
+    mac = front.mac_left
+    if mac is None:
+        mac = RANK_WAIT + mac_time(front.w, front.h)
+    fetch = (front.w + front.h) // 4 + FETCH_WAIT
+    return max(walk_left + front.n, template, mac, fetch)
+
+
+def admit(walk_left, front, admit_limit, w, h, mac_lanes=16):
+    """Whether a W x H block may start: its walk must not start more than admit_limit cycles
+    later than on an idle engine. walk_left counts the reads of the current walk still to
+    issue; front is None when no paired block waits to walk."""
+    if front is None:
+        walk_ahead, front_ahead = walk_left, 0
+    else:
+        held = front_bound(walk_left, front)
+        walk_ahead = held + walk_reads(front.w, front.h, front.n) + WALK_GAP
+        front_ahead = held
+    idle = FRONT[(w, h)]
+    if walk_ahead > idle - WALK_GAP - max_candidates(w, h) + admit_limit:
+        return False
+    return front_ahead <= idle - behind(w, h, mac_lanes) + admit_limit
 
 
 # registers: address, name, writable, reset value
@@ -758,13 +830,13 @@ def print_bounds():
 
 def print_budget():
     print(f"{'shape':6s} {'P':>3s} {'G':>2s} {'reads':>5s} {'store':>5s} "
-          f"{'mac16':>5s} {'mac8':>5s} {'admit':>5s}")
+          f"{'mac16':>5s} {'mac8':>5s} {'admit':>5s} {'front':>5s} {'behind':>6s}")
     for w, h in SHAPES:
         n = max_candidates(w, h)
         count, gbits, walk_bits, _ = groups(n, w, h)
         print(f"{w}x{h:<4d} {w + h:3d} {count:2d} {gbits + (1 << walk_bits):5d} "
               f"{store_cycles(w, h, n):5d} {mac_cycles(w, h):5d} {mac_cycles(w, h, 8):5d} "
-              f"{admission_cost(w, h):5d}")
+              f"{admission_cost(w, h):5d} {FRONT[(w, h)]:5d} {behind(w, h):6d}")
 
 
 def main():

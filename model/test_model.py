@@ -167,6 +167,51 @@ class Budget(unittest.TestCase):
         self.assertEqual(model.admission_cost(8, 8), 44)
 
 
+class Admission(unittest.TestCase):
+
+    def test_idle_engine_admits_every_shape(self):
+        for w, h in model.SHAPES:
+            self.assertTrue(model.admit(0, None, 0, w, h), (w, h))
+
+    def test_eight_by_eight_behind_a_full_walk(self):
+        # the walk ahead alone: its reads plus the block's own template writes
+        limit = 40
+        edge = model.FRONT[(8, 8)] - model.WALK_GAP - 8 + limit
+        self.assertTrue(model.admit(edge, None, limit, 8, 8))
+        self.assertFalse(model.admit(edge + 1, None, limit, 8, 8))
+
+    def test_front_block_not_yet_taken(self):
+        front = model.Front(32, 32, 8)
+        held = model.RANK_WAIT + model.mac_time(32, 32)
+        self.assertEqual(model.front_bound(0, front), held)
+        ahead = held + model.walk_reads(32, 32, 8) + model.WALK_GAP
+        limit = ahead - (model.FRONT[(8, 8)] - model.WALK_GAP - 8)
+        self.assertTrue(model.admit(0, front, limit, 8, 8))
+        self.assertFalse(model.admit(0, front, limit - 1, 8, 8))
+        # once its units are done, the front block's boundary words and its walk remain
+        front.mac_left, front.template_left = 0, 0
+        ahead = 16 + model.FETCH_WAIT + model.walk_reads(32, 32, 8) + model.WALK_GAP
+        limit = ahead - (model.FRONT[(8, 8)] - model.WALK_GAP - 8)
+        self.assertTrue(model.admit(0, front, limit, 8, 8))
+        self.assertFalse(model.admit(0, front, limit - 1, 8, 8))
+
+    def test_rtl_figures(self):
+        import re
+        root = Path(__file__).resolve().parent.parent
+        text = (root / "rtl" / "spe_coef_intake.sv").read_text()
+        for name, value in (("MAC_PIPE", model.MAC_PIPE), ("TMPL_PIPE", model.TEMPLATE_PIPE),
+                            ("WALK_GAP", model.WALK_GAP), ("RANK_WAIT", model.RANK_WAIT),
+                            ("FETCH_WAIT", model.FETCH_WAIT), ("SETTLE", model.SETTLE)):
+            found = re.search(rf"localparam int {name} = (\d+);", text)
+            self.assertIsNotNone(found, name)
+            self.assertEqual(int(found.group(1)), value, name)
+        body = text[text.index("function automatic int shape_front"):]
+        body = body[:body.index("endfunction")]
+        values = [int(v) for v in re.findall(r"return (\d+);", body)]
+        expected = [model.FRONT[(4 << lw, 4 << lh)] for lh in range(4) for lw in range(4)]
+        self.assertEqual(values, expected)
+
+
 class Neighbors(unittest.TestCase):
 
     def test_wrap_and_ignored_bits(self):

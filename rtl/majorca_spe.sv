@@ -110,6 +110,7 @@ module majorca_spe (
 
   // template store
   logic                 tmpl_done;
+  logic                 tmpl_begin;
   logic                 read_done;
   logic                 read_done_half;
   logic                 tw_valid;
@@ -119,6 +120,11 @@ module majorca_spe (
   logic                 tr_en;
   logic [5:0]           tr_addr;
   logic [TMPL_WORD-1:0] tr_data;
+
+  // pipeline state for admission
+  logic       walk_start;
+  logic [7:0] reads_left;
+  logic       mac_hold;
 
   // results and registers
   logic        res_valid;
@@ -159,6 +165,10 @@ module majorca_spe (
     .tg_in_ready      (tg_in_ready),
     .tg_in_blk        (tg_in_blk),
     .tg_in_cand       (tg_in_cand),
+    .walk_start       (walk_start),
+    .reads_left       (reads_left),
+    .mac_hold         (mac_hold),
+    .tmpl_begin       (tmpl_begin),
     .admit_limit      (admit_limit),
     .evt_drop         (evt_drop),
     .evt_error        (evt_error[0])
@@ -193,6 +203,7 @@ module majorca_spe (
     .bank_rdata       (bank_rdata),
     .bank_release     (bank_release),
     .bank_release_sel (bank_release_sel),
+    .out_hold         (mac_hold),
     .out_valid        (mac_out_valid),
     .out_ready        (mac_out_ready),
     .out_blk          (mac_out_blk),
@@ -214,7 +225,8 @@ module majorca_spe (
     .tw_ready       (tw_ready),
     .tw_addr        (tw_addr),
     .tw_data        (tw_data),
-    .tmpl_done      (tmpl_done)
+    .tmpl_done      (tmpl_done),
+    .tmpl_begin     (tmpl_begin)
   );
 
   spe_template_store u_tmpl_store (
@@ -273,6 +285,8 @@ module majorca_spe (
     .tmpl_done      (tmpl_done),
     .read_done      (read_done),
     .read_done_half (read_done_half),
+    .walk_start     (walk_start),
+    .reads_left     (reads_left),
     .tw_valid       (tw_valid),
     .tr_en          (tr_en),
     .tr_addr        (tr_addr),

@@ -33,6 +33,11 @@ module spe_coef_intake #(
   output spe_pkg::blk_t  tg_in_blk,
   output spe_pkg::cand_t tg_in_cand,
 
+  input  logic           walk_start,
+  input  logic [7:0]     reads_left,
+  input  logic           mac_hold,
+  input  logic           tmpl_begin,
+
   input  logic [9:0]     admit_limit,
   output logic           evt_drop,
   output logic           evt_error
@@ -46,80 +51,139 @@ module spe_coef_intake #(
     FILL
   } state_t;
 
-  // admission figures, as the model's: beats, MAC cycles and store cycles at
-  // the most candidates plus two
-  function automatic logic [9:0] shape_beats(input int lw, input int lh);
-    return 10'(((4 << lw) * (4 << lh)) / 16);
+  // pipeline figures, upper bounds: MAC take to residual beyond the MAC
+  // cycles, template start to done beyond one word a chunk, the gap between
+  // two walks
+  localparam int MAC_PIPE = 14;
+  localparam int TMPL_PIPE = 5;
+  localparam int WALK_GAP = 2;
+
+  // bounds for a pending block that its units have not taken yet, and for
+  // its boundary words
+  localparam int RANK_WAIT = 10;
+  localparam int FETCH_WAIT = 8;
+  localparam int SETTLE = 6;
+
+  // first beat to walk start on an idle engine with the beats at full rate,
+  // as measured
+  function automatic int shape_front(input int lw, input int lh);
+    case (4 * lh + lw)
+      0: return 28;
+      1: return 38;
+      2: return 56;
+      3: return 105;
+      4: return 37;
+      5: return 45;
+      6: return 64;
+      7: return 128;
+      8: return 53;
+      9: return 63;
+      10: return 88;
+      11: return 184;
+      12: return 100;
+      13: return 128;
+      14: return 184;
+      default: return 328;
+    endcase
   endfunction
 
-  function automatic logic [9:0] shape_mac(input int lw, input int lh);
+  function automatic int shape_beats(input int lw, input int lh);
+    return ((4 << lw) * (4 << lh)) / 16;
+  endfunction
+
+  function automatic int shape_words(input int lw, input int lh);
+    return ((4 << lw) + (4 << lh)) / 4;
+  endfunction
+
+  function automatic int shape_most(input int lw, input int lh);
+    return (lw == 0 && lh == 0) ? 4 : MAX_CANDS;
+  endfunction
+
+  function automatic int shape_group_bits(input int lw, input int lh);
+    int positions;
+    positions = (4 << lw) + (4 << lh);
+    return (positions <= 8) ? 3 : (positions <= 16) ? 2 : (positions <= 32) ? 1 : 0;
+  endfunction
+
+  function automatic int shape_boundary(input int lw, input int lh);
     int w;
     int h;
-    int first;
-    int second;
     w = 4 << lw;
     h = 4 << lh;
-    first = 2 * (w * h / 16);
     if (w + h <= 16)
-      second = (w > h) ? w : h;
-    else
-      second = ((w + 15) / 16) * w + ((h + 15) / 16) * h;
-    return 10'((first + second) * (16 / MAC_LANES));
+      return ((w > h) ? w : h) * (16 / MAC_LANES);
+    return (((w + 15) / 16) * w + ((h + 15) / 16) * h) * (16 / MAC_LANES);
   endfunction
 
-  function automatic logic [9:0] shape_store(input int lw, input int lh);
-    int w;
-    int h;
-    int n;
-    int groups;
+  function automatic int shape_mac(input int lw, input int lh);
+    return 2 * shape_beats(lw, lh) * (16 / MAC_LANES) + shape_boundary(lw, lh);
+  endfunction
+
+  function automatic int shape_reads(input int lw, input int lh, input int n);
     int gbits;
-    w = 4 << lw;
-    h = 4 << lh;
-    n = (w == 4 && h == 4) ? 4 : MAX_CANDS;
-    groups = 1;
-    gbits = 0;
-    while (groups * 2 * (w + h) <= LANES && groups * 2 <= 8 && groups * 2 <= (1 << (n - 1))) begin
-      groups = groups * 2;
-      gbits = gbits + 1;
-    end
-    return 10'(n + gbits + (1 << (n - 1 - gbits)) + 2);
+    gbits = shape_group_bits(lw, lh);
+    if (n == 0)
+      return 0;
+    if (gbits > n - 1)
+      gbits = n - 1;
+    return gbits + (1 << (n - 1 - gbits));
   endfunction
 
-  // templates: four entries a cycle for the most candidates, after the rank
-  function automatic logic [9:0] shape_template(input int lw, input int lh);
-    int w;
-    int h;
-    int n;
-    w = 4 << lw;
-    h = 4 << lh;
-    n = (w == 4 && h == 4) ? 4 : MAX_CANDS;
-    return 10'((w * h / 16) + n * ((w + h + 3) / 4) + 12);
+  function automatic int shape_tmpl(input int lw, input int lh, input int n);
+    return n * shape_words(lw, lh) + TMPL_PIPE;
   endfunction
 
-  logic [9:0] beats_of [16];
-  logic [9:0] mac_of [16];
-  logic [9:0] store_of [16];
-  logic [9:0] template_of [16];
-  logic [9:0] fixed_of [16];
+  // how long after the front block can start a block's own units need: its
+  // templates, its residual, and its residual and boundary words behind the
+  // front block's
+  function automatic int shape_behind(input int lw, input int lh);
+    int need;
+    int after;
+    need = shape_tmpl(lw, lh, shape_most(lw, lh));
+    if (shape_mac(lw, lh) + MAC_PIPE > need)
+      need = shape_mac(lw, lh) + MAC_PIPE;
+    after = 2 + shape_boundary(lw, lh) + MAC_PIPE;
+    if (2 + shape_words(lw, lh) + FETCH_WAIT > after)
+      after = 2 + shape_words(lw, lh) + FETCH_WAIT;
+    return (WALK_GAP + after > need) ? WALK_GAP + after : need;
+  endfunction
 
-  for (genvar shape = 0; shape < 16; shape++) begin : g_cost
-    assign beats_of[shape] = shape_beats(shape % 4, shape / 4);
-    assign mac_of[shape] = shape_mac(shape % 4, shape / 4);
-    assign store_of[shape] = shape_store(shape % 4, shape / 4);
-    assign template_of[shape] = shape_template(shape % 4, shape / 4);
-    assign fixed_of[shape] = (beats_of[shape] + mac_of[shape] > template_of[shape]) ? beats_of[shape] + mac_of[shape] : template_of[shape];
+  // per shape, indexed by {lh, lw}
+  logic [8:0] mac_time_of [16];
+  logic [4:0] words_of [16];
+  logic [3:0] most_of [16];
+  logic [1:0] group_bits_of [16];
+
+  for (genvar shape = 0; shape < 16; shape++) begin : g_figure
+    assign mac_time_of[shape] = 9'(shape_mac(shape % 4, shape / 4) + MAC_PIPE);
+    assign words_of[shape] = 5'(shape_words(shape % 4, shape / 4));
+    assign most_of[shape] = 4'(shape_most(shape % 4, shape / 4));
+    assign group_bits_of[shape] = 2'(shape_group_bits(shape % 4, shape / 4));
   end
+
+  // walk reads of a block with n candidates
+  function automatic logic [7:0] reads_of(input logic [1:0] group_bits, input logic [3:0] n);
+    logic [1:0] gbits;
+    if (n == 4'd0)
+      return 8'd0;
+    gbits = (4'(group_bits) > n - 4'd1) ? 2'(n - 4'd1) : group_bits;
+    return 8'(gbits) + (8'd1 << (n - 4'd1 - 4'(gbits)));
+  endfunction
+
+  function automatic logic [7:0] tmpl_of(input logic [4:0] words, input logic [3:0] n);
+    return 8'(words * n) + 8'(TMPL_PIPE);
+  endfunction
 
   logic       head_valid;
   logic       head_first;
   logic [3:0] head_tag;
-  logic [3:0] tag_gap;
   blk_t       decoded;
   logic       illegal;
 
   logic       next_slot;
   logic [1:0] bank_busy;
   logic [1:0] slot_busy;
+  logic [1:0] slot_paired;
   logic [1:0] slot_ready;
   logic [1:0] slot_ranked;
   logic [1:0] slot_written;
@@ -138,15 +202,7 @@ module spe_coef_intake #(
   logic       finish;
   logic       region_end;
   logic       rank_slot;
-  logic       guard;
-  logic       admitted;
-  logic [10:0] mac_ahead;
-  logic [10:0] walk_ahead;
-  logic [10:0] mac_left;
-  logic [10:0] walk_left;
-  logic [15:0] shape_ok;
-  logic       work_ok;
-  logic       admit;
+  logic       start;
   logic       write_head;
   logic       write_zero;
 
@@ -189,7 +245,6 @@ module spe_coef_intake #(
   assign head_valid = held != 2'd0;
   assign head_first = head_hdr[HDR_FIRST];
   assign head_tag = head_hdr[HDR_TAG +: 4];
-  assign tag_gap = pred_head_tag - head_tag;
 
   always_comb begin
     decoded.tag = head_tag;
@@ -207,76 +262,201 @@ module spe_coef_intake #(
     illegal = head_hdr[HDR_TRH +: 2] == 2'd3 || head_hdr[HDR_TRV +: 2] == 2'd3 || decoded.comp == 2'd3;
   end
 
+  // block waiting for its prediction beats: written into its bank, then
+  // paired by tag or dropped
+  logic       open_valid;
+  logic       open_slot;
+  logic       open_illegal;
+  logic       open_discard;
+  blk_t       open_blk;
+  logic [3:0] tag_gap;
+  logic       pair;
+  logic       coef_drop;
+  logic       pair_guard;
 
-  // a block is ready to walk once its MAC work and its templates are done; it
-  // is admitted when it would then wait at most admit_limit for the walks ahead
-  assign mac_left = (mac_ahead == '0) ? '0 : mac_ahead - 11'd1;
-  assign walk_left = (walk_ahead == '0) ? '0 : walk_ahead - 11'd1;
+  assign open_blk = open_slot ? g_slot[1].stored_blk : g_slot[0].stored_blk;
+  assign tag_gap = pred_head_tag - open_blk.tag;
 
-  // the rule is evaluated a cycle ahead for every shape, with the counters as
-  // they will be when nothing is admitted. walk <= max(mac + M, B + M, T) + L
-  // splits into walk - L - mac <= M or walk - L <= max(B + M, T), so each
-  // shape needs only compares against constants.
-  logic [10:0]        mac_soon;
-  logic [10:0]        walk_soon;
-  logic signed [13:0] slack_walk;
-  logic signed [13:0] slack_mac;
+  always_comb begin
+    pair = 1'b0;
+    coef_drop = 1'b0;
+    pred_drop = 1'b0;
+    if (open_valid && pred_head_valid && !pair_guard) begin
+      if (tag_gap == 4'd0)
+        pair = fetch_ready;
+      else if (tag_gap <= 4'd8)
+        coef_drop = 1'b1;
+      else
+        pred_drop = 1'b1;
+    end
+  end
 
-  assign mac_soon = (mac_ahead > 11'd2) ? mac_ahead - 11'd2 : '0;
-  assign walk_soon = (walk_ahead > 11'd2) ? walk_ahead - 11'd2 : '0;
-  assign slack_walk = $signed({3'd0, walk_soon}) - $signed({4'd0, admit_limit});
-  assign slack_mac = slack_walk - $signed({3'd0, mac_soon});
+  assign evt_drop = coef_drop || pred_drop;
+  assign fetch_push = pair;
+  assign fetch_blk = open_blk;
+
+  // pipeline state for admission: blocks paired and not yet walking, the
+  // slot of the oldest, and the MAC and template time left
+  logic [1:0] pending;
+  logic       walk_slot;
+  logic [8:0] mac_left;
+  logic [7:0] tmpl_left;
+  logic       tmpl_begun;
+  logic [2:0] settle;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending <= '0;
+      walk_slot <= 1'b0;
+      mac_left <= '0;
+      tmpl_left <= '0;
+      tmpl_begun <= 1'b0;
+      settle <= '0;
+    end else begin
+      pending <= pending + 2'(pair) - 2'(walk_start);
+      if (walk_start)
+        walk_slot <= !walk_slot;
+
+      if (mac_in_valid && mac_in_ready)
+        mac_left <= mac_time_of[{mac_in_blk.lh, mac_in_blk.lw}];
+      else if (mac_left != '0 && !mac_hold)
+        mac_left <= mac_left - 9'd1;
+
+      if (tmpl_begin)
+        tmpl_left <= tmpl_of(words_of[{tmpl_blk.lh, tmpl_blk.lw}], tmpl_count);
+      else if (tmpl_left != '0)
+        tmpl_left <= tmpl_left - 8'd1;
+      if (tg_in_valid && tg_in_ready)
+        tmpl_begun <= 1'b0;
+      else if (tmpl_begin)
+        tmpl_begun <= 1'b1;
+
+      // the figures below trail a pairing by their pipeline, so the next
+      // start waits for them
+      if (pair)
+        settle <= 3'(SETTLE);
+      else if (settle != '0)
+        settle <= settle - 3'd1;
+    end
+  end
+
+  // the template generator's block is the one it took last
+  blk_t       tmpl_blk;
+  logic [3:0] tmpl_count;
+
+  assign tmpl_blk = tg_slot ? g_slot[0].stored_blk : g_slot[1].stored_blk;
+  assign tmpl_count = tg_slot ? g_slot[0].stored_cand.count : g_slot[1].stored_cand.count;
+
+  // figures, all upper bounds in cycles from now. The block that walks next
+  // after the current walk is the front block; with two blocks pending the
+  // figures are those of the moment the first starts, which is when the
+  // next start can come.
+  logic       front_slot;
+  logic       front_valid;
+  blk_t       front_blk;
+  logic [3:0] front_n;
+  blk_t       first_blk;
+  logic [3:0] first_n;
+  logic [7:0] walk_now;
+
+  assign front_valid = pending != '0;
+  assign front_slot = (pending == 2'd2) ? !walk_slot : walk_slot;
+  assign front_blk = front_slot ? g_slot[1].stored_blk : g_slot[0].stored_blk;
+  assign front_n = slot_ranked[front_slot] ? (front_slot ? g_slot[1].stored_cand.count : g_slot[0].stored_cand.count)
+                                           : most_of[{front_blk.lh, front_blk.lw}];
+  assign first_blk = walk_slot ? g_slot[1].stored_blk : g_slot[0].stored_blk;
+  assign first_n = slot_ranked[walk_slot] ? (walk_slot ? g_slot[1].stored_cand.count : g_slot[0].stored_cand.count)
+                                          : most_of[{first_blk.lh, first_blk.lw}];
+  assign walk_now = (pending == 2'd2) ? reads_of(group_bits_of[{first_blk.lh, first_blk.lw}], first_n) : reads_left;
+
+  // stage 1: each way the front block can be held
+  logic [9:0] hold_walk;
+  logic [9:0] hold_tmpl;
+  logic [9:0] hold_mac;
+  logic [9:0] hold_fetch;
+  logic [9:0] front_reads;
+  logic       valid_1;
+  logic [9:0] walk_1;
+
+  always_ff @(posedge clk) begin
+    hold_walk <= 10'(walk_now) + 10'(front_n);
+    if (!slot_to_tg[front_slot] && tmpl_begun)
+      hold_tmpl <= 10'(tmpl_left);
+    else
+      hold_tmpl <= 10'(RANK_WAIT) + 10'(tmpl_of(words_of[{front_blk.lh, front_blk.lw}], front_n));
+    if (!slot_to_mac[front_slot])
+      hold_mac <= 10'(mac_left);
+    else
+      hold_mac <= 10'(RANK_WAIT) + 10'(mac_time_of[{front_blk.lh, front_blk.lw}]);
+    hold_fetch <= 10'(words_of[{front_blk.lh, front_blk.lw}]) + 10'(FETCH_WAIT);
+    front_reads <= 10'(reads_of(group_bits_of[{front_blk.lh, front_blk.lw}], front_n)) + 10'(WALK_GAP);
+    valid_1 <= front_valid;
+    walk_1 <= 10'(walk_now);
+  end
+
+  // stage 2 and 3: the latest of them
+  logic [9:0] later_2a;
+  logic [9:0] later_2b;
+  logic [9:0] reads_2;
+  logic       valid_2;
+  logic [9:0] walk_2;
+  logic [9:0] front_3;
+  logic [9:0] reads_3;
+  logic       valid_3;
+  logic [9:0] walk_3;
+
+  always_ff @(posedge clk) begin
+    later_2a <= (hold_walk > hold_fetch) ? hold_walk : hold_fetch;
+    later_2b <= (hold_tmpl > hold_mac) ? hold_tmpl : hold_mac;
+    reads_2 <= front_reads;
+    valid_2 <= valid_1;
+    walk_2 <= walk_1;
+    front_3 <= (later_2a > later_2b) ? later_2a : later_2b;
+    reads_3 <= reads_2;
+    valid_3 <= valid_2;
+    walk_3 <= walk_2;
+  end
+
+  // stage 4: the walk ahead and the front end ahead, less the limit
+  logic signed [11:0] walk_slack;
+  logic signed [11:0] front_slack;
+
+  always_ff @(posedge clk) begin
+    if (valid_3) begin
+      walk_slack <= $signed({2'd0, front_3}) + $signed({2'd0, reads_3}) - $signed({2'd0, admit_limit});
+      front_slack <= $signed({2'd0, front_3}) - $signed({2'd0, admit_limit});
+    end else begin
+      walk_slack <= $signed({2'd0, walk_3}) - $signed({2'd0, admit_limit});
+      front_slack <= -$signed({2'd0, admit_limit});
+    end
+  end
+
+  // stage 5: a block may start when its walk would start at most
+  // admit_limit cycles later than on an idle engine
+  logic [15:0] shape_ok;
+  logic        work_ok;
 
   for (genvar shape = 0; shape < 16; shape++) begin : g_rule
+    localparam int LW = shape % 4;
+    localparam int LH = shape / 4;
+    localparam int FRONT = shape_front(LW, LH);
+    localparam int AFTER_WALK = FRONT - WALK_GAP - shape_most(LW, LH);
+    localparam int AFTER_FRONT = FRONT - shape_behind(LW, LH);
+
     always_ff @(posedge clk)
       if (rst)
         shape_ok[shape] <= 1'b0;
       else
-        shape_ok[shape] <= slack_mac <= $signed({4'd0, mac_of[shape]}) || slack_walk <= $signed({4'd0, fixed_of[shape]});
+        shape_ok[shape] <= walk_slack <= $signed(12'(AFTER_WALK)) && front_slack <= $signed(12'(AFTER_FRONT));
   end
 
   assign work_ok = shape_ok[{decoded.lh, decoded.lw}];
 
-  // counters of an admitted block, settled in the cycle after admission from
-  // its shape's constants, so that admission is held off for two cycles
-  logic [9:1]  step_mac;
-  logic [9:0]  step_walk;
-  logic [9:0]  step_walk_mac;
-  logic [9:0]  least_mac;
-  logic [9:0]  least_walk;
-  logic [11:0] mac_added;
-  logic [11:0] walk_added;
-  logic [11:0] walk_mac_added;
-  logic [11:0] mac_settled;
-  logic [11:0] walk_settled;
-  logic        walk_over_mac;
-  logic        walk_over_least;
-  logic        mac_over_least;
-
-  // every shape's MAC count is even, so step_mac always ends in a one, which is not stored
-  assign mac_added = {1'b0, mac_ahead} + {2'd0, step_mac, 1'b1};
-  assign walk_added = {1'b0, walk_ahead} + {2'd0, step_walk};
-  assign walk_mac_added = {1'b0, mac_ahead} + {2'd0, step_walk_mac};
-  assign mac_settled = (mac_added > {2'd0, least_mac}) ? mac_added : {2'd0, least_mac};
-
-  assign walk_over_mac = walk_added > walk_mac_added;
-  assign walk_over_least = walk_added > {2'd0, least_walk};
-  assign mac_over_least = walk_mac_added > {2'd0, least_walk};
-
-  always_comb begin
-    if (walk_over_mac && walk_over_least)
-      walk_settled = walk_added;
-    else if (!walk_over_mac && mac_over_least)
-      walk_settled = walk_mac_added;
-    else
-      walk_settled = {2'd0, least_walk};
-  end
-
+  // a block starts once the one before it is paired, its fetch is done and
+  // at most one paired block has not started its walk
   always_comb begin
     pop = 1'b0;
-    admit = 1'b0;
-    pred_drop = 1'b0;
-    evt_drop = 1'b0;
+    start = 1'b0;
     write_head = 1'b0;
     write_zero = 1'b0;
     finish = 1'b0;
@@ -284,20 +464,12 @@ module spe_coef_intake #(
       IDLE: begin
         if (head_valid && !head_first)
           pop = 1'b1;
-        if (head_valid && head_first && pred_head_valid && !guard) begin
-          if (tag_gap != 4'd0) begin
-            evt_drop = 1'b1;
-            if (tag_gap <= 4'd8)
-              pop = 1'b1;
-            else
-              pred_drop = 1'b1;
-          end else if (!bank_busy[next_slot] && !slot_busy[next_slot] && work_ok && fetch_ready
-                       && !cand_busy) begin
-            admit = 1'b1;
-            pop = 1'b1;
-            write_head = 1'b1;
-            finish = decoded.lw == 2'd0 && decoded.lh == 2'd0;
-          end
+        if (head_valid && head_first && !open_valid && settle == '0 && pending != 2'd2 && fetch_ready
+            && !bank_busy[next_slot] && !slot_busy[next_slot] && work_ok && !cand_busy) begin
+          start = 1'b1;
+          pop = 1'b1;
+          write_head = 1'b1;
+          finish = decoded.lw == 2'd0 && decoded.lh == 2'd0;
         end
       end
       OPEN: begin
@@ -314,7 +486,7 @@ module spe_coef_intake #(
     endcase
   end
 
-  assign limit4 = admit && decoded.lw == 2'd0 && decoded.lh == 2'd0;
+  assign limit4 = start && decoded.lw == 2'd0 && decoded.lh == 2'd0;
 
   // the rank starts as the last word holding part of the top-left 4x4 is
   // written, which for an 8x8 block is two beats before its end
@@ -330,42 +502,58 @@ module spe_coef_intake #(
     region_end = region_end && bank_we;
   end
 
+  // a dropped block gives its slot back: at once when it is written, else
+  // at its last beat
+  logic writing;
+  logic drop_written;
+
+  assign writing = state != IDLE || start;
+  assign drop_written = coef_drop && !(writing && !finish);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
       next_slot <= 1'b0;
-      guard <= 1'b0;
-      admitted <= 1'b0;
-      mac_ahead <= '0;
-      walk_ahead <= '0;
+      open_valid <= 1'b0;
+      open_discard <= 1'b0;
+      pair_guard <= 1'b0;
       evt_error <= 1'b0;
       addr <= '0;
       cur_slot <= 1'b0;
     end else begin
-      guard <= pred_drop || admit || admitted;
-      admitted <= admit;
-      if (admitted) begin
-        mac_ahead <= mac_settled[10:0];
-        walk_ahead <= walk_settled[10:0];
-      end else begin
-        mac_ahead <= mac_left;
-        walk_ahead <= walk_left;
-      end
-      evt_error <= (admit && illegal) || (state == OPEN && head_valid && head_first);
-      if (admit)
+      pair_guard <= pair || coef_drop || pred_drop;
+      evt_error <= (pair && open_illegal) || (state == OPEN && head_valid && head_first);
+
+      if (start)
+        open_valid <= 1'b1;
+      else if (pair || coef_drop)
+        open_valid <= 1'b0;
+
+      if (start)
         next_slot <= !next_slot;
+      else if (coef_drop)
+        next_slot <= open_slot;
+
+      if (coef_drop && !drop_written)
+        open_discard <= 1'b1;
+      else if (finish)
+        open_discard <= 1'b0;
 
       // the write address and bank rest at the next block's first word, so
-      // that the bank and the rank need no admission mux
+      // that the bank and the rank need no start mux
       if (finish) begin
         addr <= '0;
-        cur_slot <= !cur_slot;
+        if (!open_discard && !coef_drop)
+          cur_slot <= !cur_slot;
       end else if (write_head || write_zero) begin
         addr <= addr + 6'd1;
       end
+      if (drop_written)
+        cur_slot <= open_slot;
+
       case (state)
         IDLE: begin
-          if (admit && !finish)
+          if (start && !finish)
             state <= OPEN;
         end
         OPEN: begin
@@ -380,12 +568,9 @@ module spe_coef_intake #(
         end
       endcase
     end
-    if (admit) begin
-      step_mac <= mac_of[{decoded.lh, decoded.lw}][9:1] - 9'd1;
-      step_walk <= store_of[{decoded.lh, decoded.lw}] - 10'd1;
-      step_walk_mac <= mac_of[{decoded.lh, decoded.lw}] + store_of[{decoded.lh, decoded.lw}] - 10'd1;
-      least_mac <= beats_of[{decoded.lh, decoded.lw}] + mac_of[{decoded.lh, decoded.lw}] - 10'd1;
-      least_walk <= fixed_of[{decoded.lh, decoded.lw}] + store_of[{decoded.lh, decoded.lw}] - 10'd1;
+    if (start) begin
+      open_slot <= next_slot;
+      open_illegal <= illegal;
       last_addr <= 6'((1 << ({1'b0, decoded.lw} + {1'b0, decoded.lh})) - 1);
       cur_lw <= decoded.lw;
     end
@@ -399,13 +584,10 @@ module spe_coef_intake #(
   assign bank_waddr = addr;
   assign bank_wdata = write_zero ? '0 : head_data;
 
-  assign fetch_push = admit;
-  assign fetch_blk = decoded;
-
   spe_cand_select u_cand (
     .clk          (clk),
     .rst          (rst),
-    .clear        (admit),
+    .clear        (start),
     .capture      (write_head),
     .capture_lw   (write_lw),
     .capture_addr (bank_waddr),
@@ -417,7 +599,8 @@ module spe_coef_intake #(
     .cand         (cand)
   );
 
-  // slots: busy from admission until both consumers have the block
+  // slots: busy from the start until both consumers have the block, or until
+  // a dropped block is written
   assign mac_in_valid = slot_ready[mac_slot] && slot_to_mac[mac_slot];
   assign mac_in_blk = mac_slot ? g_slot[1].stored_blk : g_slot[0].stored_blk;
   assign mac_in_cand = mac_slot ? g_slot[1].stored_cand : g_slot[0].stored_cand;
@@ -440,8 +623,9 @@ module spe_coef_intake #(
   end
 
   for (genvar s = 0; s < 2; s++) begin : g_slot
-    logic mac_take;
-    logic tg_take;
+    logic  mac_take;
+    logic  tg_take;
+    logic  free;
     logic  load;
     logic  slot_clk;
     blk_t  stored_blk;
@@ -449,39 +633,48 @@ module spe_coef_intake #(
 
     assign mac_take = mac_in_valid && mac_in_ready && mac_slot == 1'(s);
     assign tg_take = tg_in_valid && tg_in_ready && tg_slot == 1'(s);
-    assign load = (admit && next_slot == 1'(s)) || (cand_done && rank_slot == 1'(s));
+    assign free = open_slot == 1'(s) && (drop_written || (finish && open_discard));
+    assign load = (start && next_slot == 1'(s)) || (cand_done && rank_slot == 1'(s));
     assign slot_ready[s] = slot_ranked[s] && slot_written[s];
 
     always_ff @(posedge clk) begin
       if (rst) begin
         bank_busy[s] <= 1'b0;
         slot_busy[s] <= 1'b0;
+        slot_paired[s] <= 1'b0;
         slot_ranked[s] <= 1'b0;
         slot_written[s] <= 1'b0;
         slot_to_mac[s] <= 1'b0;
         slot_to_tg[s] <= 1'b0;
+      end else if (start && next_slot == 1'(s)) begin
+        bank_busy[s] <= 1'b1;
+        slot_busy[s] <= 1'b1;
+        slot_paired[s] <= 1'b0;
+        slot_ranked[s] <= 1'b0;
+        slot_written[s] <= finish;
+        slot_to_mac[s] <= 1'b0;
+        slot_to_tg[s] <= 1'b0;
+      end else if (free) begin
+        bank_busy[s] <= 1'b0;
+        slot_busy[s] <= 1'b0;
       end else begin
-        if (admit && next_slot == 1'(s)) begin
-          bank_busy[s] <= 1'b1;
-          slot_busy[s] <= 1'b1;
-          slot_ranked[s] <= 1'b0;
-          slot_written[s] <= finish;
+        if (bank_release && bank_release_sel == 1'(s))
+          bank_busy[s] <= 1'b0;
+        if (cand_done && rank_slot == 1'(s))
+          slot_ranked[s] <= 1'b1;
+        if (finish && cur_slot == 1'(s))
+          slot_written[s] <= 1'b1;
+        if (pair && open_slot == 1'(s)) begin
+          slot_paired[s] <= 1'b1;
           slot_to_mac[s] <= 1'b1;
           slot_to_tg[s] <= 1'b1;
-        end else begin
-          if (bank_release && bank_release_sel == 1'(s))
-            bank_busy[s] <= 1'b0;
-          if (cand_done && rank_slot == 1'(s))
-            slot_ranked[s] <= 1'b1;
-          if (finish && cur_slot == 1'(s))
-            slot_written[s] <= 1'b1;
-          if (mac_take)
-            slot_to_mac[s] <= 1'b0;
-          if (tg_take)
-            slot_to_tg[s] <= 1'b0;
-          if ((!slot_to_mac[s] || mac_take) && (!slot_to_tg[s] || tg_take))
-            slot_busy[s] <= 1'b0;
         end
+        if (mac_take)
+          slot_to_mac[s] <= 1'b0;
+        if (tg_take)
+          slot_to_tg[s] <= 1'b0;
+        if (slot_paired[s] && (!slot_to_mac[s] || mac_take) && (!slot_to_tg[s] || tg_take))
+          slot_busy[s] <= 1'b0;
       end
     end
 
@@ -494,7 +687,7 @@ module spe_coef_intake #(
     );
 
     always_ff @(posedge slot_clk) begin
-      if (admit && next_slot == 1'(s))
+      if (start && next_slot == 1'(s))
         stored_blk <= decoded;
       if (cand_done && rank_slot == 1'(s))
         stored_cand <= cand;

@@ -16,6 +16,7 @@ module spe_mac_array #(
   input  logic [255:0]                                      bank_rdata,
   output logic                                              bank_release,
   output logic                                              bank_release_sel,
+  output logic                                              out_hold,
 
   output logic                                              out_valid,
   input  logic                                              out_ready,
@@ -252,6 +253,10 @@ module spe_mac_array #(
   end
 
   assign issue = phase != IDLE && !stall;
+
+  // the wait for the walk to take the previous residual, the only stall that
+  // admission cannot foresee
+  assign out_hold = boundary_start && out_busy;
 
   // first coefficient of a row-pass word, counted over the block
   assign row_start = {count, 4'd0} + 10'(ML * half);

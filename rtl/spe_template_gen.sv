@@ -15,7 +15,8 @@ module spe_template_gen (
   input  logic                          tw_ready,
   output logic [5:0]                    tw_addr,
   output logic [spe_pkg::TMPL_WORD-1:0] tw_data,
-  output logic                          tmpl_done
+  output logic                          tmpl_done,
+  output logic                          tmpl_begin
 );
 
   import spe_pkg::*;
@@ -121,6 +122,7 @@ module spe_template_gen (
 
   // a half is written only after the walk has issued its last read of it
   assign issue = active && advance && (started || empty || !half_busy[blk.half]);
+  assign tmpl_begin = issue && !started;
 
   always_ff @(posedge clk) begin
     if (rst) begin

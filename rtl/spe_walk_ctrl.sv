@@ -16,6 +16,8 @@ module spe_walk_ctrl
   input  logic        tw_valid,
   output logic        read_done,
   output logic        read_done_half,
+  output logic        walk_start,
+  output logic [7:0]  reads_left,
   output logic        tr_en,
   output logic [5:0]  tr_addr,
 
@@ -281,6 +283,19 @@ module spe_walk_ctrl
       cur_last     <= next_last;
       group_index  <= next_group_index;
       step         <= next_step[6:0];
+    end
+  end
+
+  // reads still to issue, for admission
+  assign walk_start = start;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reads_left <= 8'd0;
+    end else if (start) begin
+      reads_left <= (head_count == 4'd0) ? 8'd0 : 8'(head_gbits) + (8'd1 << head_walk_bits) - 8'd1;
+    end else if (issue) begin
+      reads_left <= reads_left - 8'd1;
     end
   end
 
