@@ -114,12 +114,22 @@ samples are taken as zero) and to a stray beat with ``pred_first = 0``.
 Matching the two streams
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The engine pairs the two west streams by tag. When the first beats of both
-streams are waiting and their tags differ, the older block is dropped whole
-from its stream and adds one to ``DROP_COUNT``. The coefficient block with tag
-``tc`` is older than the prediction block with tag ``tp`` when
-``(tp - tc) mod 16`` is 1 to 8. In normal traffic the tags agree and nothing
-is dropped.
+The engine pairs the two west streams by tag. It takes a block's coefficient
+beats into a bank before the block is paired, and the block then waits for
+its first prediction beat. When that coefficient block and the first
+prediction beat at the head of its port are both waiting and their tags
+differ, the older block is dropped whole from its stream and adds one to
+``DROP_COUNT``. The coefficient block with tag ``tc`` is older than the
+prediction block with tag ``tp`` when ``(tp - tc) mod 16`` is 1 to 8. In
+normal traffic the tags agree and nothing is dropped.
+
+Either stream may lead the other by one whole block. Every coefficient beat
+of a block is taken before any of its prediction beats is offered, provided
+that the prediction beats of every earlier block have been sent. Every
+prediction beat of a block is taken before any of its coefficient beats is
+offered, provided that the coefficient beats of every earlier block have been
+sent. A producer that keeps to this lead never waits on one port for the
+other, though either port may wait for the engine.
 
 Neighbor writes
 ---------------
@@ -182,8 +192,10 @@ Latency and throughput
 
 With no backpressure on ``sign_ready``, and with every block's prediction
 beats sent no later than its coefficient beats, an 8x8 block's sign word leaves
-within 144 cycles of the acceptance of its last coefficient beat, whatever
-blocks precede it. Sustained 8x8 blocks with eight candidates are taken at one
+within ``95 + ADMIT_LIMIT`` cycles of the acceptance of its last coefficient
+beat, whatever blocks precede it and however the beats are paced. The limit of
+144 cycles therefore holds for ``ADMIT_LIMIT`` from 0 to 49, which includes
+the reset value of 40 (135 cycles). Sustained 8x8 blocks with eight candidates are taken at one
 block every 72 cycles or faster. Over a uniform 4:2:0 partition (see the
 specification, Cycle budget) the engine needs at most 1.25 cycles a sample.
 

@@ -233,51 +233,91 @@ spe_reg_ring       ring node on ``ring_clk``, registers         -
 Intake and admission
 ~~~~~~~~~~~~~~~~~~~~
 
-The intake registers every beat at the port. A block is admitted when its
-first coefficient beat and its first prediction beat stand at the heads of
-their ports with equal tags, a coefficient bank is free, and the admission
-counter allows it. Admission pushes the block's descriptor to the MAC array,
-the template generator and the neighbor fetch.
+The intake registers every beat at the port. A block starts when its first
+coefficient beat stands at the head of the port, the block before it is
+paired, the neighbor fetch is idle, a coefficient bank is free and the
+admission rule allows it. From its start the block's beats are written into
+the bank as they arrive and its candidates are ranked, whether or not its
+prediction beats have come. The block is paired when its first prediction
+beat stands at the head of the prediction port with the same tag. Pairing
+pushes the descriptor to the neighbor fetch and lets the MAC array and the
+template generator take the block. When the tags differ the older block is
+dropped as the interface description says, and a dropped coefficient block
+gives its bank back once its last beat is in.
 
-Admission keeps two counters, each falling by one every cycle down to zero.
-``mac_ahead`` holds the cycles until the MAC array has finished every
-admitted block, and ``walk_ahead`` the cycles until the walk has finished
-every admitted block. For a block at the head of the port, with ``beats``
-beats, ``mac`` MAC cycles, ``store`` store cycles and ``n`` at most the
-maximum number of candidates, the intake estimates when it could start its
-walk (``ready``)::
+Admission works on the state of the units ahead. A block starts only while at
+most one paired block has not started its walk, so the block two ahead is
+walking or done. The paired block that walks next is the front block, with
+``n`` candidates (the most for its shape until it is ranked) and ``P``
+boundary positions. The cycles until it can start its walk are bounded by
+the largest of the terms below.
 
-    mac_done = max(mac_ahead, beats) + mac
-    ready    = max(mac_done, beats + n * ceil(P / 4) + 12)
+==============  ===========================================================================
+term            bound in cycles
+==============  ===========================================================================
+walk            reads of the current walk still to issue, plus ``n`` for the front
+                block's template writes, which take store cycles from that walk
+templates       ``n * P / 4 + 5`` set when the generator starts the front block and
+                counted down, or ``10`` more before it starts
+residual        MAC cycles ``+ 14`` set when the MAC array takes the front block and
+                counted down except while the array waits for the walk to take the
+                residual ahead, or ``10`` more before the take
+boundary        ``P / 4 + 8``
+==============  ===========================================================================
 
-The second term is the template generator's time after the rank. The block is
-admitted only while ``walk_ahead <= ready + ADMIT_LIMIT``, so that it waits at
-most ``ADMIT_LIMIT`` cycles for the walks ahead once it is ready. Admission
-then sets::
+The walk controller reports its remaining reads, the MAC array its wait and
+the template generator its start. With two paired blocks waiting the first is
+taken as walking with all its reads, which holds from the cycle it starts,
+and that is the earliest cycle at which the next block can start. If ``H``
+is the largest term and ``R`` the front block's reads, the walks ahead end
+within ``A = H + R + 2`` cycles, and within the current walk's remaining
+reads when no paired block waits (``H`` is then 0). A block of shape ``s``
+starts only if::
 
-    mac_ahead  = mac_done
-    walk_ahead = max(walk_ahead, ready) + store + 2
+    A + 2 + m(s) <= F(s) + ADMIT_LIMIT
+    H + B(s)     <= F(s) + ADMIT_LIMIT
 
-The test is evaluated a cycle ahead for all sixteen shapes, from the counter
-values of the next cycle, and the head's shape selects the registered result.
-The counters take their new values in the cycle after an admission, and the
-next admission can come at the earliest two cycles after the previous one. A
-write to ``ADMIT_LIMIT`` takes effect one cycle after the ring access.
+``m(s)`` is the most candidates of the shape, whose template writes lengthen
+the front block's walk. ``F(s)`` is the time from the first coefficient beat
+to the walk start on an idle engine with the beats at full rate, as measured.
+``B(s)`` is the longest that the block's own units can need once the front
+block may start: its templates (``m * P / 4 + 5``), its residual (MAC cycles
+``+ 14``), and its second MAC stage and boundary words, which follow the
+front block's residual and words (``2`` plus the larger of second-stage
+cycles ``+ 14`` and ``P / 4 + 8``, after a gap of 2). Both are printed by
+``model/spe_model.py --budget``.
 
-The MAC array starts on a block only after its last beat, and the walk of a
-block only after its MAC work and its templates, so the counters hold back the
-block behind a sparse 32x32 block (three walk cycles after 256 MAC cycles) or
-a full one (136 walk cycles) until the walk ahead is nearly done, and that
-block still meets the latency limit. A block with a long MAC lead (4x32,
-93 cycles) is admitted early enough that the walk never waits for it.
+==============  ========  =====
+shape           F         B
+==============  ========  =====
+4x4             28        22
+4x8, 8x4        37, 38    29
+4x16, 16x4      53, 56    45
+4x32, 32x4      100, 105  98
+8x8             45        37
+8x16, 16x8      63, 64    54
+8x32, 32x8      128       118
+16x16           88        78
+16x32, 32x16    184       158
+32x32           328       270
+==============  ========  =====
 
-An 8x8 block reaches its sign word about 94 cycles after its last coefficient
-beat when the engine is idle, and admission adds at most ``ADMIT_LIMIT``
-cycles of waiting, so with the reset value of 40 the signs leave within about
-134 cycles, under the limit of 144. Sustained 8x8 blocks are admitted every
-44 cycles, within the 72-cycle interval. A lower limit shortens the latency
-until the front end can no longer prepare a block while the one ahead walks,
-and then the interval grows.
+The walk of the block then starts at most ``ADMIT_LIMIT`` cycles later than
+on an idle engine, however the producer paces the beats, because the rank and
+the MAC array wait for the block's last beat in both cases. The figures pass
+through five registers with one comparison a stage, and the head's shape
+selects the registered result. Every term only falls between events, so a
+figure a few cycles old is still a bound, except after a pairing: a start
+waits six cycles after each pairing. A write to ``ADMIT_LIMIT`` takes effect
+two cycles after the ring access.
+
+An 8x8 block reaches its sign word 87 cycles after its last coefficient beat
+when the engine is idle. Admission adds at most ``ADMIT_LIMIT`` cycles, and
+the template writes of the block behind it can lengthen its walk by up to 8
+cycles, so its latency is at most ``95 + ADMIT_LIMIT`` cycles, 135 at the
+reset value of 40. Sustained 8x8 blocks are admitted every 42 cycles. A lower
+limit shortens the latency until the front end can no longer prepare a block
+while the one ahead walks, and then the interval grows.
 
 MAC array
 ~~~~~~~~~

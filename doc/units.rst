@@ -20,12 +20,12 @@ signal                      from      to          meaning
 ``pred_head_valid``         fetch     intake      a first prediction beat waits at the port head
 ``pred_head_tag[3:0]``      fetch     intake      its tag
 ``pred_drop``               intake    fetch       pulse: drop the prediction block at the head
-``fetch_push``              intake    fetch       pulse: the block at the head is admitted
+``fetch_push``              intake    fetch       pulse: the waiting block is paired with the head
 ``fetch_blk`` (blk_t)       intake    fetch       its descriptor, with ``fetch_push``
 ``fetch_ready``             fetch     intake      the fetch can take a push this cycle
 ==========================  ========  ==========  ================================================
 
-The fetch consumes the admitted block's prediction beats itself. It ends the
+The fetch consumes the paired block's prediction beats itself. It ends the
 ``nbr_ready`` hold of a prediction block on ``pred_drop`` or when its fetch is
 done.
 
@@ -55,7 +55,7 @@ Blocks to the MAC array and the template generator
 --------------------------------------------------
 
 The intake sends each block's descriptor and candidates on two channels once
-the block's last beat is written: ``mac_in`` to the MAC array and ``tg_in`` to
+the block is paired and its last beat is written: ``mac_in`` to the MAC array and ``tg_in`` to
 the template generator, each with payload ``blk`` (blk_t) and ``cand``
 (cand_t).
 
@@ -67,6 +67,20 @@ signal                      from      to          meaning
 ``tmpl_done``               tmplgen   walk        pulse: all template words of the next block are written
 ``read_done``               walk      tmplgen     pulse: the walk has issued its last read of a block
 ``read_done_half``          walk      tmplgen     the half that block used
+==========================  ========  ==========  ================================================
+
+Admission
+---------
+
+The intake bounds the start of a block from these signals of the units ahead.
+
+==========================  ========  ==========  ================================================
+signal                      from      to          meaning
+==========================  ========  ==========  ================================================
+``walk_start``              walk      intake      pulse: the walk of the next paired block starts
+``reads_left[7:0]``         walk      intake      reads of the current walk still to issue
+``mac_hold``                mac       intake      the MAC array waits for the walk to take its residual
+``tmpl_begin``              tmplgen   intake      pulse: the generator starts its current block
 ==========================  ========  ==========  ================================================
 
 Template store
