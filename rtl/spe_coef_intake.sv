@@ -171,7 +171,7 @@ module spe_coef_intake #(
   endfunction
 
   function automatic logic [7:0] tmpl_of(input logic [4:0] words, input logic [3:0] n);
-    return 8'(words * n) + 8'(TMPL_PIPE);
+    return 8'(words) * 8'(n) + 8'(TMPL_PIPE);
   endfunction
 
   logic       head_valid;
@@ -370,48 +370,49 @@ module spe_coef_intake #(
   assign walk_now = (pending == 2'd2) ? reads_of(group_bits_of[{first_blk.lh, first_blk.lw}], first_n) : reads_left;
 
   // stage 1: each way the front block can be held
-  logic [9:0] hold_walk;
-  logic [9:0] hold_tmpl;
-  logic [9:0] hold_mac;
-  logic [9:0] hold_fetch;
-  logic [9:0] front_reads;
+  logic [7:0] hold_walk;
+  logic [7:0] hold_tmpl;
+  logic [8:0] hold_mac;
+  logic [4:0] hold_fetch;
+  logic [7:0] front_reads;
   logic       valid_1;
-  logic [9:0] walk_1;
+  logic [7:0] walk_1;
 
   always_ff @(posedge clk) begin
-    hold_walk <= 10'(walk_now) + 10'(front_n);
+    hold_walk <= walk_now + 8'(front_n);
     if (!slot_to_tg[front_slot] && tmpl_begun)
-      hold_tmpl <= 10'(tmpl_left);
+      hold_tmpl <= tmpl_left;
     else
-      hold_tmpl <= 10'(RANK_WAIT) + 10'(tmpl_of(words_of[{front_blk.lh, front_blk.lw}], front_n));
+      hold_tmpl <= 8'(RANK_WAIT) + tmpl_of(words_of[{front_blk.lh, front_blk.lw}], front_n);
     if (!slot_to_mac[front_slot])
-      hold_mac <= 10'(mac_left);
+      hold_mac <= mac_left;
     else
-      hold_mac <= 10'(RANK_WAIT) + 10'(mac_time_of[{front_blk.lh, front_blk.lw}]);
-    hold_fetch <= 10'(words_of[{front_blk.lh, front_blk.lw}]) + 10'(FETCH_WAIT);
-    front_reads <= 10'(reads_of(group_bits_of[{front_blk.lh, front_blk.lw}], front_n)) + 10'(WALK_GAP);
+      hold_mac <= 9'(RANK_WAIT) + mac_time_of[{front_blk.lh, front_blk.lw}];
+    hold_fetch <= words_of[{front_blk.lh, front_blk.lw}] + 5'(FETCH_WAIT);
+    front_reads <= reads_of(group_bits_of[{front_blk.lh, front_blk.lw}], front_n) + 8'(WALK_GAP);
     valid_1 <= front_valid;
-    walk_1 <= 10'(walk_now);
+    walk_1 <= walk_now;
   end
 
-  // stage 2 and 3: the latest of them
-  logic [9:0] later_2a;
-  logic [9:0] later_2b;
-  logic [9:0] reads_2;
+  // stage 2 and 3: the latest of them. Every register is as wide as its
+  // largest value, so that no bit only ever loads a constant.
+  logic [7:0] later_2a;
+  logic [8:0] later_2b;
+  logic [7:0] reads_2;
   logic       valid_2;
-  logic [9:0] walk_2;
-  logic [9:0] front_3;
-  logic [9:0] reads_3;
+  logic [7:0] walk_2;
+  logic [8:0] front_3;
+  logic [7:0] reads_3;
   logic       valid_3;
-  logic [9:0] walk_3;
+  logic [7:0] walk_3;
 
   always_ff @(posedge clk) begin
-    later_2a <= (hold_walk > hold_fetch) ? hold_walk : hold_fetch;
-    later_2b <= (hold_tmpl > hold_mac) ? hold_tmpl : hold_mac;
+    later_2a <= (hold_walk > 8'(hold_fetch)) ? hold_walk : 8'(hold_fetch);
+    later_2b <= (9'(hold_tmpl) > hold_mac) ? 9'(hold_tmpl) : hold_mac;
     reads_2 <= front_reads;
     valid_2 <= valid_1;
     walk_2 <= walk_1;
-    front_3 <= (later_2a > later_2b) ? later_2a : later_2b;
+    front_3 <= (9'(later_2a) > later_2b) ? 9'(later_2a) : later_2b;
     reads_3 <= reads_2;
     valid_3 <= valid_2;
     walk_3 <= walk_2;
@@ -423,10 +424,10 @@ module spe_coef_intake #(
 
   always_ff @(posedge clk) begin
     if (valid_3) begin
-      walk_slack <= $signed({2'd0, front_3}) + $signed({2'd0, reads_3}) - $signed({2'd0, admit_limit});
-      front_slack <= $signed({2'd0, front_3}) - $signed({2'd0, admit_limit});
+      walk_slack <= $signed({3'd0, front_3}) + $signed({4'd0, reads_3}) - $signed({2'd0, admit_limit});
+      front_slack <= $signed({3'd0, front_3}) - $signed({2'd0, admit_limit});
     end else begin
-      walk_slack <= $signed({2'd0, walk_3}) - $signed({2'd0, admit_limit});
+      walk_slack <= $signed({4'd0, walk_3}) - $signed({2'd0, admit_limit});
       front_slack <= -$signed({2'd0, admit_limit});
     end
   end
