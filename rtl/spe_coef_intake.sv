@@ -295,6 +295,13 @@ module spe_coef_intake #(
   assign fetch_push = pair;
   assign fetch_blk = open_blk;
 
+  // the template generator's block is the one it took last
+  blk_t       tmpl_blk;
+  logic [3:0] tmpl_count;
+
+  assign tmpl_blk = tg_slot ? g_slot[0].stored_blk : g_slot[1].stored_blk;
+  assign tmpl_count = tg_slot ? g_slot[0].stored_cand.count : g_slot[1].stored_cand.count;
+
   // pipeline state for admission: blocks paired and not yet walking, the
   // slot of the oldest, and the MAC and template time left
   logic [1:0] pending;
@@ -339,13 +346,6 @@ module spe_coef_intake #(
         settle <= settle - 3'd1;
     end
   end
-
-  // the template generator's block is the one it took last
-  blk_t       tmpl_blk;
-  logic [3:0] tmpl_count;
-
-  assign tmpl_blk = tg_slot ? g_slot[0].stored_blk : g_slot[1].stored_blk;
-  assign tmpl_count = tg_slot ? g_slot[0].stored_cand.count : g_slot[1].stored_cand.count;
 
   // figures, all upper bounds in cycles from now. The block that walks next
   // after the current walk is the front block; with two blocks pending the
