@@ -139,10 +139,15 @@ Second review
        leaves only 3 walk cycles, so an 8x8 block admitted behind it misses
        the 144-cycle latency.
      - high
-     - The admission counter adds the larger of the MAC and store cycles of
-       every admitted block, so it covers the MAC array as well as the walk.
-     - ``latency``: 8x8 blocks behind sparse 32x32 blocks, each within
-       144 cycles.
+     - Admission starts a block only when the block two ahead has started its
+       walk and the MAC array's and the template generator's countdowns and
+       the walk's remaining reads let its own walk start at most
+       ``ADMIT_LIMIT`` cycles later than on an idle engine, so the MAC work of
+       the blocks ahead counts as well as their walks.
+     - ``latency``: 8x8 blocks behind sparse and full 32x32 blocks, each
+       within 144 cycles; ``latency_paced``: the same behind 32x32 blocks
+       paced one beat every 1 to 4 cycles, a mixed sequence and random
+       traffic.
    * - S3
      - A neighbor write and a block's first prediction beat accepted in the
        same cycle had no defined outcome.

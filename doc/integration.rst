@@ -284,7 +284,7 @@ Core reset
 ~~~~~~~~~~
 
 ``rst_n`` clears every block in flight, with no sign word for it, the port
-registers, the admission counters and the registers of the ring
+registers, the admission state and the registers of the ring
 (``ADMIT_LIMIT`` returns to 40, the counters and ``SCRATCH`` to 0). After the
 reset both west ports discard beats until a first beat, then pair the streams
 by tag and drop the older block where the tags differ.
