@@ -74,7 +74,7 @@
       "+test=review",
       "+test=margins",
       "+test=counters +seed=7",
-      "+test=latency",
+      "+test=latency,admission",
       "+test=reset_core +seed=4",
       "+test=reset_ring +seed=5",
       "+test=ring +seed=6",

@@ -800,6 +800,21 @@ def paced():
     return case
 
 
+def admission():
+    case = CaseFile("admission", 1818)
+    rng = case.rng
+    blocks = []
+    col = 0
+    for w, h in ((32, 32), (32, 8), (16, 4), (8, 8)):
+        blocks.append(full_block(rng, w, h, col, 16))
+        col += w // 4
+    write_words(case, set().union(*(word_indices(b) for b in blocks)), spread=150)
+    case.barrier()
+    for b in blocks:
+        case.block(b)
+    return case
+
+
 def mixed():
     case = CaseFile("mixed", 1717)
     rng = case.rng
@@ -844,6 +859,7 @@ CASES = {
     "lead": lead,
     "paced": paced,
     "mixed": mixed,
+    "admission": admission,
     "reset_core": lambda: reset_traffic("reset_core", 1111, MAY_BE_MISSING),
     "reset_ring": lambda: reset_traffic("reset_ring", 1212, 0),
 }

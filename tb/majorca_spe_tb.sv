@@ -1946,6 +1946,35 @@ module majorca_spe_tb;
       fail($sformatf("8x8 sign latency %0d cycles is over 144 (%s)", worst, worst_label));
   endtask
 
+  // a 32x32 block, then a 32x8 and a 16x4 block paired and waiting while the 32x32 block walks, then an
+  // 8x8 block. Across these limits the 16x4 block starts behind the waiting 32x8 block, and the 8x8 block
+  // must wait for part of the 32x8 block's walk, which begins with the 8x8 block at the port.
+  task automatic admission_test();
+    longint most;
+    string  label;
+    int     first;
+
+    table_case("admission");
+    if (tab_count != 4)
+      fail("admission: the case does not hold 4 blocks");
+    push_case_neighbors();
+    core_drain();
+
+    for (int limit = 110; limit <= 150; limit += 10) begin
+      expect_write(dut_hop, REG_ADMIT, limit, 1);
+      first = block_count;
+      for (int b = 0; b < tab_count; b++)
+        paced_block(b, 1, 1'b1);
+      core_drain();
+      most = 0;
+      latency_part(first, $sformatf("ADMIT_LIMIT %0d", limit), most, label);
+      if (most > 95 + limit)
+        fail($sformatf("8x8 sign latency %0d cycles is over %0d at ADMIT_LIMIT %0d", most, 95 + limit, limit));
+    end
+    expect_write(dut_hop, REG_ADMIT, ADMIT_RESET, 1);
+    expect_read(dut_hop, REG_ADMIT, ADMIT_RESET);
+  endtask
+
   // ring_rst_n over two ring_clk edges, and a SCRATCH write offered from its rise
   task automatic ring_edge_case(input int fall_ps, input int rise_ps, input logic [31:0] value);
     logic [47:0] seen;
@@ -2338,6 +2367,10 @@ module majorca_spe_tb;
         "reset_edges": begin
           watchdog = cycle + 100000;
           reset_edges_test();
+        end
+        "admission": begin
+          watchdog = cycle + 100000;
+          admission_test();
         end
         default: fail({"unknown test ", test});
       endcase
