@@ -147,7 +147,8 @@ Second review
      - ``latency``: 8x8 blocks behind sparse and full 32x32 blocks, each
        within 144 cycles; ``latency_paced``: the same behind 32x32 blocks
        paced one beat every 1 to 4 cycles, a mixed sequence and random
-       traffic.
+       traffic; ``admission``: an 8x8 block behind a waiting 32x8 walk within
+       ``95 + ADMIT_LIMIT`` cycles.
    * - S3
      - A neighbor write and a block's first prediction beat accepted in the
        same cycle had no defined outcome.

@@ -60,7 +60,8 @@ proc flavor_swap {pin flavors} {
   }
   set inst [$driver getInst]
   set master [[$inst getMaster] getName]
-  if {[$inst isDoNotTouch] || ![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavor]} {
+  if {[$inst isDoNotTouch] || ![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem flavor]
+      || ![dict exists $flavors $flavor]} {
     return {}
   }
   set target $stem[dict get $flavors $flavor]
