@@ -135,3 +135,28 @@ On commit ``1c98f55``: ``signoff run signoff/majorca_spe.toml --only
 design,bench`` passed 16 of 16 items, the model self-test and the four-state
 reset check passed. Gate-level simulation, equivalence and the RTL comparison
 run in the repair pass.
+
+Mutants
+-------
+
+The command's mutant draw on commit ``a4f52af`` caught 28 of 30 and 19 of 20
+control mutants. Survivor 25 inverted a shape bit of the front block's group
+count in the admission figure, which changes only when a block starts. Bench
+test ``admission`` sends 32x32, 32x8, 16x4 and 8x8 blocks so that two paired
+blocks wait when the 32x8 walk starts, with ``ADMIT_LIMIT`` from 110 to 150,
+and fails when the 8x8 block's latency exceeds ``95 + ADMIT_LIMIT``. On a
+scratch copy of the RTL with the mutant the 8x8 block left after 251 cycles
+against a bound of 205 (181 on the RTL). The draw on ``67e4d4f`` catches 29
+of 30 and 19 of 20 control.
+
+Survivor 8 holds the clock-gate enable of prediction skid slot 4 (boundary
+positions 16 to 19) low when the pop pointer is 0, so that slot keeps an old
+availability bit and old values for a block with at most 16 positions. Such
+a block reads the slot only with one or two groups, the template generator
+writes zeros into its unused lanes, and with two groups group 1 copies those
+lanes from group 0, so every hypothesis of the block gains the same constant
+and neither the least cost nor the order of ties changes. On a scratch copy
+with the mutant, 20 blocks of the bench loaded such stale lanes and every sign
+word still equalled the model's. This is reasoning backed by simulation, not a
+proof. Survivor 91 is release 1.0's and is argued in run record Function
+(Mutants and coverage).

@@ -41,26 +41,32 @@ stays the signed-off state, and `git checkout v1.0` followed by `make
 signoff` builds it. Release 1.1 adds what a fix after tape-out in metal and
 vias alone needs: spare cells (floorplan description, Spare cells), a
 `REVISION` register whose metal revision comes from tie-high and tie-low
-pairs (interface description, Registers), and a metal-only ECO stage.
-Done and open on main (the 1.1 figures are from the candidate pass, whose
-stage scripts are those of commit `2c383f6`, and from the trial ECO on its
-final database):
+pairs (interface description, Registers), and a metal-only ECO stage. It also
+carries four repairs at the ports (runs/port_repairs.rst), which change the
+RTL and the shift-mode constraints, so the block is laid out again from
+synthesis in the repair pass (runs/repair_pass.rst).
 
 | item | state |
 |---|---|
-| `REVISION` register (address 6), tie pairs kept through synthesis and fixed side by side | done; bench, model self-test and mutants pass on the 1.1 RTL (29 of 30, 19 of 20 control, the survivors of 1.0) |
-| spare cells after global placement, off the chains and the clock tree | done; 228 groups, 2,964 cells, 342.4 um2 in the release 1.1 pass; the floorplan check's spare rule passes |
-| own checks with and without spares (scan shift, clock table, cell shares, outline, picture) | done; self-test 41 of 41 |
-| metal-only ECO stage (`make metal-eco`) and its sign-off configuration | run once on this block (the trial below): every other net's wiring held and equal to the start's; open: its configuration writer lists the used spares under `except`, which `frozen` fails, and it removes the whole wire of each changed net, so M1 to M7 change |
-| threshold swaps after the ECO stage (`make swap`) | done; five swaps took the candidate pass from -1.8 to +6.3 ps setup at SS without rerouting |
-| trial ECO (revision 0x01 and a sticky drop flag, eco/trial/design.patch, eco/trial/trial.eco) | made on the candidate's final database with six spare gates, one spare flop and the revision tie (runs/metal_eco_trial.rst): 0 cells added, moved or resized, 16 nets rerouted; structure, bench, equiv, gatesim, slack and electrical pass; `frozen` fails on the configuration's `except` list; routing, DRC, LVS and the rest not run; its clock table fails as the candidate's does |
-| order of the derate lines in the SDC views | a rebuild of the view stage wrote two `set_timing_derate` lines of the SDC views in another order, which `rebuilt` would fail on; the views step now sorts those lines (commit `bde400f`), not yet shown over two full builds |
-| release 1.1 pass with `--record`, fresh-clone `make signoff`, release run | open: the candidate pass printed SIGNOFF FAIL with only `rebuilt` failed (the committed views are 1.0's, as planned), setup +6.3 ps and hold +3.0 ps, but its own clock table missed the skew limit by 0.2 ps (80.2 ps at SS against 80), so it was not taken (runs/candidate_pass.rst); the fresh-clone pass and the release run are not yet made |
+| west ports: either stream may lead the other by one whole block | done at `1c98f55`; a producer that sent one stream of a block whole before the other hung the engine; bench test `west_lead` failed before the repair and passes |
+| 8x8 latency within 144 cycles behind any blocks, however the beats are paced | done at `1c98f55`; admission rests on the pipeline's state; worst 8x8 latency 131 cycles in bench test `latency_paced` (325 before); the interface states `95 + ADMIT_LIMIT`, so 144 holds for `ADMIT_LIMIT` 0 to 49; bench test `admission` checks the bound behind a waiting walk |
+| no port takes or offers a beat in a cycle in which the logic behind it is in reset | done at `d2ea3ea`; each ready and valid output is gated by its domain's synchronized reset; bench test `reset_edges` failed before and passes; the interface names the edges (Resets) |
+| shift mode times the registers behind the clock gates | done at `23ed9dc` in the constraints (scan flops' SE pins held, not the port); `scripts/shift_timing.tcl` checks it; shift figures on the repair pass's layout are in runs/repair_pass.rst |
+| interface and specification gaps (block order of a 4:2:0 partition, template rule, error counts, valid withdrawn, neighbor-write waits, slower clocks) | done at `ef49d1e`, documents only |
+| `REVISION` register (address 6), tie pairs kept through synthesis and fixed side by side | done; bench and model self-test pass |
+| spare cells after global placement, off the chains and the clock tree | done; 228 groups, 2,964 cells, 342.4 um2 in the release 1.1 candidate pass; the floorplan check's spare rule passes |
+| own checks with and without spares (scan shift, shift timing, clock table, cell shares, outline, picture) | done; self-test 41 of 41 |
+| threshold swaps after the ECO stage (`make swap`) | done; setup swaps took the candidate pass from -1.8 to +6.3 ps at SS without rerouting; since `f9b26fa` the stage also swaps clock drivers' flavors while a clock's spread is over 78 ps (the candidate's clock table had 80.2 ps at SS against 80) |
+| metal-only ECO stage (`make metal-eco`) and its sign-off configuration | run once on this block (the trial below); its configuration names used spares under `except` only for kept kinds that compare connections (`723c0c6`); it removes the whole wire of each changed net, so M1 to M7 change |
+| trial ECO (revision 0x01 and a sticky drop flag, eco/trial/design.patch, eco/trial/trial.eco) | made on the candidate's final database (runs/metal_eco_trial.rst): 0 cells added, moved or resized, 16 nets rerouted; structure, bench, equiv, gatesim, slack and electrical pass; `frozen` failed on the old `except` list; routing, DRC and LVS not run. The patch and the ECO file apply to the RTL and the database of commit `723c0c6`, not to the repaired RTL, and are kept outside the build and CI |
+| order of the derate lines in the SDC views | the views step sorts them (commit `bde400f`), not yet shown over two full builds |
+| repair pass: `make signoff SIGNOFF_ARGS=--record` from synthesis on the repaired RTL | in progress (runs/repair_pass.rst) |
+| fresh-clone `make signoff`, release run, tag `v1.1` | open |
 
 The committed views, clock table and runs/signoff.csv are still those of
 release 1.0, so a sign-off run on a 1.1 build fails `rebuilt` and `record`
-until the candidate pass's views are committed. The targets table below is
-release 1.0's.
+until the repair pass's views are committed. The targets table below is
+release 1.0's, except the rows that name a 1.1 run.
 
 The picture shows the floorplan of the final database of the release 1.1
 candidate pass (runs/candidate_pass.rst): line buffers along the north edge,
@@ -77,13 +83,13 @@ the fake SRAMs' typical-only views and are estimates.
 
 | target | limit | result | source |
 |---|---|---|---|
-| block interval, sustained 8x8 blocks, eight candidates | at most 72 cycles | 44 cycles | `signoff run` (bench, goals) |
-| sign latency after an 8x8 block's last coefficient beat | at most 144 cycles | 131 cycles | `signoff run` (bench, goals) |
-| 8x8 latency behind sparse and full 32x32 blocks | at most 144 cycles | met (144 in the worst case) | `signoff run` (bench `latency`) |
+| block interval, sustained 8x8 blocks, eight candidates | at most 72 cycles | 42 cycles on the repaired RTL (`67e4d4f`); 44 in release 1.0 | `signoff run` (bench, goals) |
+| sign latency after an 8x8 block's last coefficient beat | at most 144 cycles | 127 cycles on the workload of the repaired RTL (`67e4d4f`); 131 in release 1.0 | `signoff run` (bench, goals) |
+| 8x8 latency behind any blocks, paced beats | at most 144 cycles | 131 cycles, worst of bench test `latency_paced` on the repaired RTL (`67e4d4f`); release 1.0 reached 325 behind a paced 32x32 block | `signoff run` (bench `latency_paced`) |
 | cycles per sample, worst uniform 4:2:0 partition | at most 1.25 | 1.22 | `signoff run` (bench, goals) |
 | bench, gate-level simulation, equivalence, rtl | all pass | pass | `signoff run` (bench, gatesim, equiv, rtl) |
 | four-state reset check | no unknown control output after reset | pass | `scripts/check_reset_x.sh` |
-| mutants caught | 85% (26 of 30), 70% of control (14 of 20) | 29 of 30, 19 of 20 control; survivors 7 and 91 | `signoff run` (mutants) |
+| mutants caught | 85% (26 of 30), 70% of control (14 of 20) | 29 of 30, 19 of 20 control on the repaired RTL (`67e4d4f`), survivors 8 and 91; the same counts in release 1.0, survivors 7 and 91 | `signoff run` (mutants) |
 | coverage | 90% lines and branches | pass | `signoff run` (coverage) |
 | synthesized cells | at most 144,000 (estimate about 48,000) | 129,798 on the ports netlist (17,405 um2) | `signoff run` (size), runs/cell_count.rst |
 | setup, extracted, both modes | 1.0 GHz at SS, TT and FF | met: +3.0 ps at SS, +143.6 ps at TT, +202.0 ps at FF in `func`; `shift` +6.44 ns | `signoff run` (slack) |
@@ -130,6 +136,22 @@ the checks themselves state (runs/release_1.0.rst, Release run):
   argues that neither changes any output; that is reasoning, not a proof.
 - Nothing was run with two instances in a parent (doc/integration.rst, What
   was not run).
+
+On main, beyond release 1.0:
+
+- The repaired RTL is not yet signed off: its layout, sign-off run and own
+  checks are those of the repair pass (runs/repair_pass.rst), and the
+  committed views are still release 1.0's.
+- The 8x8 latency bound of ``95 + ADMIT_LIMIT`` cycles is derived from the
+  admission rule and checked by the bench and by scratch sweeps of random
+  traffic (runs/port_repairs.rst), not proved. The west lead is tested at
+  exactly one whole block.
+- Mutant 8 of the repaired RTL's draw (a clock-gate enable of prediction
+  skid slot 4) survives like release 1.0's mutant 7; runs/port_repairs.rst
+  argues that it changes no output, which is reasoning, not a proof.
+- The bench takes at most twelve runs, so `west_lead`, `latency_paced` and
+  `reset_edges` share one run and `admission` runs after `latency`; the
+  first failure in a run hides the tests after it.
 
 ## Building and testing
 
