@@ -304,8 +304,11 @@ The core is cut into tiles of 20 x 20 um. Every tile that holds at least
 logic, so that the dense tiles over the hypothesis lanes, the cost trees and
 the MAC array get two or three groups and the sparse tiles one. A tile with
 several groups is cut into as many vertical strips, and each group starts at
-the area-weighted centre of the logic in its strip. Detailed placement then
-legalizes the groups with the rest. Every group has the same mix, which
+the area-weighted centre of the logic in its strip. A tile with less than
+1 um2 of logic gets one group at the centre of that logic only where the
+centre lies more than 32 um from every group of the other tiles, because a
+few cells alone in a tile were otherwise up to 40 um from a spare. Detailed
+placement then legalizes the groups with the rest. Every group has the same mix, which
 follows the netlist. The release 1.1 synthesis maps to 19,138 flops, 14,897
 XNOR2 and 5,992 XOR2, 18,413 inverters and buffers, 14,273 NAND2 and NOR2,
 32,279 AND-OR and OR-AND gates (5,854 of them inverting) and 17,315 AND and

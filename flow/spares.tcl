@@ -129,6 +129,7 @@ puts [format "revision ties: 16 cells fixed at (%.3f, %.3f) um" [um [$first xMin
 set tile_um 20.0
 set logic_per_group 140.0
 set least_logic 1.0
+set lone_reach_um 32.0
 set group_kinds {
   inv_0 INVx2 inv_1 INVx2 buf_0 BUFx2 nand_0 NAND2x1 nand_1 NAND2x1 nor_0 NOR2x1 nor_1 NOR2x1
   aoi_0 AOI21x1 oai_0 OAI21x1 xor_0 XOR2x2 xnor_0 XNOR2x2 flop_0 SDFHx1
@@ -192,6 +193,39 @@ for {set column 0} {$column < $columns} {incr column} {
         }
       }
       lappend groups [list [format "spare_%02d_%02d_%d" $column $tile_row $group] [expr {$sum_x / $total}] [expr {$sum_y / $total}]]
+    }
+  }
+}
+
+# lone cells
+# A tile with less logic than least_logic gets one group at the centre of its logic where
+# that centre lies further than lone_reach_um from every group above. On CI's placement
+# without the timer, two cells alone in a tile were 40 um from the nearest spare.
+set reach [dbu $lone_reach_um]
+set tile_groups $groups
+for {set column 0} {$column < $columns} {incr column} {
+  for {set tile_row 0} {$tile_row < $tile_rows} {incr tile_row} {
+    lassign {0.0 0.0 0.0} total sum_x sum_y
+    for {set part 0} {$part < 20} {incr part} {
+      if {[dict exists $sums [list $column $tile_row $part]]} {
+        lassign [dict get $sums [list $column $tile_row $part]] area part_x part_y
+        set total [expr {$total + $area}]
+        set sum_x [expr {$sum_x + $part_x}]
+        set sum_y [expr {$sum_y + $part_y}]
+      }
+    }
+    if {$total == 0.0 || $total >= $least_logic} {
+      continue
+    }
+    set x [expr {$sum_x / $total}]
+    set y [expr {$sum_y / $total}]
+    set nearest inf
+    foreach entry $tile_groups {
+      lassign $entry prefix group_x group_y
+      set nearest [expr {min($nearest, hypot($group_x - $x, $group_y - $y))}]
+    }
+    if {$nearest > $reach} {
+      lappend groups [list [format "spare_%02d_%02d_0" $column $tile_row] $x $y]
     }
   }
 }

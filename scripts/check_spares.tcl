@@ -32,9 +32,9 @@ proc spare_setting {name default} {
 }
 
 # limits
-# The greatest distance was 32.9 um on the timing-driven placement of the release 1.1 pass
-# and 37.6 um on CI's placement without the timer, both at sparse logic between the line
-# buffers along the north edge.
+# Before lone tiles got groups of their own, the greatest distance was 33.2 um on the
+# timing-driven placement of the repaired RTL and 40.0 um on CI's placement without the timer,
+# at cells alone in tiles along the north edge and between the template stores.
 lassign [spare_setting SPARE_DISTANCE_UM 40.0] distance_limit distance_source
 lassign [spare_setting SPARE_AREA_PERCENT {1.0 2.0}] area_range area_source
 lassign $area_range area_low area_high
@@ -46,8 +46,9 @@ set stage_text [read [open $stage_file]]
 if {![regexp {\nset group_kinds \{([^\}]*)\}} $stage_text -> group_kinds] || [llength $group_kinds] % 2
     || ![regexp -line {^set tile_um (\S+)$} $stage_text -> tile_um]
     || ![regexp -line {^set logic_per_group (\S+)$} $stage_text -> logic_per_group]
-    || ![regexp -line {^set least_logic (\S+)$} $stage_text -> least_logic]} {
-  error "spare check: no group_kinds, tile_um, logic_per_group or least_logic in $stage_file"
+    || ![regexp -line {^set least_logic (\S+)$} $stage_text -> least_logic]
+    || ![regexp -line {^set lone_reach_um (\S+)$} $stage_text -> lone_reach_um]} {
+  error "spare check: no group_kinds, tile_um, logic_per_group, least_logic or lone_reach_um in $stage_file"
 }
 set roles [dict create tie TIELOx1]
 foreach {role kind} $group_kinds {
@@ -124,6 +125,7 @@ result spare_groups [expr {[dict size $groups] > 0 && [llength $wrong] == 0}] \
 
 # group count: the stage's listing, and its tile rule on the database it started from
 set listed {}
+set listed_points [dict create]
 set listing_problem ""
 if {![file readable $listing_file]} {
   set listing_problem "no listing $listing_file"
@@ -138,6 +140,8 @@ if {![file readable $listing_file]} {
       break
     }
     lappend listed $prefix
+    regexp {^\S+ (\S+) (\S+)$} $line -> listed_x listed_y
+    dict set listed_points $prefix [list $listed_x $listed_y]
   }
   close $listing_in
 }
@@ -151,7 +155,12 @@ if {[file readable $base_file] && [file normalize $base_file] ne [file normalize
   set base_block [[$base_db getChip] getBlock]
   set base_cells {}
   foreach inst [$base_block getInsts] {
-    if {[logic_cell [$inst getMaster]]} {
+    if {[logic_cell [$inst getMaster]] && ![string match u_ring.u_regs.u_revision.* [$inst getName]]} {
+      lappend base_cells $inst
+    }
+  }
+  foreach inst $logic_cells {
+    if {[string match u_ring.u_regs.u_revision.* [$inst getName]]} {
       lappend base_cells $inst
     }
   }
@@ -166,6 +175,8 @@ set tile [expr {$tile_um * $dbu}]
 set columns [expr {int(ceil(double([$core dx]) / $tile))}]
 set tile_rows [expr {int(ceil(double([$core dy]) / $tile))}]
 array unset tile_logic
+array unset tile_x
+array unset tile_y
 foreach inst $base_cells {
   set master [$inst getMaster]
   lassign [centre $inst] x y
@@ -174,8 +185,12 @@ foreach inst $base_cells {
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[info exists tile_logic($column,$row)]} {
     set tile_logic($column,$row) [expr {$tile_logic($column,$row) + $area}]
+    set tile_x($column,$row) [expr {$tile_x($column,$row) + $area * $x}]
+    set tile_y($column,$row) [expr {$tile_y($column,$row) + $area * $y}]
   } else {
     set tile_logic($column,$row) $area
+    set tile_x($column,$row) [expr {$area * $x}]
+    set tile_y($column,$row) [expr {$area * $y}]
   }
 }
 if {$base_db ne ""} {
@@ -186,11 +201,32 @@ foreach prefix [dict keys $groups] {
   regexp {^spare_([0-9]+)_([0-9]+)_} $prefix -> column row
   incr tile_groups([scan $column %d],[scan $row %d])
 }
+# a tile under least_logic asks one group when its logic's centre lies beyond lone_reach_um
+# from every listed group of the tiles at or above least_logic
+set tile_points {}
+dict for {prefix point} $listed_points {
+  regexp {^spare_([0-9]+)_([0-9]+)_} $prefix -> column row
+  set key [scan $column %d],[scan $row %d]
+  if {[info exists tile_logic($key)] && $tile_logic($key) >= $least_logic} {
+    lappend tile_points $point
+  }
+}
 set miscounted {}
 for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $tile_rows} {incr row} {
     set logic [expr {[info exists tile_logic($column,$row)] ? $tile_logic($column,$row) : 0.0}]
     set expected [expr {$logic < $least_logic ? 0 : int(ceil($logic / $logic_per_group))}]
+    if {$logic > 0.0 && $logic < $least_logic} {
+      set x [um [expr {$tile_x($column,$row) / $logic}]]
+      set y [um [expr {$tile_y($column,$row) / $logic}]]
+      set nearest inf
+      foreach point $tile_points {
+        set nearest [expr {min($nearest, hypot([lindex $point 0] - $x, [lindex $point 1] - $y))}]
+      }
+      if {$nearest > $lone_reach_um} {
+        set expected 1
+      }
+    }
     set found [expr {[info exists tile_groups($column,$row)] ? $tile_groups($column,$row) : 0}]
     if {$found != $expected} {
       lappend miscounted [format "tile %02d_%02d has %d, %.1f um2 of logic asks %d" $column $row $found $logic $expected]

@@ -235,6 +235,11 @@ run_case spares_far fail "^FAIL +spare_distance +XOR2x2 +at most +[0-9.]+ um .*l
   env CHECK_DB=$work/spares_good.odb "${spare_case[@]}" SPARE_DISTANCE_UM=8 "${openroad[@]}" scripts/check_spares.tcl
 run_case spares_listing fail "^FAIL +spare_count +listed but absent: spare_01_00_1" "spare check: 1 failures" -- \
   env CHECK_DB=$work/spares_good.odb "${spare_case[@]}" SPARE_LIST=$work/spares_listing.txt "${openroad[@]}" scripts/check_spares.tcl
+# one logic cell alone 70 um east of the groups, on a wider die, asks a group of its own
+derive $cases/spares_place.tcl $work/spares_lone_place.tcl '$a put [$block findInst logic_31] 1800 8 PLACED'
+build_db spares_lone $cases/spares.v "120.16 22.16" $work/spares_lone_place.tcl
+run_case spares_lone fail "^FAIL +spare_count +tile 04_00 has 0, 0\.[0-9] um2 of logic asks 1" -- \
+  env CHECK_DB=$work/spares_lone.odb "${spare_case[@]}" "${openroad[@]}" scripts/check_spares.tcl
 run_case spares_area fail "^FAIL +spare_area .*limits 1\.0 to 2\.0%, design limit" "spare check: 1 failures" -- \
   env CHECK_DB=$work/spares_good.odb SPARE_LIST=$cases/spares.txt SPARE_DISTANCE_UM=20 "${openroad[@]}" scripts/check_spares.tcl
 

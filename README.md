@@ -55,7 +55,7 @@ synthesis in the repair pass (runs/repair_pass.rst).
 | interface and specification gaps (block order of a 4:2:0 partition, template rule, error counts, valid withdrawn, neighbor-write waits, slower clocks) | done at `ef49d1e`, documents only |
 | `REVISION` register (address 6), tie pairs kept through synthesis and fixed side by side | done; bench and model self-test pass |
 | spare cells after global placement, off the chains and the clock tree | done; 228 groups, 2,964 cells, 342.4 um2 in the release 1.1 candidate pass; the floorplan check's spare rule passes |
-| own checks with and without spares (scan shift, shift timing, clock table, cell shares, outline, picture) | done; self-test 41 of 41 |
+| own checks with and without spares (scan shift, shift timing, clock table, cell shares, outline, picture) | done; self-test 42 of 42 |
 | threshold swaps after the ECO stage (`make swap`) | done; setup swaps took the candidate pass from -1.8 to +6.3 ps at SS without rerouting; since `f9b26fa` the stage also swaps clock drivers' flavors while a clock's spread is over 78 ps (the candidate's clock table had 80.2 ps at SS against 80) |
 | metal-only ECO stage (`make metal-eco`) and its sign-off configuration | run once on this block (the trial below); its configuration names used spares under `except` only for kept kinds that compare connections (`723c0c6`); it removes the whole wire of each changed net, so M1 to M7 change |
 | trial ECO (revision 0x01 and a sticky drop flag, eco/trial/design.patch, eco/trial/trial.eco) | made on the candidate's final database (runs/metal_eco_trial.rst): 0 cells added, moved or resized, 16 nets rerouted; structure, bench, equiv, gatesim, slack and electrical pass; `frozen` failed on the old `except` list; routing, DRC and LVS not run. The patch and the ECO file apply to the RTL and the database of commit `723c0c6`, not to the repaired RTL, and are kept outside the build and CI |
