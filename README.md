@@ -191,7 +191,12 @@ lock step printed `LOCK N/A` and compared nothing; `signoff lock` in the
 working checkout prints `LOCK PASS`. On the release 1.1 work, CI passed at
 `ef33a47` from a fresh clone with an empty HOME (8 steps, 0 failed, 32
 minutes, lock compared and passed); its flow step ran the new spares stage
-and the floorplan check with the spare rule.
+and the floorplan check with the spare rule. On the repaired RTL, CI passed
+at `156e05a` from a fresh clone with an empty HOME (8 steps, 0 failed, 25
+minutes, lock compared and passed, self-test 42 of 42, spares within 31.9 um
+of every cell on its placement); at `066eba9` its floorplan check had failed
+on a spare 40.0 um from two cells alone in a tile, which the spares stage
+now covers.
 
 build/ is a work folder and is not committed; each stage reruns when the
 content of its inputs changes.
