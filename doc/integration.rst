@@ -487,8 +487,7 @@ faults`` (run record Release 1.0). The following were not made or not judged.
 * The closing pass's ``shift`` mode held ``scan_en`` at 1 on the port, so no
   register behind the 62 clock gates had a setup or hold check in ``shift``,
   and ``views/majorca_spe_shift.sdc`` holds the port in the same way. The
-  ``shift`` figures of the next sign-off run are the first with those
-  registers timed.
+  repair pass is the first with those registers timed (Figures).
 * The change of ``scan_en`` was not timed at sign-off, and no test patterns
   or fault coverage exist. The scan check shifted the chains only.
 * Nothing was run with two instances. There was no parent placement, timing
@@ -521,14 +520,16 @@ SRAM pins ahead of the flop mean            17 ps             -                 
 port skew                                   22 ps             22 ps             23 ps             ``clocks``
 clock slew                                  -                 38 ps             -                 ``clocks``
 setup slack, ``func``                       +3.0 ps           +143.6 ps         +202.0 ps         ``slack``
-setup slack, ``shift``                      next run          next run          next run          ``slack``
+setup slack, ``shift`` (repair pass)        +4.82 ns          +5.20 ns          +5.43 ns          ``slack``
 hold slack, ``func``                        +13.4 ps          +11.0 ps          +3.0 ps           ``slack``
-hold slack, ``shift``                       next run          next run          next run          ``slack``
+hold slack, ``shift`` (repair pass)         +15.1 ps          +11.7 ps          +4.1 ps           ``slack``
 pins over the 320 ps slew limit             0, worst 276 ps   0, worst 252 ps   0, worst 254 ps   ``electrical``
 ==========================================  ================  ================  ================  ====================
 
-The ``shift`` slacks are to be filled from the next sign-off run (What was not
-run). The clock table gave the same figures in ``func`` and ``shift``.
+The ``shift`` slacks are the repair pass's (run record Repair pass), the first
+sign-off timing with the registers behind the clock gates timed in ``shift``;
+that pass's ``func`` figures are +6.3 ps of setup at SS and +4.1 ps of hold at
+FF. The clock table gave the same figures in ``func`` and ``shift``.
 
 =================================  ===================================================  ============================
 figure                             value                                                source

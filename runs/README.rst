@@ -86,6 +86,13 @@ same, threshold swaps           swap             +6.3        0             +7.3 
 same, first sign-off (stopped)  sign-off         -           -             -       -         46927  -
 same, second sign-off run       sign-off         +6.3        0             +3.0    -         0      20,892
 metal-only ECO trial            sign-off (part)  +6.3        0             +3.0    -         -      -
+repair pass, placement          placement        -4.1        -0.005        -       -         -      20,185
+same, clock tree                clock tree       -14.7       -0.02         +5.2    -         -      -
+same, global route              global route     -30.8       -4.81         -2.9    0         -      -
+same, detailed route            detailed route   -           -             -       -         0      -
+same, ECO round 1               ECO reroute      -19.8       -0.08         +4.1    -         0      -
+same, threshold swaps           swap             +6.3        0             +4.1    -         -      -
+same, sign-off groups           sign-off (part)  +6.3        0             +4.1    -         0      21,227
 ==============================  ===============  ==========  ============  ======  ========  =====  ========
 
 (1) post-synthesis, without wires.
@@ -123,7 +130,7 @@ on the third pass's routed database, routing the whole design again and routing 
 changed nets (eco_trial.rst). The rows from ``fourth pass, placement`` to ``same, sign-off
 run`` are the fourth pass, ``make signoff`` at commit 12ab625 on the RTL of 596d42b from an
 empty build folder, whose slack after the detailed route and the ECO is the stages' own
-extraction (fourth_pass.rst). Records: candidate_pass.rst, metal_eco_trial.rst, release_1.0.rst, closing_pass.rst, seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, cell_count.rst, cts_trial.rst, third_pass.rst,
+extraction (fourth_pass.rst). Records: repair_pass.rst, port_repairs.rst, candidate_pass.rst, metal_eco_trial.rst, release_1.0.rst, closing_pass.rst, seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, cell_count.rst, cts_trial.rst, third_pass.rst,
 setup_trial.rst, eco_trial.rst, clock_leaves.rst, rtl_names.rst, signoff_pass.rst, routed_pass.rst, synthesis_options.rst, route_trial.rst,
 full_pass.rst, function.rst (admission rule and the mutant answers),
 first_synthesis.rst (cell counts and the cut), placement.rst
@@ -155,6 +162,11 @@ the 143 windows, 43,702 of them V1 enclosure). The second sign-off run failed on
 The ``metal-only ECO trial`` row is ``make metal-eco`` on the candidate's final database with
 eco/trial/trial.eco and the groups frozen, equiv, structure, bench, gatesim, slack and
 electrical of its own configuration; frozen failed on its except list (metal_eco_trial.rst).
+
+The ``repair pass`` rows are ``make signoff SIGNOFF_ARGS=--record`` on the RTL with the port
+repairs, stopped after the views so that a cut sign-off run (timing, placement, grid,
+macros, electrical, drc, lvs) could finish within the session; its DRC column is the
+judged markers of one draw of 143 windows (repair_pass.rst, port_repairs.rst).
 
 The three ``MAC lanes`` rows are the flow's synthesis on the RTL of 9e8617c with the top's
 lane count changed in a copy, without layout. With 24 lanes the synthesis stops in

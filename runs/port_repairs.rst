@@ -125,8 +125,10 @@ check_setup                                  14,341 unconstrained  212 unclocked
 ===========================================  ==================  ==================
 
 ``scripts/shift_timing.tcl`` fails when the SI pin of a gated scan flop has no
-timed path in shift; its self-test fails on the old constraints. The shift
-figures of the new layout are in run record Repair pass.
+timed path in shift; its self-test fails on the old constraints. On the
+repair pass's layout, sign-off timed every register in ``shift`` with +4.82 ns
+of setup at SS and +4.1 ps of hold at FF, and no miss needed mending (run
+record Repair pass).
 
 What was run
 ------------
