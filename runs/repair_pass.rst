@@ -107,3 +107,19 @@ gates included; release 1.0 read +6.44 ns of setup in ``shift`` with those
 registers untimed. No hold or setup miss appeared in ``shift``, so nothing
 was mended for it. DRC found no judged marker on 143 of the 714 windows (one
 draw), and LVS traced every pin to its net.
+
+What is open
+------------
+
+The groups sdc, constrained, exceptions, clocks and routing had not finished
+when the session stopped the run at about 09:25. The routing check had run
+four passes on one strip of the die (x from 270.9 um), and its reports of the
+first three listed 15, 25 and 17 markers: end-of-line keep-out and
+end-of-line spacing, corner spacing, metal spacing and one minimum width, on
+M2 to M5, many of them along y = 49.0 um on M4. The detailed router's own
+count after the ECO stage's reroute was 0, and the swap stage changes no wire.
+Whether these markers stand, and where they come from (the ECO reroute, the
+swaps or the finish stage), is the next work. Gate-level simulation,
+equivalence, the RTL comparison, crossings, structure, power, IR drop and the
+record were not run on this build, and the committed views were not yet held
+to a rebuild by ``rebuilt``.

@@ -60,53 +60,60 @@ synthesis in the repair pass (runs/repair_pass.rst).
 | metal-only ECO stage (`make metal-eco`) and its sign-off configuration | run once on this block (the trial below); its configuration names used spares under `except` only for kept kinds that compare connections (`723c0c6`); it removes the whole wire of each changed net, so M1 to M7 change |
 | trial ECO (revision 0x01 and a sticky drop flag, eco/trial/design.patch, eco/trial/trial.eco) | made on the candidate's final database (runs/metal_eco_trial.rst): 0 cells added, moved or resized, 16 nets rerouted; structure, bench, equiv, gatesim, slack and electrical pass; `frozen` failed on the old `except` list; routing, DRC and LVS not run. The patch and the ECO file apply to the RTL and the database of commit `723c0c6`, not to the repaired RTL, and are kept outside the build and CI |
 | order of the derate lines in the SDC views | the views step sorts them (commit `bde400f`), not yet shown over two full builds |
-| repair pass: `make signoff SIGNOFF_ARGS=--record` from synthesis on the repaired RTL | in progress (runs/repair_pass.rst) |
-| fresh-clone `make signoff`, release run, tag `v1.1` | open |
+| repair pass: the flow from synthesis on the repaired RTL (scripts of `156e05a`) | done to the views (runs/repair_pass.rst); setup +6.3 ps at SS and hold +4.1 ps at FF in `func`, `shift` timed with every register; own checks pass (clock table 53 ps of skew at SS, scan shift, cell shares, outline); its views and clock table are committed |
+| repair pass: sign-off | partial: placement, grid, macros, corners, parasitics, slack, electrical, drc and lvs pass, antenna not applicable; sdc, constrained, exceptions, clocks and routing had not finished when the session ended the run, and routing's passes on one strip had reported 15 to 25 spacing markers on M2 to M5 where the detailed router counted none (open, runs/repair_pass.rst); not run: design, bench and the function groups on this build, gatesim, equiv, rtl, structure, crossings, power, ir, rebuilt, record, goals |
+| whole sign-off run with `--record`, fresh-clone `make signoff`, release run, tag `v1.1` | open |
 
-The committed views, clock table and runs/signoff.csv are still those of
-release 1.0, so a sign-off run on a 1.1 build fails `rebuilt` and `record`
-until the repair pass's views are committed. The targets table below is
-release 1.0's, except the rows that name a 1.1 run.
+The committed views and clock table are the repair pass's; runs/signoff.csv
+is still release 1.0's, so a sign-off run without `--record` on a 1.1 build
+fails `record` until a whole sign-off run of the repaired RTL records its
+figures.
 
-The picture shows the floorplan of the final database of the release 1.1
-candidate pass (runs/candidate_pass.rst): line buffers along the north edge,
-coefficient banks at the west, the two template-store columns facing each
-other across the 45 um channel, and the 2,964 spare cells in green.
+The picture shows the floorplan of the repair pass's final database
+(runs/repair_pass.rst): line buffers along the north edge, coefficient banks
+at the west, the two template-store columns facing each other across the
+45 um channel, and the 2,938 spare cells in green.
 
 ## Targets and results
 
-Figures are from the closing pass at commit `223a706` (runs/closing_pass.rst,
-runs/signoff.csv), the build of release 1.0, unless the row names another
-run; the release run on that build repeated them (runs/release_1.0.rst), and
-they equal the seventh pass's to the last digit. Timing and power rest on
-the fake SRAMs' typical-only views and are estimates.
+The release 1.0 column is the closing pass at commit `223a706`
+(runs/closing_pass.rst, runs/signoff.csv), the build of release 1.0; the
+release run on that build repeated it (runs/release_1.0.rst). The repaired
+column is the repaired RTL: its function figures are the bench and mutant
+draw at commit `67e4d4f`, and its layout figures are the repair pass
+(runs/repair_pass.rst), whose flow ran on the scripts of commit `156e05a`
+and whose sign-off run was cut to the groups named in the source column, so
+a dash marks what that pass has not yet run. Timing and power rest on the
+fake SRAMs' typical-only views and are estimates.
 
-| target | limit | result | source |
-|---|---|---|---|
-| block interval, sustained 8x8 blocks, eight candidates | at most 72 cycles | 42 cycles on the repaired RTL (`67e4d4f`); 44 in release 1.0 | `signoff run` (bench, goals) |
-| sign latency after an 8x8 block's last coefficient beat | at most 144 cycles | 127 cycles on the workload of the repaired RTL (`67e4d4f`); 131 in release 1.0 | `signoff run` (bench, goals) |
-| 8x8 latency behind any blocks, paced beats | at most 144 cycles | 131 cycles, worst of bench test `latency_paced` on the repaired RTL (`67e4d4f`); release 1.0 reached 325 behind a paced 32x32 block | `signoff run` (bench `latency_paced`) |
-| cycles per sample, worst uniform 4:2:0 partition | at most 1.25 | 1.22 | `signoff run` (bench, goals) |
-| bench, gate-level simulation, equivalence, rtl | all pass | pass | `signoff run` (bench, gatesim, equiv, rtl) |
-| four-state reset check | no unknown control output after reset | pass | `scripts/check_reset_x.sh` |
-| mutants caught | 85% (26 of 30), 70% of control (14 of 20) | 29 of 30, 19 of 20 control on the repaired RTL (`67e4d4f`), survivors 8 and 91; the same counts in release 1.0, survivors 7 and 91 | `signoff run` (mutants) |
-| coverage | 90% lines and branches | pass | `signoff run` (coverage) |
-| synthesized cells | at most 144,000 (estimate about 48,000) | 129,798 on the ports netlist (17,405 um2) | `signoff run` (size), runs/cell_count.rst |
-| setup, extracted, both modes | 1.0 GHz at SS, TT and FF | met: +3.0 ps at SS, +143.6 ps at TT, +202.0 ps at FF in `func`; `shift` +6.44 ns | `signoff run` (slack) |
-| hold, extracted, both modes | no negative slack | met: +3.0 ps at FF, +11.0 ps at TT, +13.4 ps at SS | `signoff run` (slack) |
-| slew, capacitance | 320 ps, 23.0 fF | met: worst 276 ps and 13.5 fF at SS, 254 ps and 15.5 fF at FF | `signoff run` (electrical) |
-| port buffers | a buffer at each switching port | pass | `signoff run` (electrical) |
-| clock slew, port skew | 60 ps at TT, 50 ps | 37.9 ps; 21.5 ps at SS, 21.6 at TT, 22.9 at FF | `signoff run` (clocks) |
-| insertion delay, skew | 350 ps, 80 ps, SS and FF, both modes | met on extracted wires in both modes: insertion up to 303.8 ps at SS (u_hyp), skew 75.0 ps at SS and 58.5 ps at FF, SRAMs 17.3 ps early | `make clock-table` (views/clock_table.rst) |
-| hold buffers, SLVT share | under 10% of cell area, at most 32% of instances | 3.9% (7,805 cells, 795.8 um2); SLVT 12.0% | `scripts/cell_shares.tcl` |
-| scan shift through 16 chains | every chain's length and inversion | all 16 shift (1,270 or 1,271 flops, chain 15 86), on the final netlist | `scripts/scan_shift.py` |
-| global-route overflow | none | none (the closing pass's global route, byte for byte the sixth pass's) | runs/sixth_pass.rst, runs/closing_pass.rst |
-| detailed routing | no violation | 0 violations, 0 opens, 0 shorts | `signoff run` (routing) |
-| DRC, LVS | clean | pass; DRC on 143 of 714 windows in each of three draws on the closing pass's GDS (default, seeds 2 and 3) | `signoff run` (drc, lvs) |
-| static IR drop | 3% per rail | 2.79% VDD, 2.86% VSS, at the register file | `signoff run` (ir) |
-| power | - | 161.3 mW on the workload at TT (estimate; 116.4 mW of it the SRAMs' stated power) | `signoff run` (power) |
-| outline | at most 68,228 um2, 1.6:1 at 54% utilization | 330.4 x 206.5 um (68,227.6 um2); 53.8%, 1.600:1; goal met | `scripts/outline.tcl`, `signoff run` (goals) |
-| hand-off views rebuilt equal | committed views equal a rebuild | pass: the closing pass's views equal the committed ones (8 of 8) | `signoff run` (rebuilt) |
+| target | limit | release 1.0 | repaired RTL | source |
+|---|---|---|---|---|
+| block interval, sustained 8x8 blocks, eight candidates | at most 72 cycles | 44 cycles | 42 cycles | `signoff run` (bench, goals) |
+| sign latency after an 8x8 block's last coefficient beat | at most 144 cycles | 131 cycles | 127 cycles | `signoff run` (bench, goals) |
+| 8x8 latency behind any blocks, paced beats | at most 144 cycles | 325 cycles behind a 32x32 block paced one beat every 4 cycles (missed) | 131 cycles | bench `latency_paced` |
+| cycles per sample, worst uniform 4:2:0 partition | at most 1.25 | 1.22 | 1.22 | `signoff run` (bench, goals) |
+| west streams, one whole block of lead either way | no hang | hung (missed) | pass | bench `west_lead` |
+| no transfer while the logic behind a port is in reset | no ready or valid in reset | ready high at E3 (missed) | pass | bench `reset_edges` |
+| bench, gate-level simulation, equivalence, rtl | all pass | pass | bench pass; the rest not yet run | `signoff run` (bench, gatesim, equiv, rtl) |
+| four-state reset check | no unknown control output after reset | pass | pass | `scripts/check_reset_x.sh` |
+| mutants caught | 85% (26 of 30), 70% of control (14 of 20) | 29 of 30, 19 of 20 control; survivors 7 and 91 | 29 of 30, 19 of 20 control; survivors 8 and 91 | `signoff run` (mutants) |
+| coverage | 90% lines and branches | pass | pass | `signoff run` (coverage) |
+| synthesized cells | at most 144,000 (estimate about 48,000) | 129,798 on the ports netlist (17,405 um2) | 130,846 in the flow's netlist (17,566 um2) | `signoff run` (size), synthesis report |
+| setup, extracted, `func` | 1.0 GHz at SS, TT and FF | +3.0 ps at SS, +143.6 at TT, +202.0 at FF | +6.3 ps at SS, +141.5 at TT, +199.1 at FF | `signoff run` (slack) |
+| setup, extracted, `shift` (100 MHz) | no negative slack | +6.44 ns, registers behind the clock gates untimed | +4.82 ns at SS, +5.20 at TT, +5.43 at FF, every register timed | `signoff run` (slack) |
+| hold, extracted, both modes | no negative slack | +3.0 ps at FF, +11.0 at TT, +13.4 at SS (`shift` without the gated registers) | +4.1 ps at FF, +11.7 at TT, +15.1 at SS in both modes | `signoff run` (slack) |
+| slew, capacitance | 320 ps, 23.0 fF | worst 276 ps and 13.5 fF at SS | pass | `signoff run` (electrical) |
+| clock slew, port skew | 60 ps at TT, 50 ps | 37.9 ps; 21.5 ps at SS | not finished | `signoff run` (clocks) |
+| insertion delay, skew | 350 ps, 80 ps, SS and FF, both modes | insertion up to 303.8 ps at SS, skew 75.0 ps at SS and 58.5 at FF | insertion up to 305 ps at SS (u_hyp), skew 53 ps at SS and 46 at FF, SRAMs 11 ps early, both modes | `make clock-table` |
+| hold buffers, SLVT share | under 10% of cell area, at most 32% of instances | 3.9%; SLVT 12.0% | 3.8% (7,924 cells, 808.1 um2); SLVT 11.8% | `scripts/cell_shares.tcl` |
+| scan shift through 16 chains | every chain's length and inversion | all 16 shift | all 16 shift (1,298 or 1,299 flops, chain 15 86), 226 spare flops off the chains | `scripts/scan_shift.py` |
+| global-route overflow | none | none | none | flow log |
+| detailed routing | no violation | 0 violations | the router's count 0; the sign-off check not finished, with markers reported (open) | `signoff run` (routing) |
+| DRC, LVS | clean | pass on 143 of 714 windows in each of three draws | pass; DRC on 143 of 714 windows, one draw | `signoff run` (drc, lvs) |
+| static IR drop | 3% per rail | 2.79% VDD, 2.86% VSS | - | `signoff run` (ir) |
+| power | - | 161.3 mW on the workload at TT (estimate) | - | `signoff run` (power) |
+| outline | at most 68,228 um2, 1.6:1 at 54% utilization | 330.4 x 206.5 um; 53.8% | 330.4 x 206.5 um; 54.8% with spares, 54.2% without | `scripts/outline.tcl` |
+| hand-off views rebuilt equal | committed views equal a rebuild | pass | the committed views are release 1.0's | `signoff run` (rebuilt) |
 
 ## What is open
 
@@ -139,9 +146,11 @@ the checks themselves state (runs/release_1.0.rst, Release run):
 
 On main, beyond release 1.0:
 
-- The repaired RTL is not yet signed off: its layout, sign-off run and own
-  checks are those of the repair pass (runs/repair_pass.rst), and the
-  committed views are still release 1.0's.
+- The repaired RTL is not yet signed off. The repair pass's sign-off run
+  was cut to the groups in its run record; a whole run with `--record`
+  (gate-level simulation, equivalence, the RTL comparison, crossings,
+  structure, power, IR drop, rebuilt and record among what it adds), a
+  fresh-clone `make signoff` and the release run are still to be made.
 - The 8x8 latency bound of ``95 + ADMIT_LIMIT`` cycles is derived from the
   admission rule and checked by the bench and by scratch sweeps of random
   traffic (runs/port_repairs.rst), not proved. The west lead is tested at
