@@ -42,8 +42,8 @@ signoff` builds it. Release 1.1 adds what a fix after tape-out in metal and
 vias alone needs: spare cells (floorplan description, Spare cells), a
 `REVISION` register whose metal revision comes from tie-high and tie-low
 pairs (interface description, Registers), and a metal-only ECO stage. It also
-carries four repairs at the ports (runs/port_repairs.rst), which change the
-RTL and the shift-mode constraints, so the block is laid out again from
+carries four repairs, three at the ports and one in the shift-mode
+constraints (runs/port_repairs.rst), which change the RTL and the SDC, so the block is laid out again from
 synthesis in the repair pass (runs/repair_pass.rst).
 
 | item | state |
