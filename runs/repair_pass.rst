@@ -111,8 +111,9 @@ draw), and LVS traced every pin to its net.
 What is open
 ------------
 
-The groups sdc, constrained, exceptions, clocks and routing had not finished
-when the session stopped the run at about 09:25. The routing check had run
+The groups sdc, constrained, exceptions and clocks passed after 61 minutes
+(09:20). Routing had not finished when the session stopped the run at about
+09:25. The routing check had run
 four passes on one strip of the die (x from 270.9 um), and its reports of the
 first three listed 15, 25 and 17 markers: end-of-line keep-out and
 end-of-line spacing, corner spacing, metal spacing and one minimum width, on

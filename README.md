@@ -61,7 +61,7 @@ synthesis in the repair pass (runs/repair_pass.rst).
 | trial ECO (revision 0x01 and a sticky drop flag, eco/trial/design.patch, eco/trial/trial.eco) | made on the candidate's final database (runs/metal_eco_trial.rst): 0 cells added, moved or resized, 16 nets rerouted; structure, bench, equiv, gatesim, slack and electrical pass; `frozen` failed on the old `except` list; routing, DRC and LVS not run. The patch and the ECO file apply to the RTL and the database of commit `723c0c6`, not to the repaired RTL, and are kept outside the build and CI |
 | order of the derate lines in the SDC views | the views step sorts them (commit `bde400f`), not yet shown over two full builds |
 | repair pass: the flow from synthesis on the repaired RTL (scripts of `156e05a`) | done to the views (runs/repair_pass.rst); setup +6.3 ps at SS and hold +4.1 ps at FF in `func`, `shift` timed with every register; own checks pass (clock table 53 ps of skew at SS, scan shift, cell shares, outline); its views and clock table are committed |
-| repair pass: sign-off | partial: placement, grid, macros, corners, parasitics, slack, electrical, drc and lvs pass, antenna not applicable; sdc, constrained, exceptions, clocks and routing had not finished when the session ended the run, and routing's passes on one strip had reported 15 to 25 spacing markers on M2 to M5 where the detailed router counted none (open, runs/repair_pass.rst); not run: design, bench and the function groups on this build, gatesim, equiv, rtl, structure, crossings, power, ir, rebuilt, record, goals |
+| repair pass: sign-off | partial: placement, grid, macros, corners, parasitics, slack, electrical, clocks, sdc, constrained, exceptions, drc and lvs pass, antenna not applicable; routing had not finished when the session ended the run, and its passes on one strip had reported 15 to 25 spacing markers on M2 to M5 where the detailed router counted none (open, runs/repair_pass.rst); not run: design, bench and the function groups on this build, gatesim, equiv, rtl, structure, crossings, power, ir, rebuilt, record, goals |
 | whole sign-off run with `--record`, fresh-clone `make signoff`, release run, tag `v1.1` | open |
 
 The committed views and clock table are the repair pass's; runs/signoff.csv
@@ -103,7 +103,7 @@ fake SRAMs' typical-only views and are estimates.
 | setup, extracted, `shift` (100 MHz) | no negative slack | +6.44 ns, registers behind the clock gates untimed | +4.82 ns at SS, +5.20 at TT, +5.43 at FF, every register timed | `signoff run` (slack) |
 | hold, extracted, both modes | no negative slack | +3.0 ps at FF, +11.0 at TT, +13.4 at SS (`shift` without the gated registers) | +4.1 ps at FF, +11.7 at TT, +15.1 at SS in both modes | `signoff run` (slack) |
 | slew, capacitance | 320 ps, 23.0 fF | worst 276 ps and 13.5 fF at SS | pass | `signoff run` (electrical) |
-| clock slew, port skew | 60 ps at TT, 50 ps | 37.9 ps; 21.5 ps at SS | not finished | `signoff run` (clocks) |
+| clock slew, port skew | 60 ps at TT, 50 ps | 37.9 ps; 21.5 ps at SS | pass | `signoff run` (clocks) |
 | insertion delay, skew | 350 ps, 80 ps, SS and FF, both modes | insertion up to 303.8 ps at SS, skew 75.0 ps at SS and 58.5 at FF | insertion up to 305 ps at SS (u_hyp), skew 53 ps at SS and 46 at FF, SRAMs 11 ps early, both modes | `make clock-table` |
 | hold buffers, SLVT share | under 10% of cell area, at most 32% of instances | 3.9%; SLVT 12.0% | 3.8% (7,924 cells, 808.1 um2); SLVT 11.8% | `scripts/cell_shares.tcl` |
 | scan shift through 16 chains | every chain's length and inversion | all 16 shift | all 16 shift (1,298 or 1,299 flops, chain 15 86), 226 spare flops off the chains | `scripts/scan_shift.py` |
