@@ -315,7 +315,10 @@ so in the last column.
        (+49.5 ps and +7.0 ps with ideal clocks); on the candidate's final
        wires +67.8 ps and +53.8 ps, with the worst setup (+6.3 ps at SS,
        held by the swap stage) and hold (+7.3 ps at FF) on other MAC store
-       paths. The release record is not yet made.
+       paths. runs/repair_pass.rst, Whole sign-off run: on the repaired
+       layout the worst setup is +6.3 ps at SS (``u_hyp.u_tree.twin_lane``
+       to ``twin_quad``, held by the swap stage) and the worst hold +4.1 ps
+       at FF (``u_fetch.left_addr[4]`` into the left register file).
    * - P1
      - The committed 1.0 views and runs/signoff.csv cannot match a 1.1
        build, so ``rebuilt`` and ``record`` fail in a single fresh-clone
@@ -324,8 +327,10 @@ so in the last column.
      - A 1.1 pass with ``--record`` first, whose views, clock table and
        record are committed; then a fresh-clone ``make signoff`` that must
        repeat them, then the release run on that build.
-     - runs/release_1.1.rst (the candidate pass is running; the rest is not
-       yet made).
+     - runs/repair_pass.rst, Whole sign-off run: the repair pass's
+       ``--record`` run passed and its views, clock table and record are
+       committed; the fresh-clone ``make signoff`` and the release run are
+       not yet made.
    * - P2
      - An RTL edit in the trial's checkout reruns the flow from synthesis
        and replaces the database that the ECO starts from.

@@ -6,13 +6,14 @@ The codec of the camera and video SoC carries two Majorca-SPE engines, one per
 Each is the same flat hard macro ``majorca_spe`` on ASAP7, with its own data
 ports, clocks, resets and scan ports. The two engines share only the register
 ring, which addresses a node by its hop count, so they are identical and need
-no strap. The views in views/ are those of the seventh pass (``make signoff`` at
-commit a0bd79d on the RTL of 9e8617c, run record Seventh pass), which the closing
-pass (``make signoff`` from a fresh clone of 223a706, run record Closing pass)
-rebuilt byte for byte. They are the views of release 1.0, commit 223a706 (run
-record Release 1.0): the closing pass's sign-off run and the release run
-(``signoff run --release``) on its build both printed SIGNOFF PASS, and the
-checks that were not made are listed under What was not run. Figures that change from one pass to the next are kept in
+no strap. The views in views/ are those of the repair pass (run record Repair
+pass), the layout of the RTL with the port repairs: its flow ran on the scripts
+of commit 156e05a, and its whole sign-off run (``make signoff
+SIGNOFF_ARGS=--record`` at commit a7b5528 on that build) printed SIGNOFF PASS.
+Release 1.1, which is to carry these views, is not yet released: the release
+run on a fresh clone has not been made. Release 1.0's views are those of tag
+``v1.0`` (run record Release 1.0). The checks that were not made are listed
+under What was not run. Figures that change from one pass to the next are kept in
 one table under Figures, with the run that made each, and the sections below
 refer to it.
 
@@ -100,9 +101,10 @@ writes). They carry no logic and were placed apart from their bus.
 Obstructions, halo and keep-out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The abstract obstructs M1 to M9 and the threshold-voltage layers over the whole
-outline. The parent therefore routes nothing across the block, on any layer,
-and reaches the signal pins only from outside the edge. The views ask for no
+The abstract obstructs M1 to M8 over the whole outline. M9 has no obstruction
+and holds only the supply pins, so the parent may cross the block on M9
+between the straps, and on no lower layer; it reaches the signal pins only
+from outside the edge. The views ask for no
 halo in the parent, but its wiring needs room at the pin groups, the densest
 being the 290 coefficient pins in 27.7 um of the west edge.
 
@@ -127,8 +129,8 @@ VDD    M9     15      1.6         21.6        7.48 to 309.88           1.071 to 
 VSS    M9     16      1.6         21.6        4.28 to 328.28           1.071 to 205.209
 =====  =====  ======  ==========  ==========  =======================  ===================
 
-Because M8 and M9 are obstructed over the block, the parent's own mesh cannot
-cross it on those layers and must land on the M9 strap shapes.
+Because M8 is obstructed over the block, the parent's mesh crosses it on M9
+alone, and lands on the M9 strap shapes or keeps its spacing to them.
 
 The static drop is measured on the block alone by the ``ir`` check of the
 sign-off run, at the power of the workload run, with the fake SRAMs at the
@@ -346,14 +348,14 @@ in the chains, and no chain ends on the first stage of a synchronizer.
 The scan flop has only QN, so each flop inverts what it shifts and a chain of
 odd length inverts from end to end. The chain file that the scan stitching
 wrote at global placement (``scan_chains.txt`` beside that database, not
-committed; the closing pass wrote it again from its own placement)
-gives the lengths below, 19,138 flops in all.
+committed) gives the lengths below for the repair pass, 19,570 flops in all;
+the 226 spare flops are on no chain.
 
 =================  ============  ======  ===========
 chains             clock         flops   end to end
 =================  ============  ======  ===========
-0 to 6, 8 to 13    ``clk``       1,270   straight
-7, 14              ``clk``       1,271   inverted
+0                  ``clk``       1,298   straight
+1 to 14            ``clk``       1,299   inverted
 15                 ``ring_clk``  86      straight
 =================  ============  ======  ===========
 
@@ -363,7 +365,7 @@ since ``scan_en`` is the gates' test enable. The test program must hold
 ``scan_en`` at 1 through every shift cycle, clock both ``clk`` and
 ``ring_clk`` at no more than 100 MHz, and drive ``scan_in`` and sample
 ``scan_out`` within the 30% of the period that the ``shift`` mode gives every
-port. A full load takes 1,271 shift cycles, those of the longest chain.
+port. A full load takes 1,299 shift cycles, those of the longest chain.
 Capture, with ``scan_en`` at 0, is timed by the ``func`` mode at up to 1.0 GHz
 on ``clk`` and 200 MHz on ``ring_clk``. At the scan flops the change of
 ``scan_en`` between shift and capture is timed only by the layout flow's bound
@@ -371,10 +373,11 @@ of 5,000 ps and not at sign-off, so the program should change it at least
 5 ns ahead of the next clock edge.
 
 ``scripts/scan_shift.py`` shifted a random pattern through all 16 chains of the
-final netlist of the closing pass for 1,471 cycles (200 more than the longest
+final netlist of the repair pass for 1,499 cycles (200 more than the longest
 chain), with ``scan_en`` at 1, both clocks pulsed together at 100 MHz and the
 resets and data inputs left undriven. It found every chain's length and
-inversion as the chain file gives them (run record Closing pass, Own checks).
+inversion as the chain file gives them (run record Repair pass, Whole sign-off
+run).
 
 Spare cells and metal revision
 ------------------------------
@@ -457,14 +460,15 @@ registers, not to every sink.
 What was not run
 ----------------
 
-The views are those of the seventh pass, rebuilt equal by the closing pass, whose
-sign-off run printed ``SIGNOFF PASS majorca_spe: 29 passed; not applicable: frozen,
-antenna, levels, faults, record``; the release run on the same build printed
-``SIGNOFF PASS majorca_spe: 30 passed; not applicable: frozen, antenna, levels,
-faults`` (run record Release 1.0). The following were not made or not judged.
+The views are those of the repair pass, whose whole sign-off run printed
+``SIGNOFF PASS majorca_spe: 29 passed; not applicable: frozen, antenna, levels,
+faults, record`` (run record Repair pass). The following were not made or not
+judged.
 
-* The DRC deck ran on 143 of the die's 714 windows in each of three draws
-  on the closing pass's GDS (the default, seeds 2 and 3), which may overlap. The rest are unchecked.
+* The release run (``signoff run --release``) on a fresh clone with an empty
+  build folder has not been made for these views.
+* The DRC deck ran on 143 of the die's 714 windows, one draw (the default),
+  on the repair pass's GDS. The rest are unchecked.
 * The antenna check reported not applicable, so no antenna check was made.
   ``frozen``, ``levels``, ``faults`` and ``record`` were not applicable either.
 * LVS checked that every pin and port extracted from the GDS is on its net
@@ -472,8 +476,8 @@ faults`` (run record Release 1.0). The following were not made or not judged.
   the cells.
 * Equivalence (synthesis to final netlist) and the RTL comparison hold
   ``scan_en`` at 0 and leave the 16 ``scan_out`` outputs out. In the RTL
-  comparison 247 of 59,653 compare points, in ``u_hyp.u_tree``, rest on 64
-  random runs of 20,000 cycles, not on a proof.
+  comparison 340 of 61,054 compare points, in ``u_hyp.u_tree``, rest on
+  20,000 random cycles, not on a proof.
 * Timing used one set of RC rules for the slow and the fast corner; power
   came from an activity run without cell delays, so it holds no glitch
   power; the drop is static with ideal supplies at the M9 pins.
@@ -484,12 +488,16 @@ faults`` (run record Release 1.0). The following were not made or not judged.
 * The Liberty models cover the ``func`` mode only.
 * Power is the workload's at TT, and the drop rests on the estimated macro
   power. Neither was run at another corner or on the parent's grid.
-* The closing pass's ``shift`` mode held ``scan_en`` at 1 on the port, so no
-  register behind the 62 clock gates had a setup or hold check in ``shift``,
-  and ``views/majorca_spe_shift.sdc`` holds the port in the same way. The
-  repair pass is the first with those registers timed (Figures).
+* Release 1.0's ``shift`` mode held ``scan_en`` at 1 on the port, so no
+  register behind the 62 clock gates had a setup or hold check in ``shift``.
+  The repair pass holds the scan flops' ``SE`` pins instead and times them
+  (Figures).
 * The change of ``scan_en`` was not timed at sign-off, and no test patterns
   or fault coverage exist. The scan check shifted the chains only.
+* Hold at FF is +4.1 ps on the block alone. Flat timing of a parent with
+  this netlist and SPEF was not run; its hold inside the block can read a
+  few picoseconds worse than the block alone, so a parent should time the
+  block flat at FF or allow that margin.
 * Nothing was run with two instances. There was no parent placement, timing
   or drop analysis, and the testbench's second ring node is a model, not a
   second engine.
@@ -497,48 +505,46 @@ faults`` (run record Release 1.0). The following were not made or not judged.
 Figures
 -------
 
-Unless the row says otherwise, every figure is from the closing pass,
-``make signoff SIGNOFF_ARGS=--record PASS_NAME="closing pass"`` from a fresh
-clone of commit 223a706 on the RTL of 9e8617c (run record Closing pass,
-runs/signoff.csv); they equal the seventh pass's. The clock table is
-views/clock_table.rst, written by ``make clock-table`` on that pass's final
-database with the views' SPEF. Every timing and power
-figure rests on the typical-only SRAM views and is an estimate.
+Every figure is from the repair pass: its flow on the scripts of commit
+156e05a, and its whole sign-off run, ``make signoff SIGNOFF_ARGS=--record
+PASS_NAME="repair pass"`` at commit a7b5528 on that build (run record Repair
+pass, runs/signoff.csv). The clock table is views/clock_table.rst, written by
+``make clock-table`` on that pass's final database with the views' SPEF; it
+gave the same figures in ``func`` and ``shift``. Every timing and power figure
+rests on the typical-only SRAM views and is an estimate.
 
 ==========================================  ================  ================  ================  ====================
 figure                                      SS                TT                FF                source
 ==========================================  ================  ================  ================  ====================
-``clk`` insertion, flops, min / max         229 / 304 ps      -                 148 / 207 ps      clock table
-``clk`` insertion, medians of flop groups   263 to 284 ps     -                 173 to 193 ps     clock table
-``clk`` insertion, SRAM pins, min / max     256 / 299 ps      -                 170 / 207 ps      clock table
-``clk`` skew over all sinks                 75 ps             -                 59 ps             clock table
-SRAM pins ahead of the flop mean            17 ps             -                 10 ps             clock table
-``ring_clk`` insertion, min / max           93 / 116 ps       -                 60 / 80 ps        clock table
-``ring_clk`` skew                           23 ps             -                 21 ps             clock table
-``clk`` clock-tree arcs, min / max          185.2 / 267.3 ps  147.2 / 213.5 ps  126.8 / 188.1 ps  Liberty files, rise
-``ring_clk`` clock-tree arcs, min / max     63.9 / 90.2 ps    52.5 / 75.6 ps    46.5 / 68.2 ps    Liberty files, rise
-port skew                                   22 ps             22 ps             23 ps             ``clocks``
-clock slew                                  -                 38 ps             -                 ``clocks``
-setup slack, ``func``                       +3.0 ps           +143.6 ps         +202.0 ps         ``slack``
-setup slack, ``shift`` (repair pass)        +4.82 ns          +5.20 ns          +5.43 ns          ``slack``
-hold slack, ``func``                        +13.4 ps          +11.0 ps          +3.0 ps           ``slack``
-hold slack, ``shift`` (repair pass)         +15.1 ps          +11.7 ps          +4.1 ps           ``slack``
-pins over the 320 ps slew limit             0, worst 276 ps   0, worst 252 ps   0, worst 254 ps   ``electrical``
+``clk`` insertion, flops, min / max         252 / 305 ps      -                 160 / 207 ps      clock table
+``clk`` insertion, medians of flop groups   264 to 278 ps     -                 175 to 187 ps     clock table
+``clk`` insertion, SRAM pins, min / max     263 / 296 ps      -                 174 / 205 ps      clock table
+``clk`` skew over all sinks                 53 ps             -                 46 ps             clock table
+SRAM pins ahead of the flop mean            11 ps             -                 5 ps              clock table
+``ring_clk`` insertion, min / max           114 / 130 ps      -                 77 / 87 ps        clock table
+``ring_clk`` skew                           16 ps             -                 10 ps             clock table
+``clk`` clock-tree arcs, min / max          206.1 / 267.7 ps  162.3 / 215.6 ps  137.8 / 187.8 ps  Liberty files, rise
+``ring_clk`` clock-tree arcs, min / max     80.4 / 100.5 ps   67.4 / 82.4 ps    60.9 / 73.2 ps    Liberty files, rise
+port skew                                   20 ps             21 ps             22 ps             ``clocks``
+clock slew                                  -                 36 ps             -                 ``clocks``
+setup slack, ``func``                       +6.3 ps           +141.5 ps         +199.1 ps         ``slack``
+setup slack, ``shift``                      +4.82 ns          +5.20 ns          +5.43 ns          ``slack``
+hold slack, ``func`` and ``shift``          +15.1 ps          +11.7 ps          +4.1 ps           ``slack``
+pins over the 320 ps slew limit             0, worst 318 ps   0, worst 306 ps   0, worst 300 ps   ``electrical``
 ==========================================  ================  ================  ================  ====================
 
-The ``shift`` slacks are the repair pass's (run record Repair pass), the first
-sign-off timing with the registers behind the clock gates timed in ``shift``;
-that pass's ``func`` figures are +6.3 ps of setup at SS and +4.1 ps of hold at
-FF. The clock table gave the same figures in ``func`` and ``shift``.
+The repair pass is the first whose ``shift`` timing covers the registers
+behind the clock gates. Release 1.0 (tag ``v1.0``) gave +3.0 ps of setup at SS
+and +3.0 ps of hold at FF in ``func``.
 
 =================================  ===================================================  ============================
 figure                             value                                                source
 =================================  ===================================================  ============================
 static IR drop                     2.79% on VDD, 2.86% on VSS (20.0 mV on VSS), at the  ``ir``
                                    register file ``u_fetch.u_left.u_macro``
-power                              161.3 mW on the workload at TT                       ``power``
+power                              162.0 mW on the workload at TT                       ``power``
 die and core                       68,227.6 um2, core 66,994.6 um2                      runs/signoff.csv
-cell area                          20,612.9 um2                                         runs/signoff.csv
-placed cells                       142,534, 53.8% utilization                           ``placement``, ``scripts/outline.tcl``
-synthesized cells                  129,798 (129,813 in the synthesis report)            runs/signoff.csv
+cell area                          21,226.8 um2, spare cells included                   runs/signoff.csv
+placed cells                       147,453, 54.75% utilization                          ``placement``, ``scripts/outline.tcl``
+synthesized cells                  130,831 (130,846 in the flow's netlist)              runs/signoff.csv
 =================================  ===================================================  ============================

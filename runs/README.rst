@@ -93,6 +93,7 @@ same, detailed route            detailed route   -           -             -    
 same, ECO round 1               ECO reroute      -19.8       -0.08         +4.1    -         0      -
 same, threshold swaps           swap             +6.3        0             +4.1    -         -      -
 same, sign-off groups           sign-off (part)  +6.3        0             +4.1    -         0      21,227
+same, whole sign-off run        sign-off         +6.3        0             +4.1    -         0      21,227
 ==============================  ===============  ==========  ============  ======  ========  =====  ========
 
 (1) post-synthesis, without wires.
@@ -167,6 +168,9 @@ The ``repair pass`` rows are ``make signoff SIGNOFF_ARGS=--record`` on the RTL w
 repairs, stopped after the views so that a cut sign-off run (timing, placement, grid,
 macros, electrical, drc, lvs) could finish within the session; its DRC column is the
 judged markers of one draw of 143 windows (repair_pass.rst, port_repairs.rst).
+The ``whole sign-off run`` row is ``make signoff SIGNOFF_ARGS=--record`` again on the same
+build, which rebuilt nothing and ran every group: SIGNOFF PASS, 29 passed, and the own
+checks passed (repair_pass.rst, Whole sign-off run).
 
 The three ``MAC lanes`` rows are the flow's synthesis on the RTL of 9e8617c with the top's
 lane count changed in a copy, without layout. With 24 lanes the synthesis stops in

@@ -36,15 +36,24 @@ and its hand-off views equal the committed ones. Two further DRC draws
 (seeds 2 and 3) on its GDS passed. What the release leaves open is listed
 under What is open.
 
-**Release 1.1** is in progress on main and is not signed off; release 1.0
-stays the signed-off state, and `git checkout v1.0` followed by `make
+**Release 1.1** is in progress on main and is not yet released; release 1.0
+stays the released state, and `git checkout v1.0` followed by `make
 signoff` builds it. Release 1.1 adds what a fix after tape-out in metal and
 vias alone needs: spare cells (floorplan description, Spare cells), a
 `REVISION` register whose metal revision comes from tie-high and tie-low
 pairs (interface description, Registers), and a metal-only ECO stage. It also
 carries four repairs, three at the ports and one in the shift-mode
 constraints (runs/port_repairs.rst), which change the RTL and the SDC, so the block is laid out again from
-synthesis in the repair pass (runs/repair_pass.rst).
+synthesis in the repair pass (runs/repair_pass.rst). On that layout a whole
+sign-off run, `make signoff SIGNOFF_ARGS=--record PASS_NAME="repair pass"` on
+the working checkout's build at commit `a7b5528`, printed
+
+    SIGNOFF PASS majorca_spe: 29 passed; not applicable: frozen, antenna,
+    levels, faults, record
+
+and the own checks passed; its figures are in runs/signoff.csv (commit
+`30481c2`). The release run on a fresh clone with an empty build folder is
+still to be made, and nothing is tagged `v1.1`.
 
 | item | state |
 |---|---|
@@ -61,13 +70,11 @@ synthesis in the repair pass (runs/repair_pass.rst).
 | trial ECO (revision 0x01 and a sticky drop flag, eco/trial/design.patch, eco/trial/trial.eco) | made on the candidate's final database (runs/metal_eco_trial.rst): 0 cells added, moved or resized, 16 nets rerouted; structure, bench, equiv, gatesim, slack and electrical pass; `frozen` failed on the old `except` list; routing, DRC and LVS not run. The patch and the ECO file apply to the RTL and the database of commit `723c0c6`, not to the repaired RTL, and are kept outside the build and CI |
 | order of the derate lines in the SDC views | the views step sorts them (commit `bde400f`), not yet shown over two full builds |
 | repair pass: the flow from synthesis on the repaired RTL (scripts of `156e05a`) | done to the views (runs/repair_pass.rst); setup +6.3 ps at SS and hold +4.1 ps at FF in `func`, `shift` timed with every register; own checks pass (clock table 53 ps of skew at SS, scan shift, cell shares, outline); its views and clock table are committed |
-| repair pass: sign-off | partial: placement, grid, macros, corners, parasitics, slack, electrical, clocks, sdc, constrained, exceptions, drc and lvs pass, antenna not applicable; routing had not finished when the session ended the run, and its passes on one strip had reported 15 to 25 spacing markers on M2 to M5 where the detailed router counted none (open, runs/repair_pass.rst); not run: design, bench and the function groups on this build, gatesim, equiv, rtl, structure, crossings, power, ir, rebuilt, record, goals |
-| whole sign-off run with `--record`, fresh-clone `make signoff`, release run, tag `v1.1` | open |
+| repair pass: whole sign-off run with `--record` | done: SIGNOFF PASS, 29 passed, and the own checks pass (runs/repair_pass.rst, Whole sign-off run); runs/signoff.csv holds its figures. The markers that the cut run's routing check had listed on its first tiling were false markers at the check's tile edges, which the check leaves out: 0 violations |
+| fresh-clone `make signoff`, release run, tag `v1.1` | open |
 
-The committed views and clock table are the repair pass's; runs/signoff.csv
-is still release 1.0's, so a sign-off run without `--record` on a 1.1 build
-fails `record` until a whole sign-off run of the repaired RTL records its
-figures.
+The committed views, clock table and runs/signoff.csv are the repair
+pass's.
 
 The picture shows the floorplan of the repair pass's final database
 (runs/repair_pass.rst): line buffers along the north edge, coefficient banks
@@ -79,12 +86,11 @@ at the west, the two template-store columns facing each other across the
 The release 1.0 column is the closing pass at commit `223a706`
 (runs/closing_pass.rst, runs/signoff.csv), the build of release 1.0; the
 release run on that build repeated it (runs/release_1.0.rst). The repaired
-column is the repaired RTL: its function figures are the bench and mutant
-draw at commit `67e4d4f`, and its layout figures are the repair pass
-(runs/repair_pass.rst), whose flow ran on the scripts of commit `156e05a`
-and whose sign-off run was cut to the groups named in the source column, so
-a dash marks what that pass has not yet run. Timing and power rest on the
-fake SRAMs' typical-only views and are estimates.
+column is the repair pass (runs/repair_pass.rst): the flow on the scripts
+of commit `156e05a` and the whole sign-off run at commit `a7b5528` on its
+build; the paced 8x8 latency, west lead and reset edges are the bench tests
+at commit `67e4d4f`, which that run's bench also ran. Timing and power rest
+on the fake SRAMs' typical-only views and are estimates.
 
 | target | limit | release 1.0 | repaired RTL | source |
 |---|---|---|---|---|
@@ -94,26 +100,26 @@ fake SRAMs' typical-only views and are estimates.
 | cycles per sample, worst uniform 4:2:0 partition | at most 1.25 | 1.22 | 1.22 | `signoff run` (bench, goals) |
 | west streams, one whole block of lead either way | no hang | hung (missed) | pass | bench `west_lead` |
 | no transfer while the logic behind a port is in reset | no ready or valid in reset | ready high at E3 (missed) | pass | bench `reset_edges` |
-| bench, gate-level simulation, equivalence, rtl | all pass | pass | bench pass; the rest not yet run | `signoff run` (bench, gatesim, equiv, rtl) |
+| bench, gate-level simulation, equivalence, rtl | all pass | pass | pass | `signoff run` (bench, gatesim, equiv, rtl) |
 | four-state reset check | no unknown control output after reset | pass | pass | `scripts/check_reset_x.sh` |
 | mutants caught | 85% (26 of 30), 70% of control (14 of 20) | 29 of 30, 19 of 20 control; survivors 7 and 91 | 29 of 30, 19 of 20 control; survivors 8 and 91 | `signoff run` (mutants) |
 | coverage | 90% lines and branches | pass | pass | `signoff run` (coverage) |
-| synthesized cells | at most 144,000 (estimate about 48,000) | 129,798 on the ports netlist (17,405 um2) | 130,846 in the flow's netlist (17,566 um2) | `signoff run` (size), synthesis report |
+| synthesized cells | at most 144,000 (estimate about 48,000) | 129,798 on the ports netlist (17,405 um2) | 130,831 on the ports netlist; 130,846 in the flow's netlist (17,566 um2) | `signoff run` (size), synthesis report |
 | setup, extracted, `func` | 1.0 GHz at SS, TT and FF | +3.0 ps at SS, +143.6 at TT, +202.0 at FF | +6.3 ps at SS, +141.5 at TT, +199.1 at FF | `signoff run` (slack) |
 | setup, extracted, `shift` (100 MHz) | no negative slack | +6.44 ns, registers behind the clock gates untimed | +4.82 ns at SS, +5.20 at TT, +5.43 at FF, every register timed | `signoff run` (slack) |
 | hold, extracted, both modes | no negative slack | +3.0 ps at FF, +11.0 at TT, +13.4 at SS (`shift` without the gated registers) | +4.1 ps at FF, +11.7 at TT, +15.1 at SS in both modes | `signoff run` (slack) |
-| slew, capacitance | 320 ps, 23.0 fF | worst 276 ps and 13.5 fF at SS | pass | `signoff run` (electrical) |
-| clock slew, port skew | 60 ps at TT, 50 ps | 37.9 ps; 21.5 ps at SS | pass | `signoff run` (clocks) |
+| slew, capacitance | 320 ps, 23.0 fF | worst 276 ps and 13.5 fF at SS | worst 318.2 ps at SS, 19.1 fF at FF | `signoff run` (electrical) |
+| clock slew, port skew | 60 ps at TT, 50 ps | 37.9 ps; 21.5 ps at SS | 35.7 ps; 22.3 ps at FF | `signoff run` (clocks) |
 | insertion delay, skew | 350 ps, 80 ps, SS and FF, both modes | insertion up to 303.8 ps at SS, skew 75.0 ps at SS and 58.5 at FF | insertion up to 305 ps at SS (u_hyp), skew 53 ps at SS and 46 at FF, SRAMs 11 ps early, both modes | `make clock-table` |
 | hold buffers, SLVT share | under 10% of cell area, at most 32% of instances | 3.9%; SLVT 12.0% | 3.8% (7,924 cells, 808.1 um2); SLVT 11.8% | `scripts/cell_shares.tcl` |
 | scan shift through 16 chains | every chain's length and inversion | all 16 shift | all 16 shift (1,298 or 1,299 flops, chain 15 86), 226 spare flops off the chains | `scripts/scan_shift.py` |
 | global-route overflow | none | none | none | flow log |
-| detailed routing | no violation | 0 violations | the router's count 0; the sign-off check not finished, with markers reported (open) | `signoff run` (routing) |
-| DRC, LVS | clean | pass on 143 of 714 windows in each of three draws | pass; DRC on 143 of 714 windows, one draw | `signoff run` (drc, lvs) |
-| static IR drop | 3% per rail | 2.79% VDD, 2.86% VSS | - | `signoff run` (ir) |
-| power | - | 161.3 mW on the workload at TT (estimate) | - | `signoff run` (power) |
+| detailed routing | no violation | 0 violations | 0 violations | `signoff run` (routing) |
+| DRC, LVS | clean | pass on 143 of 714 windows in each of three draws | pass; DRC on 143 of 714 windows, one draw (in each of two runs) | `signoff run` (drc, lvs) |
+| static IR drop | 3% per rail | 2.79% VDD, 2.86% VSS | 2.79% VDD, 2.86% VSS (estimate) | `signoff run` (ir) |
+| power | - | 161.3 mW on the workload at TT (estimate) | 162.0 mW on the workload at TT (estimate) | `signoff run` (power) |
 | outline | at most 68,228 um2, 1.6:1 at 54% utilization | 330.4 x 206.5 um; 53.8% | 330.4 x 206.5 um; 54.8% with spares, 54.2% without | `scripts/outline.tcl` |
-| hand-off views rebuilt equal | committed views equal a rebuild | pass | the committed views are release 1.0's | `signoff run` (rebuilt) |
+| hand-off views rebuilt equal | committed views equal a rebuild | pass | pass | `signoff run` (rebuilt) |
 
 ## What is open
 
@@ -146,11 +152,13 @@ the checks themselves state (runs/release_1.0.rst, Release run):
 
 On main, beyond release 1.0:
 
-- The repaired RTL is not yet signed off. The repair pass's sign-off run
-  was cut to the groups in its run record; a whole run with `--record`
-  (gate-level simulation, equivalence, the RTL comparison, crossings,
-  structure, power, IR drop, rebuilt and record among what it adds), a
-  fresh-clone `make signoff` and the release run are still to be made.
+- The repaired RTL's layout passed a whole sign-off run on the working
+  checkout's build; a fresh-clone `make signoff` and the release run are
+  still to be made before release 1.1 is tagged. Its thin margins: setup
+  +6.3 ps at SS, hold +4.1 ps at FF, slew 318.2 of 320 ps at SS, VSS drop
+  2.86% of 3%. DRC on that layout was judged on one draw of 143 of the 714
+  windows. 340 of 61,054 compare points of its RTL comparison rest on
+  20,000 random cycles.
 - The 8x8 latency bound of ``95 + ADMIT_LIMIT`` cycles is derived from the
   admission rule and checked by the bench and by scratch sweeps of random
   traffic (runs/port_repairs.rst), not proved. The west lead is tested at
