@@ -213,7 +213,10 @@ at `156e05a` from a fresh clone with an empty HOME (8 steps, 0 failed, 25
 minutes, lock compared and passed, self-test 42 of 42, spares within 31.9 um
 of every cell on its placement); at `066eba9` its floorplan check had failed
 on a spare 40.0 um from two cells alone in a tile, which the spares stage
-now covers.
+now covers. CI passed again at `ba110ee`, whose commits since `156e05a` change
+only documents, run records and runs/signoff.csv, from a fresh clone with
+an empty HOME (8 steps, 0 failed, 32 minutes, lock compared and passed,
+self-test 42 of 42).
 
 build/ is a work folder and is not committed; each stage reruns when the
 content of its inputs changes.
