@@ -218,6 +218,13 @@ The checks' notes, which say what each left out or estimated:
 What is open
 ------------
 
+Two further DRC draws ran on the same GDS, ``signoff run
+signoff/majorca_spe.toml --only drc --seed 2 -j 2`` and ``--seed 3``, each
+with its own ``--out``, from 11:38 and 12:17: both passed (3 of 3 items,
+2,852 s and 2,674 s), with 99,472 and 99,053 markers in the rules that the
+command does not judge. The three draws of 143 windows may overlap; the rest
+of the die is unchecked.
+
 This build is the working checkout's, not a fresh clone's; the release run
 (``--release``) on a fresh clone with an empty build folder is still to be
-made. DRC ran on one draw of 143 of the 714 windows.
+made.

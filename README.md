@@ -115,7 +115,7 @@ on the fake SRAMs' typical-only views and are estimates.
 | scan shift through 16 chains | every chain's length and inversion | all 16 shift | all 16 shift (1,298 or 1,299 flops, chain 15 86), 226 spare flops off the chains | `scripts/scan_shift.py` |
 | global-route overflow | none | none | none | flow log |
 | detailed routing | no violation | 0 violations | 0 violations | `signoff run` (routing) |
-| DRC, LVS | clean | pass on 143 of 714 windows in each of three draws | pass; DRC on 143 of 714 windows, one draw (in each of two runs) | `signoff run` (drc, lvs) |
+| DRC, LVS | clean | pass on 143 of 714 windows in each of three draws | pass; DRC on 143 of 714 windows in each of three draws (default, seeds 2 and 3) | `signoff run` (drc, lvs) |
 | static IR drop | 3% per rail | 2.79% VDD, 2.86% VSS | 2.79% VDD, 2.86% VSS (estimate) | `signoff run` (ir) |
 | power | - | 161.3 mW on the workload at TT (estimate) | 162.0 mW on the workload at TT (estimate) | `signoff run` (power) |
 | outline | at most 68,228 um2, 1.6:1 at 54% utilization | 330.4 x 206.5 um; 53.8% | 330.4 x 206.5 um; 54.8% with spares, 54.2% without | `scripts/outline.tcl` |
@@ -156,8 +156,8 @@ On main, beyond release 1.0:
   checkout's build; a fresh-clone `make signoff` and the release run are
   still to be made before release 1.1 is tagged. Its thin margins: setup
   +6.3 ps at SS, hold +4.1 ps at FF, slew 318.2 of 320 ps at SS, VSS drop
-  2.86% of 3%. DRC on that layout was judged on one draw of 143 of the 714
-  windows. 340 of 61,054 compare points of its RTL comparison rest on
+  2.86% of 3%. DRC on that layout was judged on three draws of 143 of the
+  714 windows (the default, seeds 2 and 3), which may overlap. 340 of 61,054 compare points of its RTL comparison rest on
   20,000 random cycles.
 - The 8x8 latency bound of ``95 + ADMIT_LIMIT`` cycles is derived from the
   admission rule and checked by the bench and by scratch sweeps of random
