@@ -329,8 +329,9 @@ so in the last column.
        repeat them, then the release run on that build.
      - runs/repair_pass.rst, Whole sign-off run: the repair pass's
        ``--record`` run passed and its views, clock table and record are
-       committed; the fresh-clone ``make signoff`` and the release run are
-       not yet made.
+       committed; runs/release_1.1.rst: a fresh clone repeated every
+       database and view, and its release run passed with ``rebuilt`` and
+       ``record``.
    * - P2
      - An RTL edit in the trial's checkout reruns the flow from synthesis
        and replaces the database that the ECO starts from.

@@ -10,8 +10,9 @@ no strap. The views in views/ are those of the repair pass (run record Repair
 pass), the layout of the RTL with the port repairs: its flow ran on the scripts
 of commit 156e05a, and its whole sign-off run (``make signoff
 SIGNOFF_ARGS=--record`` at commit a7b5528 on that build) printed SIGNOFF PASS.
-Release 1.1, which is to carry these views, is not yet released: the release
-run on a fresh clone has not been made. Release 1.0's views are those of tag
+They are the views of release 1.1, commit b300eb2 (run record Release 1.1): a
+fresh clone rebuilt them byte for byte, and its release run (``signoff run
+--release``) printed SIGNOFF PASS. Release 1.0's views are those of tag
 ``v1.0`` (run record Release 1.0). The checks that were not made are listed
 under What was not run. Figures that change from one pass to the next are kept in
 one table under Figures, with the run that made each, and the sections below
@@ -465,8 +466,6 @@ The views are those of the repair pass, whose whole sign-off run printed
 faults, record`` (run record Repair pass). The following were not made or not
 judged.
 
-* The release run (``signoff run --release``) on a fresh clone with an empty
-  build folder has not been made for these views.
 * The DRC deck ran on 143 of the die's 714 windows in each of three draws
   on the repair pass's GDS (the default, seeds 2 and 3), which may overlap.
   The rest are unchecked.

@@ -94,6 +94,7 @@ same, ECO round 1               ECO reroute      -19.8       -0.08         +4.1 
 same, threshold swaps           swap             +6.3        0             +4.1    -         -      -
 same, sign-off groups           sign-off (part)  +6.3        0             +4.1    -         0      21,227
 same, whole sign-off run        sign-off         +6.3        0             +4.1    -         0      21,227
+release pass (fresh clone)      release run      +6.3        0             +4.1    -         0      21,227
 ==============================  ===============  ==========  ============  ======  ========  =====  ========
 
 (1) post-synthesis, without wires.
@@ -131,7 +132,7 @@ on the third pass's routed database, routing the whole design again and routing 
 changed nets (eco_trial.rst). The rows from ``fourth pass, placement`` to ``same, sign-off
 run`` are the fourth pass, ``make signoff`` at commit 12ab625 on the RTL of 596d42b from an
 empty build folder, whose slack after the detailed route and the ECO is the stages' own
-extraction (fourth_pass.rst). Records: repair_pass.rst, port_repairs.rst, candidate_pass.rst, metal_eco_trial.rst, release_1.0.rst, closing_pass.rst, seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, cell_count.rst, cts_trial.rst, third_pass.rst,
+extraction (fourth_pass.rst). Records: release_1.1.rst, repair_pass.rst, port_repairs.rst, candidate_pass.rst, metal_eco_trial.rst, release_1.0.rst, closing_pass.rst, seventh_pass.rst, sixth_pass.rst, fifth_pass.rst, fourth_pass.rst, cell_count.rst, cts_trial.rst, third_pass.rst,
 setup_trial.rst, eco_trial.rst, clock_leaves.rst, rtl_names.rst, signoff_pass.rst, routed_pass.rst, synthesis_options.rst, route_trial.rst,
 full_pass.rst, function.rst (admission rule and the mutant answers),
 first_synthesis.rst (cell counts and the cut), placement.rst
@@ -170,7 +171,9 @@ macros, electrical, drc, lvs) could finish within the session; its DRC column is
 judged markers of one draw of 143 windows (repair_pass.rst, port_repairs.rst).
 The ``whole sign-off run`` row is ``make signoff SIGNOFF_ARGS=--record`` again on the same
 build, which rebuilt nothing and ran every group: SIGNOFF PASS, 29 passed, and the own
-checks passed (repair_pass.rst, Whole sign-off run).
+checks passed (repair_pass.rst, Whole sign-off run). The ``release pass`` row is a fresh clone
+of b300eb2 with an empty build folder: ``make views``, then ``make signoff SIGNOFF_ARGS=--release``;
+every database equals the repair pass's, and the release run passed (release_1.1.rst).
 
 The three ``MAC lanes`` rows are the flow's synthesis on the RTL of 9e8617c with the top's
 lane count changed in a copy, without layout. With 24 lanes the synthesis stops in

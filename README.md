@@ -36,9 +36,19 @@ and its hand-off views equal the committed ones. Two further DRC draws
 (seeds 2 and 3) on its GDS passed. What the release leaves open is listed
 under What is open.
 
-**Release 1.1** is in progress on main and is not yet released; release 1.0
-stays the released state, and `git checkout v1.0` followed by `make
-signoff` builds it. Release 1.1 adds what a fix after tape-out in metal and
+**Release 1.1** is commit `b300eb2` (tag `v1.1`), and it is **signed off**
+(runs/release_1.1.rst). From a fresh clone with an empty build folder, `make
+views` built the flow and the hand-off views, and `make signoff
+SIGNOFF_ARGS=--release PASS_NAME="release pass"` then ran the release run
+and the own checks, exit status 0. The release run printed
+
+    SIGNOFF PASS majorca_spe: 30 passed; not applicable: frozen, antenna,
+    levels, faults
+
+Nothing is on the pending list. Every stage's database and every hand-off
+view of that build equals the repair pass's byte for byte. Release 1.0 stays
+at tag `v1.0`, and `git checkout v1.0` followed by `make signoff` builds it.
+Release 1.1 adds what a fix after tape-out in metal and
 vias alone needs: spare cells (floorplan description, Spare cells), a
 `REVISION` register whose metal revision comes from tie-high and tie-low
 pairs (interface description, Registers), and a metal-only ECO stage. It also
@@ -52,8 +62,7 @@ the working checkout's build at commit `a7b5528`, printed
     levels, faults, record
 
 and the own checks passed; its figures are in runs/signoff.csv (commit
-`30481c2`). The release run on a fresh clone with an empty build folder is
-still to be made, and nothing is tagged `v1.1`.
+`30481c2`).
 
 | item | state |
 |---|---|
@@ -71,7 +80,7 @@ still to be made, and nothing is tagged `v1.1`.
 | order of the derate lines in the SDC views | the views step sorts them (commit `bde400f`), not yet shown over two full builds |
 | repair pass: the flow from synthesis on the repaired RTL (scripts of `156e05a`) | done to the views (runs/repair_pass.rst); setup +6.3 ps at SS and hold +4.1 ps at FF in `func`, `shift` timed with every register; own checks pass (clock table 53 ps of skew at SS, scan shift, cell shares, outline); its views and clock table are committed |
 | repair pass: whole sign-off run with `--record` | done: SIGNOFF PASS, 29 passed, and the own checks pass (runs/repair_pass.rst, Whole sign-off run); runs/signoff.csv holds its figures. The markers that the cut run's routing check had listed on its first tiling were false markers at the check's tile edges, which the check leaves out: 0 violations |
-| fresh-clone `make signoff`, release run, tag `v1.1` | open |
+| fresh-clone build, release run, tag `v1.1` | done: SIGNOFF PASS, 30 passed, at `b300eb2` (runs/release_1.1.rst) |
 
 The committed views, clock table and runs/signoff.csv are the repair
 pass's.
@@ -150,11 +159,11 @@ the checks themselves state (runs/release_1.0.rst, Release run):
 - Nothing was run with two instances in a parent (doc/integration.rst, What
   was not run).
 
-On main, beyond release 1.0:
+Release 1.1 is signed off with nothing pending. Beyond release 1.0's
+limits above (but for its margins, mutant 7 and its compare points, which
+release 1.1's replace):
 
-- The repaired RTL's layout passed a whole sign-off run on the working
-  checkout's build; a fresh-clone `make signoff` and the release run are
-  still to be made before release 1.1 is tagged. Its thin margins: setup
+- Release 1.1's thin margins: setup
   +6.3 ps at SS, hold +4.1 ps at FF, slew 318.2 of 320 ps at SS, VSS drop
   2.86% of 3%. DRC on that layout was judged on three draws of 143 of the
   714 windows (the default, seeds 2 and 3), which may overlap. 340 of 61,054 compare points of its RTL comparison rest on
@@ -169,6 +178,9 @@ On main, beyond release 1.0:
 - The bench takes at most twelve runs, so `west_lead`, `latency_paced` and
   `reset_edges` share one run and `admission` runs after `latency`; the
   first failure in a run hides the tests after it.
+- Hold at FF is +4.1 ps on the block alone; no flat timing of a parent was
+  run, and a block's internal hold can read a few picoseconds worse there
+  (doc/integration.rst, What was not run).
 
 ## Building and testing
 
