@@ -77,13 +77,13 @@ and the own checks passed; its figures are in runs/signoff.csv (commit
 | threshold swaps after the ECO stage (`make swap`) | done; setup swaps took the candidate pass from -1.8 to +6.3 ps at SS without rerouting; since `f9b26fa` the stage also swaps clock drivers' flavors while a clock's spread is over 78 ps (the candidate's clock table had 80.2 ps at SS against 80) |
 | metal-only ECO stage (`make metal-eco`) and its sign-off configuration | run once on this block (the trial below); its configuration names used spares under `except` only for kept kinds that compare connections (`723c0c6`); it removes the whole wire of each changed net, so M1 to M7 change |
 | trial ECO (revision 0x01 and a sticky drop flag, eco/trial/design.patch, eco/trial/trial.eco) | made on the candidate's final database (runs/metal_eco_trial.rst): 0 cells added, moved or resized, 16 nets rerouted; structure, bench, equiv, gatesim, slack and electrical pass; `frozen` failed on the old `except` list; routing, DRC and LVS not run. The patch and the ECO file apply to the RTL and the database of commit `723c0c6`, not to the repaired RTL, and are kept outside the build and CI |
-| order of the derate lines in the SDC views | the views step sorts them (commit `bde400f`), not yet shown over two full builds |
+| order of the derate lines in the SDC views | the views step sorts them (commit `bde400f`); the release pass's SDC views equal the repair pass's byte for byte, over two full builds |
 | repair pass: the flow from synthesis on the repaired RTL (scripts of `156e05a`) | done to the views (runs/repair_pass.rst); setup +6.3 ps at SS and hold +4.1 ps at FF in `func`, `shift` timed with every register; own checks pass (clock table 53 ps of skew at SS, scan shift, cell shares, outline); its views and clock table are committed |
 | repair pass: whole sign-off run with `--record` | done: SIGNOFF PASS, 29 passed, and the own checks pass (runs/repair_pass.rst, Whole sign-off run); runs/signoff.csv holds its figures. The markers that the cut run's routing check had listed on its first tiling were false markers at the check's tile edges, which the check leaves out: 0 violations |
 | fresh-clone build, release run, tag `v1.1` | done: SIGNOFF PASS, 30 passed, at `b300eb2` (runs/release_1.1.rst) |
 
-The committed views, clock table and runs/signoff.csv are the repair
-pass's.
+The committed views and runs/signoff.csv are the repair pass's, which the
+release pass repeated; the clock table's header names the release pass.
 
 The picture shows the floorplan of the repair pass's final database
 (runs/repair_pass.rst): line buffers along the north edge, coefficient banks
@@ -93,9 +93,10 @@ at the west, the two template-store columns facing each other across the
 ## Targets and results
 
 The release 1.0 column is the closing pass at commit `223a706`
-(runs/closing_pass.rst, runs/signoff.csv), the build of release 1.0; the
+(runs/closing_pass.rst, and runs/signoff.csv at that commit), the build of release 1.0; the
 release run on that build repeated it (runs/release_1.0.rst). The repaired
-column is the repair pass (runs/repair_pass.rst): the flow on the scripts
+column is release 1.1, the repair pass (runs/repair_pass.rst), which the
+release pass repeated byte for byte (runs/release_1.1.rst): the flow on the scripts
 of commit `156e05a` and the whole sign-off run at commit `a7b5528` on its
 build; the paced 8x8 latency, west lead and reset edges are the bench tests
 at commit `67e4d4f`, which that run's bench also ran. Timing and power rest
