@@ -73,7 +73,7 @@
       "+test=shapes +seed=3",
       "+test=review",
       "+test=margins",
-      "+test=counters +seed=7",
+      "+test=counters,error_order +seed=7",
       "+test=latency,admission",
       "+test=reset_core +seed=4",
       "+test=reset_ring +seed=5",

@@ -832,6 +832,29 @@ def mixed():
     return case
 
 
+# ERROR_COUNT over the orders of pairing, drop and early end: 16x16 blocks whose coefficients
+# lie in their first 2 to 6 rows, so that a block cut after those rows gives its own word, each
+# followed by an 8x8 block whose tag is one later. No block has an available neighbor, so an
+# illegal component leaves its word as it is.
+def error_order():
+    case = CaseFile("error_order", 1919)
+    rng = case.rng
+    for rows in range(2, 7):
+        coefs = [0] * 256
+        region = 4 * min(rows, 4)
+        for j in rng.sample(range(region), min(region, 6)):
+            coefs[(j // 4) * 16 + j % 4] = coefficient(rng, "mid")
+        for index in range(16 * rows):
+            if index % 16 >= 4 and rng.random() < 0.2:
+                coefs[index] = coefficient(rng, "mid")
+        case.block(model.Block(16, 16, coefs, samples(rng, 32), comp=rng.choice((0, 1, 2)),
+                               trh=rng.randint(0, 2), trv=rng.randint(0, 2), col=rng.randint(0, 40),
+                               row=rng.randint(0, 15), above=False, left=False))
+        case.block(block(rng, 8, 8, rng.randint(1, 16), comp=rng.choice((0, 1, 2)),
+                         col=rng.randint(0, 40), row=rng.randint(0, 15), above=False, left=False))
+    return case
+
+
 def reset_traffic(name, seed, kind):
     case = CaseFile(name, seed)
     rng = case.rng
@@ -860,6 +883,7 @@ CASES = {
     "paced": paced,
     "mixed": mixed,
     "admission": admission,
+    "error_order": error_order,
     "reset_core": lambda: reset_traffic("reset_core", 1111, MAY_BE_MISSING),
     "reset_ring": lambda: reset_traffic("reset_ring", 1212, 0),
 }

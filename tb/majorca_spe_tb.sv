@@ -1744,6 +1744,109 @@ module majorca_spe_tb;
     expect_read(dut_hop, REG_ERRORS, 32'd0);
   endtask
 
+  // ERROR_COUNT and DROP_COUNT for each order of pairing, drop and early end (interface
+  // description, Coefficient beats and Matching the two streams). error_order holds five 16x16
+  // blocks whose coefficients lie in their first 2 to 6 rows, each followed by an 8x8 block
+  // whose tag is one later. The 8x8 block's first beat cuts the 16x16 block after those rows.
+  // The 16x16 block carries a legal or an illegal component and is paired, or dropped when
+  // only the 8x8 block's prediction beat is offered. The prediction beats come d cycles after
+  // the 16x16 block's first coefficient beat is taken, or, for d = -1, once the 8x8 block's
+  // first coefficient beat is taken. A paired block adds one for its early end and one more
+  // for an illegal header; a dropped one adds one to DROP_COUNT and nothing to ERROR_COUNT.
+  task automatic error_order_test();
+    int          last_delay;
+    int          cut_blk;
+    int          next_blk;
+    int          rows;
+    int          first;
+    int          misses;
+    int          orders;
+    int          waited;
+    int          response;
+    int          want_drops;
+    logic        illegal;
+    logic        dropped;
+    logic [31:0] errors;
+    logic [31:0] drops;
+    logic [31:0] value;
+    string       label;
+
+    ring_order     = 1'b0;
+    dut_hop        = 0;
+    node_hop       = 1;
+    stall_pct      = 0;
+    sign_stall_pct = 0;
+    table_case("error_order");
+    if (tab_count != 10)
+      fail("error_order: the case needs five pairs of blocks");
+    last_delay = 16;
+    misses = 0;
+    orders = 0;
+    ring_access(dut_hop, REG_ERRORS, 1'b0, 32'd0, response, errors);
+    ring_access(dut_hop, REG_DROPS, 1'b0, 32'd0, response, drops);
+    for (int kind = 0; kind < 4; kind++) begin
+      illegal = kind[0];
+      dropped = kind[1];
+      label   = {illegal ? "illegal" : "legal", dropped ? " dropped" : " paired"};
+      for (int p = 0; p < 5; p++) begin
+        cut_blk   = 2 * p;
+        next_blk = cut_blk + 1;
+        rows  = p + 2;
+        if (tab_hdr[next_blk][3:0] != 4'(tab_hdr[cut_blk][3:0] + 4'd1) || tab_hdr[cut_blk][8:7] != 2'd2 || tab_hdr[cut_blk][10:9] != 2'd2)
+          fail($sformatf("error_order: blocks %0d and %0d are not a 16x16 block and the next tag", cut_blk, next_blk));
+        for (int delay = -1; delay <= last_delay; delay++) begin
+          first = coef_tail;
+          push_coef(cut_blk, 0, rows, illegal ? 32'h0000_0060 & ~tab_hdr[cut_blk] : 32'd0);
+          push_coef(next_blk, 0, tab_beats[next_blk], '0);
+          if (!dropped)
+            push_word(tab_word[cut_blk], 1'b1);
+          push_word(tab_word[next_blk], 1'b1);
+          if (delay < 0) begin
+            wait_coef_taken(first + rows);
+          end else begin
+            wait_coef_taken(first);
+            ticks(delay);
+          end
+          if (!dropped)
+            push_pred(cut_blk, 0, tab_pbeats[cut_blk]);
+          push_pred(next_blk, 0, tab_pbeats[next_blk]);
+          // core_drain would judge the first word by the last one, long before
+          waited = 0;
+          while (!(core_idle() && exp_head == exp_tail)) begin
+            tick();
+            waited++;
+            if (waited > 5000)
+              fail($sformatf("error_order: sign word %0d of %0d (%08h) never came", exp_head, exp_tail, exp_word[exp_head]));
+          end
+          ticks(20);
+          ring_access(dut_hop, REG_ERRORS, 1'b0, 32'd0, response, value);
+          if (response != 1)
+            fail($sformatf("error_order: ERROR_COUNT read gave response %0d", response));
+          if (value - errors != (dropped ? 32'd0 : 32'd1 + 32'(illegal))) begin
+            $display("error_order: %s 16x16 block cut after %0d rows, prediction at d = %0d: ERROR_COUNT +%0d, expected +%0d",
+                     label, rows, delay, value - errors,
+                     dropped ? 0 : 1 + illegal);
+            misses++;
+          end
+          errors = value;
+          orders++;
+        end
+        want_drops = dropped ? last_delay + 2 : 0;
+        ring_access(dut_hop, REG_DROPS, 1'b0, 32'd0, response, value);
+        if (response != 1 || value - drops != 32'(want_drops)) begin
+          $display("error_order: %s 16x16 block cut after %0d rows: DROP_COUNT +%0d over %0d orders, expected +%0d",
+                   label, rows, value - drops, last_delay + 2,
+                   want_drops);
+          misses++;
+        end
+        drops = value;
+      end
+    end
+    $display("error_order: %0d orders, %0d counts off", orders, misses);
+    if (misses != 0)
+      fail($sformatf("error_order: %0d counts differ from the interface description", misses));
+  endtask
+
   // parts of a test, chosen by +part
   string part;
 
@@ -2335,6 +2438,10 @@ module majorca_spe_tb;
         "counters": begin
           watchdog = 200000;
           counter_test();
+        end
+        "error_order": begin
+          watchdog = cycle + 400000;
+          error_order_test();
         end
         "latency": begin
           watchdog = 60000;
