@@ -260,12 +260,12 @@ address  name              access  reset         meaning
 3        ``DROP_COUNT``    RO      0             blocks dropped on the west ports, wraps at 2^32
 4        ``ERROR_COUNT``   RO      0             illegal headers on the west and north ports, wraps at 2^32
 5        ``SCRATCH``       RW      0             free for software
-6        ``REVISION``      RO      0x0000_1100   layout release, bits 15:8, and metal revision, bits 7:0
+6        ``REVISION``      RO      0x0000_1200   layout release, bits 15:8, and metal revision, bits 7:0
 7 .. 15  -                 -       -             bad address
 =======  ================  ======  ============  ==================================================
 
-``REVISION`` reads 0x11 in bits 15:8 for release 1.1 and 0 in bits 31:16. Its
-metal revision in bits 7:0 is 0 as the layout of release 1.1 is drawn, and
+``REVISION`` reads 0x12 in bits 15:8 for release 1.2 and 0 in bits 31:16. Its
+metal revision in bits 7:0 is 0 as the layout of release 1.2 is drawn, and
 each metal-only change of that layout steps it. A write to ``REVISION`` ends
 with response 3, as for the other read-only registers.
 

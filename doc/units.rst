@@ -109,7 +109,9 @@ signal                      from        to          meaning
 ``res`` channel             walk        signout     ``word[31:0]``, the sign word
 ``evt_block``               signout     registers   pulse: a sign word left the engine
 ``evt_drop``                intake      registers   pulse: a block dropped by tag
-``evt_error[2:0]``          several     registers   pulses: intake header or early end (0),
-                                                    fetch early end (1), north illegal component (2)
+``evt_error[3:0]``          several     registers   events: illegal header and early end of a
+                                                    paired block, 0 to 2, at its pairing or later
+                                                    (1:0), fetch early end (2), north illegal
+                                                    component (3)
 ``admit_limit[9:0]``        registers   intake      ``ADMIT_LIMIT``
 ==========================  ==========  ==========  ================================================

@@ -692,7 +692,7 @@ def admit(walk_left, front, admit_limit, w, h, mac_lanes=16):
 
 
 # registers: address, name, writable, reset value
-RELEASE = 0x11
+RELEASE = 0x12
 METAL_REVISION = 0x00
 REGISTERS = (
     (0, "ID", False, 0x5350_4531),

@@ -149,7 +149,7 @@ module majorca_spe (
   logic [31:0] res_word;
   logic        evt_block;
   logic        evt_drop;
-  logic [2:0]  evt_error;
+  logic [3:0]  evt_error;
   logic [9:0]  admit_limit;
 
   spe_coef_intake #(
@@ -188,7 +188,7 @@ module majorca_spe (
     .tmpl_begin       (tmpl_begin),
     .admit_limit      (admit_limit),
     .evt_drop         (evt_drop),
-    .evt_error        (evt_error[0])
+    .evt_error        (evt_error[1:0])
   );
 
   spe_coef_bank u_coef_bank (
@@ -281,8 +281,8 @@ module majorca_spe (
     .bnd_tag         (bnd_tag),
     .bnd_d           (bnd_d),
     .bnd_avail       (bnd_avail),
-    .evt_error_pred  (evt_error[1]),
-    .evt_error_nbr   (evt_error[2])
+    .evt_error_pred  (evt_error[2]),
+    .evt_error_nbr   (evt_error[3])
   );
 
   spe_hyp_engine u_hyp (

@@ -40,7 +40,7 @@ module spe_coef_intake #(
 
   input  logic [9:0]     admit_limit,
   output logic           evt_drop,
-  output logic           evt_error
+  output logic [1:0]     evt_error
 );
 
   import spe_pkg::*;
@@ -273,6 +273,9 @@ module spe_coef_intake #(
   logic       pair;
   logic       coef_drop;
   logic       pair_guard;
+  logic       early_end;
+  logic       early_kept;
+  logic       early_count;
 
   assign open_blk = open_slot ? g_slot[1].stored_blk : g_slot[0].stored_blk;
   assign tag_gap = pred_head_tag - open_blk.tag;
@@ -292,6 +295,14 @@ module spe_coef_intake #(
   end
 
   assign evt_drop = coef_drop || pred_drop;
+
+  // an early end counts once for a block that is paired and never for one
+  // that is dropped: it counts at once when the block is paired already, in
+  // the cycle of its pairing when it came before, and not at all when the
+  // block is dropped before its pairing. An illegal header counts at the
+  // pairing, beside it.
+  assign early_end = state == OPEN && head_valid && head_first;
+  assign early_count = pair ? early_end || early_kept : early_end && !open_valid && !open_discard;
   assign fetch_push = pair;
   assign fetch_blk = open_blk;
 
@@ -518,12 +529,18 @@ module spe_coef_intake #(
       open_valid <= 1'b0;
       open_discard <= 1'b0;
       pair_guard <= 1'b0;
-      evt_error <= 1'b0;
+      evt_error <= 2'd0;
+      early_kept <= 1'b0;
       addr <= '0;
       cur_slot <= 1'b0;
     end else begin
       pair_guard <= pair || coef_drop || pred_drop;
-      evt_error <= (pair && open_illegal) || (state == OPEN && head_valid && head_first);
+      evt_error <= 2'(pair && open_illegal) + 2'(early_count);
+
+      if (pair || coef_drop)
+        early_kept <= 1'b0;
+      else if (early_end && open_valid)
+        early_kept <= 1'b1;
 
       if (start)
         open_valid <= 1'b1;
@@ -560,7 +577,7 @@ module spe_coef_intake #(
         OPEN: begin
           if (finish)
             state <= IDLE;
-          else if (head_valid && head_first)
+          else if (early_end)
             state <= FILL;
         end
         default: begin

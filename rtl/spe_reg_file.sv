@@ -15,7 +15,7 @@ module spe_reg_file (
   output logic [9:0]  admit_limit,
   input  logic        evt_block,
   input  logic        evt_drop,
-  input  logic [2:0]  evt_error
+  input  logic [3:0]  evt_error
 );
 
   typedef enum logic [1:0] {
@@ -26,7 +26,7 @@ module spe_reg_file (
   } state_t;
 
   localparam logic [31:0] ENGINE_ID         = 32'h5350_4531;
-  localparam logic [7:0]  RELEASE           = 8'h11;
+  localparam logic [7:0]  RELEASE           = 8'h12;
   localparam logic [9:0]  ADMIT_LIMIT_RESET = 10'd40;
   localparam logic [1:0]  RESP_DONE         = 2'd1;
   localparam logic [1:0]  RESP_BAD          = 2'd3;
@@ -104,23 +104,23 @@ module spe_reg_file (
   logic [31:0] drop_count;
   logic [31:0] error_count;
   logic [31:0] scratch;
-  logic [1:0]  error_add;
+  logic [2:0]  error_add;
   logic        block_step;
   logic        drop_step;
-  logic [1:0]  error_step;
+  logic [2:0]  error_step;
   logic        write_limit;
   logic        write_scratch;
 
   // the events are counted a cycle late, and the carry out of the low bits
   // selects a precomputed upper half, to keep the event sources off the
   // 32-bit carry chains
-  function automatic logic [31:0] count_up(input logic [31:0] count, input logic [1:0] step);
+  function automatic logic [31:0] count_up(input logic [31:0] count, input logic [2:0] step);
     logic [2:0] low;
-    low = {1'b0, count[1:0]} + {1'b0, step};
+    low = {1'b0, count[1:0]} + step;
     return {low[2] ? count[31:2] + 30'd1 : count[31:2], low[1:0]};
   endfunction
 
-  assign error_add     = 2'(evt_error[0]) + 2'(evt_error[1]) + 2'(evt_error[2]);
+  assign error_add     = 3'(evt_error[1:0]) + 3'(evt_error[2]) + 3'(evt_error[3]);
   assign write_limit   = access_go && access_write && (access_addr == 4'd1);
   assign write_scratch = access_go && access_write && (access_addr == 4'd5);
 
@@ -133,7 +133,7 @@ module spe_reg_file (
       error_count <= 32'd0;
       block_step  <= 1'b0;
       drop_step   <= 1'b0;
-      error_step  <= 2'd0;
+      error_step  <= 3'd0;
     end else begin
       if (write_limit) begin
         admit_limit <= access_wdata[9:0];
@@ -144,8 +144,8 @@ module spe_reg_file (
       block_step  <= evt_block;
       drop_step   <= evt_drop;
       error_step  <= error_add;
-      block_count <= count_up(block_count, {1'b0, block_step});
-      drop_count  <= count_up(drop_count, {1'b0, drop_step});
+      block_count <= count_up(block_count, {2'b0, block_step});
+      drop_count  <= count_up(drop_count, {2'b0, drop_step});
       error_count <= count_up(error_count, error_step);
     end
   end

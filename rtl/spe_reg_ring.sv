@@ -17,7 +17,7 @@ module spe_reg_ring (
   output logic [9:0] admit_limit,
   input  logic       evt_block,
   input  logic       evt_drop,
-  input  logic [2:0] evt_error
+  input  logic [3:0] evt_error
 );
 
   logic        access_req;

@@ -18,7 +18,7 @@ module majorca_spe_tb;
   localparam int REG_ERRORS  = 4;
   localparam int REG_SCRATCH = 5;
   localparam int REG_REVISION = 6;
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_1100;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_1200;
 
   // clocks and resets
   real  period_ns;

@@ -13,7 +13,7 @@ module ring_node_model (
 );
 
   localparam logic [31:0] ID_VALUE       = 32'h5350_4531;
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_1100;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_1200;
 
   logic [47:0] frame;
   logic [2:0]  count;
