@@ -1,0 +1,112 @@
+Error count repair
+==================
+
+Release 1.1's intake counted the early end of a coefficient block into
+``ERROR_COUNT`` in the cycle in which the next first beat reached the head of
+its skid, whatever became of the block, and ORed that event with the illegal
+header of a block at its pairing into one registered bit. The interface
+description (Coefficient beats; Matching the two streams) counts an early end
+once for a block that is paired and never for a dropped one, and an illegal
+header once at the pairing. So a block cut short and then dropped, or dropped
+while its beats were still written, added one, and a block with an illegal
+header whose pairing fell in the cycle of its early end added one where two
+are due. Release 1.0's intake started a block only together with its first
+prediction beat, counted the illegal header then and so counted both cases
+as documented; the repair of release 1.1 that lets either west stream lead
+by a whole block (run record Port repairs) brought the defect in.
+
+The repair (commit ``3343946``) keeps the early end of a block that is not
+yet paired in a flag until the pairing, where it counts beside the illegal
+header, forgets it when the block is dropped, and counts an early end of a
+block that is already paired at once; the intake's event is a count of 0 to
+2, and the register file adds the four event bits with a three-bit step. The
+layout is new, so the release byte of ``REVISION`` steps to 0x12 (interface
+description, Registers).
+
+Test
+----
+
+The bench test ``error_order`` (commit ``807e956``) runs after ``counters``
+in the seventh bench run. Its case, ``error_order`` (model/gen_cases.py),
+holds five 16x16 blocks whose coefficients lie in their first 2 to 6 rows,
+each followed by an 8x8 block whose tag is one later, so that a 16x16 block
+cut after those rows by the 8x8 block's first beat gives its own word. For
+each block it sends the rows, then the 8x8 block back to back; the 16x16
+block has a legal or an illegal component and is paired, or dropped when
+only the 8x8 block's prediction beat is offered. The prediction beats come
+0 to 16 cycles after the 16x16 block's first coefficient beat is taken, or
+once the 8x8 block's first coefficient beat is taken: 360 orders, with
+``ERROR_COUNT`` read after each and ``DROP_COUNT`` after each sweep of 18.
+Every block has its neighbors unavailable, so an illegal component leaves its
+word unchanged and every sign word is checked.
+
+==========================================  =====================================================
+run                                         result
+==========================================  =====================================================
+``signoff run --only design,bench`` in a    bench FAIL, 15 of 16: ``error_order: 360 orders, 185
+worktree of ``807e956`` (release 1.1's      counts off``. 180 dropped blocks (every sweep with
+RTL with the test)                          the 16x16 block dropped, legal or illegal) add one;
+                                            5 paired blocks with an illegal component add one
+                                            where two are due, one in each sweep, at
+                                            d = rows - 2, where the pairing falls in the cycle
+                                            of the early end
+``gatesim`` of ``signoff run --only         the three runs on the flow's final netlist, still
+size,gatesim`` while the new layout ran     release 1.1's, fail: ``error_order`` with the same
+                                            185 counts off, and ``ring`` and ``reset_ring`` on
+                                            ``REVISION`` reading 0x0000_1100; the 21 items on
+                                            the new ports netlist pass
+``signoff run --only design,bench`` at      PASS, 16 of 16; ``error_order: 360 orders, 0 counts
+``3343946``                                 off``
+CI (``bash .ci/run``) at ``3343946`` from   8 steps, 0 failed, 29 minutes (1,747 s), lock
+a fresh clone with an empty HOME            compared and passed, self-test 42 of 42
+==========================================  =====================================================
+
+The first scratch run of the test, with ``counters`` before it, failed on its
+first block: ``core_drain`` judges a missing word by the time since the last
+word, and the counters test sends none for 134,000 cycles. The test waits
+for its words itself.
+
+The case cuts blocks only after their last non-zero row, so that the model
+gives each cut block's word; it does not cut a 16x16 block with non-zero
+coefficients still to come. The sweep of 18 prediction times covers the
+pairing before, in and after the cycle of the early end for every cut from 2
+to 6 rows; the coincidence fell at d = rows - 2 on this bench. The
+prediction side was not changed: its early end is counted when a paired
+block is issued to the fetch, so a dropped prediction block adds nothing, and
+its event has a bit of its own.
+
+On the same RTL, ``signoff run --only coverage,mutants,rtl,structure,crossings
+-j 3`` passed coverage, mutants (survivors 8 and 91, as before), structure and
+crossings; its ``rtl`` group compared against release 1.1's final netlist,
+which the flow had not yet replaced, and is not a result.
+
+Count repair pass
+-----------------
+
+The count repair pass lays the block out again from synthesis on the mended
+RTL: ``make views`` in the working checkout, started at 16:26 on the RTL of
+``3343946`` (the flow's scripts and settings are release 1.1's, unchanged),
+at six threads, with the router's twelve. The sign-off run of the bench and
+the CI run shared the machine with it until 17:15.
+
+==============  =========================================================================
+stage           result
+==============  =========================================================================
+synthesis       132,920 cells, 17,800 um2 (flow netlist); release 1.1 had 130,846 and
+                17,566 um2 from the same scripts
+global place    51.8% utilization
+spares          234 groups of 13 cells, 351.4 um2
+placement       52.9% utilization, setup -7.6 ps at SS (placement estimates)
+clock tree      setup +2.9 ps at SS, hold +13.8 ps at SS and +8.3 ps at FF
+global route    no overflow; setup -33.3 ps (TNS -2.5 ns) at SS, hold +5.0 ps at FF
+detailed route  0 violations after 17 iterations, 1 h 46 min. Iterations 0 to 4 took
+                the violations from 41,598 to 62 in 40 minutes at twelve threads; from
+                there 38 to 39 violations, on M6 (shorts, spacing, end-of-line) and V5
+                with two shorts on M4, stayed through iterations 5 to 7, each of which
+                ran 10 to 19 minutes on one thread, until the stubborn-tile iterations
+                cleared them (19 after iteration 8, 0 after iteration 16). Release 1.1's
+                route ended in 54 minutes with 0 after its ninth iteration.
+ECO             extracted before it: setup -26.5 ps (TNS -0.17 ns) at SS, hold +3.2 ps at
+                FF; round 1 added, resized or moved 340 cells and changed the pins of
+                805 nets, then routed all 146,230 signal wires again along the guides
+==============  =========================================================================

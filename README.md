@@ -11,6 +11,22 @@ Liberty, SDC, netlist and pin order.
 
 ![floorplan of the final database: macros by role, standard-cell density, the M8/M9 supply straps and the spare cells](runs/floorplan.png)
 
+**Release 1.2** is the error count repair (runs/count_repair.rst), and it is
+**not signed off yet**. Release 1.1's intake counted the early end of a
+coefficient block into `ERROR_COUNT` even when the block was later dropped,
+and lost one count when a block with an illegal header was paired in the
+cycle of its early end. The mend is in the RTL at commit `3343946`: an early
+end counts once for a paired block and never for a dropped one, and two
+events in one cycle count two (interface description, Coefficient beats and
+Matching the two streams). The bench test `error_order` (commit `807e956`)
+failed on release 1.1's RTL with 185 of 360 orders miscounted and passes on
+the mended RTL, and CI passed at `3343946`. `REVISION` reads `0x0000_1200`
+on the mended RTL. The block is laid out again from synthesis on that RTL
+(the count repair pass, `make views` in the working checkout); the layout,
+its hand-off views and the whole sign-off run are not finished, so views/
+and runs/signoff.csv still hold release 1.1's, which do not match the RTL
+at the head of main. Release 1.1 stays at tag `v1.1`.
+
 **Release 1.0** is commit `223a706`, on the RTL frozen at commit `9e8617c`,
 and it is **signed off** (runs/release_1.0.rst). From a fresh clone of
 `223a706` with an empty build folder, `make signoff SIGNOFF_ARGS=--record
@@ -81,6 +97,8 @@ and the own checks passed; its figures are in runs/signoff.csv (commit
 | repair pass: the flow from synthesis on the repaired RTL (scripts of `156e05a`) | done to the views (runs/repair_pass.rst); setup +6.3 ps at SS and hold +4.1 ps at FF in `func`, `shift` timed with every register; own checks pass (clock table 53 ps of skew at SS, scan shift, cell shares, outline); its views and clock table are committed |
 | repair pass: whole sign-off run with `--record` | done: SIGNOFF PASS, 29 passed, and the own checks pass (runs/repair_pass.rst, Whole sign-off run); runs/signoff.csv holds its figures. The markers that the cut run's routing check had listed on its first tiling were false markers at the check's tile edges, which the check leaves out: 0 violations |
 | fresh-clone build, release run, tag `v1.1` | done: SIGNOFF PASS, 30 passed, at `b300eb2` (runs/release_1.1.rst) |
+| `ERROR_COUNT`: an early end once for a paired block, never for a dropped one; two events in one cycle count two | done in the RTL at `3343946`; bench test `error_order` (360 orders of pairing, drop and early end) failed before the mend with 185 counts off and passes (runs/count_repair.rst) |
+| release 1.2: the count repair laid out, signed off and its views committed | in progress: the count repair pass runs `make views` on the mended RTL |
 
 The committed views and runs/signoff.csv are the repair pass's, which the
 release pass repeated; the clock table's header names the release pass.
@@ -132,6 +150,11 @@ on the fake SRAMs' typical-only views and are estimates.
 | hand-off views rebuilt equal | committed views equal a rebuild | pass | pass | `signoff run` (rebuilt) |
 
 ## What is open
+
+- Release 1.2 is not signed off: the count repair pass's layout, views and
+  whole sign-off run are not finished (runs/count_repair.rst), so the
+  committed views and runs/signoff.csv are release 1.1's and the figures
+  below are release 1.1's and earlier.
 
 Release 1.0 is signed off with nothing pending. These are its limits, which
 the checks themselves state (runs/release_1.0.rst, Release run):
@@ -229,7 +252,9 @@ on a spare 40.0 um from two cells alone in a tile, which the spares stage
 now covers. CI passed again at `ba110ee`, whose commits since `156e05a` change
 only documents, run records and runs/signoff.csv, from a fresh clone with
 an empty HOME (8 steps, 0 failed, 32 minutes, lock compared and passed,
-self-test 42 of 42).
+self-test 42 of 42). On the mended `ERROR_COUNT` RTL, CI passed at
+`3343946` from a fresh clone with an empty HOME (8 steps, 0 failed, 29
+minutes, lock compared and passed, self-test 42 of 42).
 
 build/ is a work folder and is not committed; each stage reruns when the
 content of its inputs changes.
