@@ -108,5 +108,34 @@ detailed route  0 violations after 17 iterations, 1 h 46 min. Iterations 0 to 4 
                 route ended in 54 minutes with 0 after its ninth iteration.
 ECO             extracted before it: setup -26.5 ps (TNS -0.17 ns) at SS, hold +3.2 ps at
                 FF; round 1 added, resized or moved 340 cells and changed the pins of
-                805 nets, then routed all 146,230 signal wires again along the guides
+                805 nets, then routed all 146,230 signal wires again along the guides:
+                0 violations after 14 iterations, 1 h 15 min, with the same slow
+                single-thread iterations (36 violations after iteration 5, 13 minutes);
+                then setup -2.8 ps (TNS -2.8 ps) at SS, hold +5.1 ps at FF, no slew or
+                capacitance miss, so no second round
+swap            4 threshold swaps took setup at SS from -2.8 to +6.1 ps; the clock spread
+                was 68.9 ps at SS and 57.2 ps at FF, under the 78 ps target, so no clock
+                driver was swapped
+final, views    written by 21:33, one corner a session
 ==============  =========================================================================
+
+``make views`` ran from 16:26 to 21:33 (5 h 7 min); release 1.1's release pass
+took 3 h 31 min for the same stages, and the difference is the two detailed
+routes (1 h 46 min and 1 h 15 min here, 54 and 53 minutes there). The slow
+iterations were not looked into: the router's report is written only at
+its end, when nothing was left to show where the last violations had been.
+
+The abstract and the pin order that the views stage wrote equal release
+1.1's byte for byte: the outline, the pins and the obstructions did not
+change. The Liberty files, both SDC files and the netlist are new and are
+committed (commit ``d33c0ba``). The floorplan picture (runs/floorplan.png)
+is this pass's: 3,042 spare cells in 234 groups.
+
+Whole sign-off run
+------------------
+
+``make signoff SIGNOFF_ARGS="--release --record"`` was refused at once
+(``SIGNOFF ERROR: CI and releases compare figures with the record; write it
+in a run of your own``) and stopped before the own checks had run; ``make
+signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=13 PASS_NAME="count repair pass"``
+then started at 21:34 on this build at commit ``d33c0ba``.

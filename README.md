@@ -21,11 +21,15 @@ events in one cycle count two (interface description, Coefficient beats and
 Matching the two streams). The bench test `error_order` (commit `807e956`)
 failed on release 1.1's RTL with 185 of 360 orders miscounted and passes on
 the mended RTL, and CI passed at `3343946`. `REVISION` reads `0x0000_1200`
-on the mended RTL. The block is laid out again from synthesis on that RTL
-(the count repair pass, `make views` in the working checkout); the layout,
-its hand-off views and the whole sign-off run are not finished, so views/
-and runs/signoff.csv still hold release 1.1's, which do not match the RTL
-at the head of main. Release 1.1 stays at tag `v1.1`.
+on the mended RTL. The block was laid out again from synthesis on that RTL
+(the count repair pass, `make views` in the working checkout, 16:26 to
+21:33): 0 routing violations, setup +6.1 ps at SS and hold +5.1 ps at FF
+in the flow's own timing after the swap stage (estimates). Its hand-off
+views are committed (`d33c0ba`); the abstract and the pin order equal
+release 1.1's byte for byte. Its whole sign-off run (`make signoff
+SIGNOFF_ARGS=--record`) is not finished, so runs/signoff.csv and the
+figures below are still release 1.1's, and the release run is not made.
+Release 1.1 stays at tag `v1.1`.
 
 **Release 1.0** is commit `223a706`, on the RTL frozen at commit `9e8617c`,
 and it is **signed off** (runs/release_1.0.rst). From a fresh clone of
@@ -98,15 +102,16 @@ and the own checks passed; its figures are in runs/signoff.csv (commit
 | repair pass: whole sign-off run with `--record` | done: SIGNOFF PASS, 29 passed, and the own checks pass (runs/repair_pass.rst, Whole sign-off run); runs/signoff.csv holds its figures. The markers that the cut run's routing check had listed on its first tiling were false markers at the check's tile edges, which the check leaves out: 0 violations |
 | fresh-clone build, release run, tag `v1.1` | done: SIGNOFF PASS, 30 passed, at `b300eb2` (runs/release_1.1.rst) |
 | `ERROR_COUNT`: an early end once for a paired block, never for a dropped one; two events in one cycle count two | done in the RTL at `3343946`; bench test `error_order` (360 orders of pairing, drop and early end) failed before the mend with 185 counts off and passes (runs/count_repair.rst) |
-| release 1.2: the count repair laid out, signed off and its views committed | in progress: the count repair pass runs `make views` on the mended RTL |
+| release 1.2: the count repair laid out, signed off and its views committed | laid out (0 routing violations) and views committed at `d33c0ba`; the whole sign-off run with `--record` and the release run are not finished (runs/count_repair.rst) |
 
-The committed views and runs/signoff.csv are the repair pass's, which the
-release pass repeated; the clock table's header names the release pass.
+The committed views are the count repair pass's (`d33c0ba`); runs/signoff.csv
+and views/clock_table.rst are still the repair pass's, which the release pass
+repeated, until the count repair pass's whole sign-off run writes them.
 
-The picture shows the floorplan of the repair pass's final database
-(runs/repair_pass.rst): line buffers along the north edge, coefficient banks
+The picture shows the floorplan of the count repair pass's final database
+(runs/count_repair.rst): line buffers along the north edge, coefficient banks
 at the west, the two template-store columns facing each other across the
-45 um channel, and the 2,938 spare cells in green.
+45 um channel, and the 3,042 spare cells in green.
 
 ## Targets and results
 
@@ -151,10 +156,10 @@ on the fake SRAMs' typical-only views and are estimates.
 
 ## What is open
 
-- Release 1.2 is not signed off: the count repair pass's layout, views and
-  whole sign-off run are not finished (runs/count_repair.rst), so the
-  committed views and runs/signoff.csv are release 1.1's and the figures
-  below are release 1.1's and earlier.
+- Release 1.2 is not signed off: the count repair pass's whole sign-off
+  run and release run are not finished (runs/count_repair.rst), so
+  runs/signoff.csv and the figures below are release 1.1's and earlier;
+  the committed views are the count repair pass's.
 
 Release 1.0 is signed off with nothing pending. These are its limits, which
 the checks themselves state (runs/release_1.0.rst, Release run):
