@@ -6,14 +6,15 @@ The codec of the camera and video SoC carries two Majorca-SPE engines, one per
 Each is the same flat hard macro ``majorca_spe`` on ASAP7, with its own data
 ports, clocks, resets and scan ports. The two engines share only the register
 ring, which addresses a node by its hop count, so they are identical and need
-no strap. The views in views/ are those of the repair pass (run record Repair
-pass), the layout of the RTL with the port repairs: its flow ran on the scripts
-of commit 156e05a, and its whole sign-off run (``make signoff
-SIGNOFF_ARGS=--record`` at commit a7b5528 on that build) printed SIGNOFF PASS.
-They are the views of release 1.1, commit b300eb2 (run record Release 1.1): a
-fresh clone rebuilt them byte for byte, and its release run (``signoff run
---release``) printed SIGNOFF PASS. Release 1.0's views are those of tag
-``v1.0`` (run record Release 1.0). The checks that were not made are listed
+no strap. The views in views/ are those of the count repair pass (run record
+Error count repair), the layout of the RTL with the mended ``ERROR_COUNT``
+(commit 3343946), which is release 1.2 once signed off; its abstract and pin
+order equal release 1.1's byte for byte, and its Liberty files, constraints
+and netlist are new. Its whole sign-off run has not finished, so the figures
+under Figures are still those of the repair pass, the layout of release 1.1
+(commit b300eb2, tag ``v1.1``, run record Release 1.1), whose views are those
+of that tag. Release 1.0's views are those of tag ``v1.0`` (run record
+Release 1.0). The checks that were not made are listed
 under What was not run. Figures that change from one pass to the next are kept in
 one table under Figures, with the run that made each, and the sections below
 refer to it.
@@ -349,14 +350,14 @@ in the chains, and no chain ends on the first stage of a synchronizer.
 The scan flop has only QN, so each flop inverts what it shifts and a chain of
 odd length inverts from end to end. The chain file that the scan stitching
 wrote at global placement (``scan_chains.txt`` beside that database, not
-committed) gives the lengths below for the repair pass, 19,570 flops in all;
-the 226 spare flops are on no chain.
+committed) gives the lengths below for the count repair pass, 19,573 flops in
+all; the 234 spare flops are on no chain.
 
 =================  ============  ======  ===========
 chains             clock         flops   end to end
 =================  ============  ======  ===========
-0                  ``clk``       1,298   straight
-1 to 14            ``clk``       1,299   inverted
+0 to 6, 8 to 13    ``clk``       1,299   inverted
+7 and 14           ``clk``       1,300   straight
 15                 ``ring_clk``  86      straight
 =================  ============  ======  ===========
 
@@ -366,7 +367,7 @@ since ``scan_en`` is the gates' test enable. The test program must hold
 ``scan_en`` at 1 through every shift cycle, clock both ``clk`` and
 ``ring_clk`` at no more than 100 MHz, and drive ``scan_in`` and sample
 ``scan_out`` within the 30% of the period that the ``shift`` mode gives every
-port. A full load takes 1,299 shift cycles, those of the longest chain.
+port. A full load takes 1,300 shift cycles, those of the longest chains.
 Capture, with ``scan_en`` at 0, is timed by the ``func`` mode at up to 1.0 GHz
 on ``clk`` and 200 MHz on ``ring_clk``. At the scan flops the change of
 ``scan_en`` between shift and capture is timed only by the layout flow's bound
@@ -384,7 +385,7 @@ Spare cells and metal revision
 ------------------------------
 
 From release 1.1 the block carries spare cells for a change in metal and
-vias alone: 228 groups of 13 cells on a 20 um tile grid, denser where the
+vias alone: 234 groups of 13 cells on a 20 um tile grid, denser where the
 logic is denser, each with two inverters, a buffer, two NAND2, two NOR2, an
 AOI21, an OAI21, an XOR2, an XNOR2, one SDFHx1 and a tie-low on every input
 (floorplan description, Spare cells). Every kind lies within 40 um of any
@@ -399,7 +400,7 @@ and a test program must treat its state as unknown after a shift. The scan
 check counts and names such flops.
 
 ``REVISION`` (address 6) reads the release in bits 15:8 and the metal
-revision in bits 7:0, 0 as release 1.1 is drawn. Each bit is driven by one
+revision in bits 7:0, 0 as release 1.2 is drawn. Each bit is driven by one
 of two abutting tie cells, ``u_ring.u_regs.u_revision.g_bit[N].u_high`` and
 ``.u_low``. To step the revision, each bit that changes has its load moved
 from the one cell's output to the other's, in metal and vias. A part can
@@ -433,7 +434,7 @@ resets                              ``setup_rising`` only, on ``rst_n`` and ``ri
 scan ports                          ``scan_in`` and ``scan_out`` arcs of the ``func`` mode,
                                     ``scan_en`` at 0
 pin capacitance                     on every pin
-area                                35,525.4, which is not the die area
+area                                36,181.9, which is not the die area
 corners                             SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
 ==================================  ===========================================================
 

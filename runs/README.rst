@@ -95,6 +95,12 @@ same, threshold swaps           swap             +6.3        0             +4.1 
 same, sign-off groups           sign-off (part)  +6.3        0             +4.1    -         0      21,227
 same, whole sign-off run        sign-off         +6.3        0             +4.1    -         0      21,227
 release pass (fresh clone)      release run      +6.3        0             +4.1    -         0      21,227
+count repair pass, placement    placement        -7.6        -0.009        -       -         -      20,269
+same, clock tree                clock tree       +2.9        0             +8.3    -         -      -
+same, global route              global route     -33.3       -2.51         +5.0    0         -      -
+same, detailed route            detailed route   -26.5       -0.17         +3.2    -         0      -
+same, ECO round 1               ECO reroute      -2.8        -0.003        +5.1    -         0      -
+same, threshold swaps           swap             +6.1        0             +5.1    -         -      -
 ==============================  ===============  ==========  ============  ======  ========  =====  ========
 
 (1) post-synthesis, without wires.
@@ -174,6 +180,11 @@ build, which rebuilt nothing and ran every group: SIGNOFF PASS, 29 passed, and t
 checks passed (repair_pass.rst, Whole sign-off run). The ``release pass`` row is a fresh clone
 of b300eb2 with an empty build folder: ``make views``, then ``make signoff SIGNOFF_ARGS=--release``;
 every database equals the repair pass's, and the release run passed (release_1.1.rst).
+
+The ``count repair pass`` rows are ``make views`` on the RTL with the mended ``ERROR_COUNT``
+(3343946), in the working checkout, and the flow's own timing of each stage
+(count_repair.rst); the detailed route row is the ECO stage's extraction of the routed wires
+before its repairs. Its area is the placed standard cells and taps.
 
 The three ``MAC lanes`` rows are the flow's synthesis on the RTL of 9e8617c with the top's
 lane count changed in a copy, without layout. With 24 lanes the synthesis stops in
