@@ -10,11 +10,11 @@ no strap. The views in views/ are those of the count repair pass (run record
 Error count repair), the layout of the RTL with the mended ``ERROR_COUNT``
 (commit 3343946), which is release 1.2 once signed off; its abstract and pin
 order equal release 1.1's byte for byte, and its Liberty files, constraints
-and netlist are new. Its whole sign-off run has not finished, so the figures
-under Figures are still those of the repair pass, the layout of release 1.1
-(commit b300eb2, tag ``v1.1``, run record Release 1.1), whose views are those
-of that tag. Release 1.0's views are those of tag ``v1.0`` (run record
-Release 1.0). The checks that were not made are listed
+and netlist are new. Its whole sign-off run (``make signoff
+SIGNOFF_ARGS=--record`` at commit d33c0ba on that build) printed SIGNOFF PASS;
+its release run is not made. Release 1.1's views, the repair pass's, are those
+of tag ``v1.1`` (commit b300eb2, run record Release 1.1), and release 1.0's
+those of tag ``v1.0`` (run record Release 1.0). The checks that were not made are listed
 under What was not run. Figures that change from one pass to the next are kept in
 one table under Figures, with the run that made each, and the sections below
 refer to it.
@@ -375,11 +375,10 @@ of 5,000 ps and not at sign-off, so the program should change it at least
 5 ns ahead of the next clock edge.
 
 ``scripts/scan_shift.py`` shifted a random pattern through all 16 chains of the
-final netlist of the repair pass for 1,499 cycles (200 more than the longest
-chain), with ``scan_en`` at 1, both clocks pulsed together at 100 MHz and the
-resets and data inputs left undriven. It found every chain's length and
-inversion as the chain file gives them (run record Repair pass, Whole sign-off
-run).
+final netlist of the count repair pass for 1,500 cycles (200 more than the
+longest chain), with ``scan_en`` at 1, both clocks pulsed together at 100 MHz
+and the resets and data inputs left undriven. It found every chain's length
+and inversion as the chain file gives them (run record Error count repair).
 
 Spare cells and metal revision
 ------------------------------
@@ -462,14 +461,14 @@ registers, not to every sink.
 What was not run
 ----------------
 
-The views are those of the repair pass, whose whole sign-off run printed
-``SIGNOFF PASS majorca_spe: 29 passed; not applicable: frozen, antenna, levels,
-faults, record`` (run record Repair pass). The following were not made or not
-judged.
+The views are those of the count repair pass, whose whole sign-off run
+printed ``SIGNOFF PASS majorca_spe: 29 passed; not applicable: frozen, antenna,
+levels, faults, record`` (run record Error count repair). The following were
+not made or not judged.
 
-* The DRC deck ran on 143 of the die's 714 windows in each of three draws
-  on the repair pass's GDS (the default, seeds 2 and 3), which may overlap.
-  The rest are unchecked.
+* The release run (``signoff run --release``) was not made on this build.
+* The DRC deck ran on 143 of the die's 714 windows, in the default draw
+  alone, on the count repair pass's GDS. The rest are unchecked.
 * The antenna check reported not applicable, so no antenna check was made.
   ``frozen``, ``levels``, ``faults`` and ``record`` were not applicable either.
 * LVS checked that every pin and port extracted from the GDS is on its net
@@ -477,7 +476,7 @@ judged.
   the cells.
 * Equivalence (synthesis to final netlist) and the RTL comparison hold
   ``scan_en`` at 0 and leave the 16 ``scan_out`` outputs out. In the RTL
-  comparison 340 of 61,054 compare points, in ``u_hyp.u_tree``, rest on
+  comparison 298 of 61,063 compare points, in ``u_hyp.u_tree``, rest on
   20,000 random cycles, not on a proof.
 * Timing used one set of RC rules for the slow and the fast corner; power
   came from an activity run without cell delays, so it holds no glitch
@@ -495,7 +494,7 @@ judged.
   (Figures).
 * The change of ``scan_en`` was not timed at sign-off, and no test patterns
   or fault coverage exist. The scan check shifted the chains only.
-* Hold at FF is +4.1 ps on the block alone. Flat timing of a parent with
+* Hold at FF is +5.1 ps on the block alone. Flat timing of a parent with
   this netlist and SPEF was not run; its hold inside the block can read a
   few picoseconds worse than the block alone, so a parent should time the
   block flat at FF or allow that margin.
@@ -506,10 +505,10 @@ judged.
 Figures
 -------
 
-Every figure is from the repair pass: its flow on the scripts of commit
-156e05a, and its whole sign-off run, ``make signoff SIGNOFF_ARGS=--record
-PASS_NAME="repair pass"`` at commit a7b5528 on that build (run record Repair
-pass, runs/signoff.csv). The clock table is views/clock_table.rst, written by
+Every figure is from the count repair pass: its flow on the RTL of commit
+3343946 with release 1.1's scripts, and its whole sign-off run, ``make signoff
+SIGNOFF_ARGS=--record PASS_NAME="count repair pass"`` at commit d33c0ba on
+that build (run record Error count repair, runs/signoff.csv). The clock table is views/clock_table.rst, written by
 ``make clock-table`` on that pass's final database with the views' SPEF; it
 gave the same figures in ``func`` and ``shift``. Every timing and power figure
 rests on the typical-only SRAM views and is an estimate.
@@ -517,35 +516,36 @@ rests on the typical-only SRAM views and is an estimate.
 ==========================================  ================  ================  ================  ====================
 figure                                      SS                TT                FF                source
 ==========================================  ================  ================  ================  ====================
-``clk`` insertion, flops, min / max         252 / 305 ps      -                 160 / 207 ps      clock table
-``clk`` insertion, medians of flop groups   264 to 278 ps     -                 175 to 187 ps     clock table
-``clk`` insertion, SRAM pins, min / max     263 / 296 ps      -                 174 / 205 ps      clock table
-``clk`` skew over all sinks                 53 ps             -                 46 ps             clock table
-SRAM pins ahead of the flop mean            11 ps             -                 5 ps              clock table
-``ring_clk`` insertion, min / max           114 / 130 ps      -                 77 / 87 ps        clock table
-``ring_clk`` skew                           16 ps             -                 10 ps             clock table
-``clk`` clock-tree arcs, min / max          206.1 / 267.7 ps  162.3 / 215.6 ps  137.8 / 187.8 ps  Liberty files, rise
-``ring_clk`` clock-tree arcs, min / max     80.4 / 100.5 ps   67.4 / 82.4 ps    60.9 / 73.2 ps    Liberty files, rise
-port skew                                   20 ps             21 ps             22 ps             ``clocks``
-clock slew                                  -                 36 ps             -                 ``clocks``
-setup slack, ``func``                       +6.3 ps           +141.5 ps         +199.1 ps         ``slack``
-setup slack, ``shift``                      +4.82 ns          +5.20 ns          +5.43 ns          ``slack``
-hold slack, ``func`` and ``shift``          +15.1 ps          +11.7 ps          +4.1 ps           ``slack``
-pins over the 320 ps slew limit             0, worst 318 ps   0, worst 306 ps   0, worst 300 ps   ``electrical``
+``clk`` insertion, flops, min / max         233 / 302 ps      -                 153 / 209 ps      clock table
+``clk`` insertion, medians of flop groups   265 to 289 ps     -                 175 to 199 ps     clock table
+``clk`` insertion, SRAM pins, min / max     260 / 302 ps      -                 173 / 210 ps      clock table
+``clk`` skew over all sinks                 69 ps             -                 57 ps             clock table
+SRAM pins ahead of the flop mean            14 ps             -                 8 ps              clock table
+``ring_clk`` insertion, min / max           92 / 106 ps       -                 59 / 71 ps        clock table
+``ring_clk`` skew                           14 ps             -                 12 ps             clock table
+``clk`` clock-tree arcs, min / max          188.9 / 265.9 ps  150.9 / 216.0 ps  130.6 / 191.0 ps  Liberty files, rise
+``ring_clk`` clock-tree arcs, min / max     62.7 / 79.5 ps    51.6 / 65.8 ps    45.7 / 58.7 ps    Liberty files, rise
+port skew                                   24 ps             23 ps             24 ps             ``clocks``
+clock slew                                  -                 41 ps             -                 ``clocks``
+setup slack, ``func``                       +9.2 ps           +126.2 ps         +177.2 ps         ``slack``
+setup slack, ``shift``                      +5.03 ns          +5.41 ns          +5.61 ns          ``slack``
+hold slack, ``func`` and ``shift``          +17.4 ps          +12.5 ps          +5.1 ps           ``slack``
+pins over the 320 ps slew limit             0, worst 278 ps   0, worst 267 ps   0, worst 262 ps   ``electrical``
 ==========================================  ================  ================  ================  ====================
 
-The repair pass is the first whose ``shift`` timing covers the registers
-behind the clock gates. Release 1.0 (tag ``v1.0``) gave +3.0 ps of setup at SS
-and +3.0 ps of hold at FF in ``func``.
+From the repair pass on, ``shift`` timing covers the registers behind the
+clock gates. Release 1.1 (tag ``v1.1``) gave +6.3 ps of setup at SS and
++4.1 ps of hold at FF in ``func``, and release 1.0 (tag ``v1.0``) +3.0 ps and
++3.0 ps.
 
 =================================  ===================================================  ============================
 figure                             value                                                source
 =================================  ===================================================  ============================
-static IR drop                     2.79% on VDD, 2.86% on VSS (20.0 mV on VSS), at the  ``ir``
+static IR drop                     2.80% on VDD, 2.86% on VSS (20.0 mV on VSS), at the  ``ir``
                                    register file ``u_fetch.u_left.u_macro``
-power                              162.0 mW on the workload at TT                       ``power``
+power                              162.1 mW on the workload at TT                       ``power``
 die and core                       68,227.6 um2, core 66,994.6 um2                      runs/signoff.csv
-cell area                          21,226.8 um2, spare cells included                   runs/signoff.csv
-placed cells                       147,453, 54.75% utilization                          ``placement``, ``scripts/outline.tcl``
-synthesized cells                  130,831 (130,846 in the flow's netlist)              runs/signoff.csv
+cell area                          21,330.6 um2, spare cells included                   runs/signoff.csv
+placed cells                       148,017, 54.90% utilization                          ``placement``, ``scripts/outline.tcl``
+synthesized cells                  132,905 (132,920 in the flow's netlist)              runs/signoff.csv
 =================================  ===================================================  ============================

@@ -101,6 +101,7 @@ same, global route              global route     -33.3       -2.51         +5.0 
 same, detailed route            detailed route   -26.5       -0.17         +3.2    -         0      -
 same, ECO round 1               ECO reroute      -2.8        -0.003        +5.1    -         0      -
 same, threshold swaps           swap             +6.1        0             +5.1    -         -      -
+same, whole sign-off run        sign-off         +9.2        0             +5.1    -         0      21,331
 ==============================  ===============  ==========  ============  ======  ========  =====  ========
 
 (1) post-synthesis, without wires.
@@ -184,7 +185,10 @@ every database equals the repair pass's, and the release run passed (release_1.1
 The ``count repair pass`` rows are ``make views`` on the RTL with the mended ``ERROR_COUNT``
 (3343946), in the working checkout, and the flow's own timing of each stage
 (count_repair.rst); the detailed route row is the ECO stage's extraction of the routed wires
-before its repairs. Its area is the placed standard cells and taps.
+before its repairs. Its area is the placed standard cells and taps, and in the ``whole
+sign-off run`` row the cell area that the command reads. That row is ``make signoff
+SIGNOFF_ARGS=--record`` on the pass's build at d33c0ba: SIGNOFF PASS, 29 passed, and the own
+checks passed; its DRC column is the judged markers of the default draw.
 
 The three ``MAC lanes`` rows are the flow's synthesis on the RTL of 9e8617c with the top's
 lane count changed in a copy, without layout. With 24 lanes the synthesis stops in

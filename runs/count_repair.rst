@@ -43,20 +43,20 @@ word unchanged and every sign word is checked.
 ==========================================  =====================================================
 run                                         result
 ==========================================  =====================================================
-``signoff run --only design,bench`` in a    bench FAIL, 15 of 16: ``error_order: 360 orders, 185
-worktree of ``807e956`` (release 1.1's      counts off``. 180 dropped blocks (every sweep with
+``signoff run --only design,bench`` in a    bench FAIL, 15 of 16, printing 360 orders and 185
+worktree of ``807e956`` (release 1.1's      counts off. 180 dropped blocks (every sweep with
 RTL with the test)                          the 16x16 block dropped, legal or illegal) add one;
                                             5 paired blocks with an illegal component add one
                                             where two are due, one in each sweep, at
                                             d = rows - 2, where the pairing falls in the cycle
                                             of the early end
-``gatesim`` of ``signoff run --only         the three runs on the flow's final netlist, still
-size,gatesim`` while the new layout ran     release 1.1's, fail: ``error_order`` with the same
+``gatesim`` of ``signoff run --only``       the three runs on the flow's final netlist, still
+``size,gatesim`` while the new layout ran   release 1.1's, fail: ``error_order`` with the same
                                             185 counts off, and ``ring`` and ``reset_ring`` on
                                             ``REVISION`` reading 0x0000_1100; the 21 items on
                                             the new ports netlist pass
-``signoff run --only design,bench`` at      PASS, 16 of 16; ``error_order: 360 orders, 0 counts
-``3343946``                                 off``
+``signoff run --only design,bench`` at      PASS, 16 of 16; ``error_order`` prints 360 orders,
+``3343946``                                 0 counts off
 CI (``bash .ci/run``) at ``3343946`` from   8 steps, 0 failed, 29 minutes (1,747 s), lock
 a fresh clone with an empty HOME            compared and passed, self-test 42 of 42
 ==========================================  =====================================================
@@ -138,4 +138,50 @@ Whole sign-off run
 (``SIGNOFF ERROR: CI and releases compare figures with the record; write it
 in a run of your own``) and stopped before the own checks had run; ``make
 signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=13 PASS_NAME="count repair pass"``
-then started at 21:34 on this build at commit ``d33c0ba``.
+then started at 21:34 on this build at commit ``d33c0ba``; only the
+floorplan picture's step (one minute) shared the machine with it. The sign-off command ended at 22:55 (4,791 s) and printed::
+
+    SIGNOFF PASS majorca_spe: 29 passed; not applicable: frozen, antenna,
+    levels, faults, record
+
+and wrote runs/signoff.csv (commit ``9908c97``). The own checks in the same
+make then passed, exit status 0 at 23:07: scan shift (all 16 chains shift in
+1,500 cycles, 234 spare flops off the chains), clock table (all 64 limit
+checks met, views/clock_table.rst written), cell shares (SLVT 13.9% of
+instances, hold buffers 3.9% of cell area), outline (54.9% utilization with
+spares, 54.4% without, 1.600:1) and the four-state reset check.
+
+=================================  ============================================================
+figure                             count repair pass (release 1.1's repair pass in brackets)
+=================================  ============================================================
+setup, ``func``                    +9.2 ps at SS, +126.2 at TT, +177.2 at FF (+6.3, +141.5,
+                                   +199.1); worst at SS u_hyp.u_tree.twin_lane[146] to
+                                   twin_quad[56]
+setup, ``shift``                   +5.03 ns at SS, +5.41 at TT, +5.61 at FF (+4.82, +5.20,
+                                   +5.43)
+hold, both modes                   +17.4 ps at SS, +12.5 at TT, +5.1 at FF (+15.1, +11.7,
+                                   +4.1); worst at FF nbr_ready_q to
+                                   u_fetch.g_line[0].u_line.addr[0] (SI)
+slew, capacitance                  worst 278.2 ps at SS, 16.4 fF at FF (318.2 ps, 19.1 fF)
+clock slew, port skew              40.7 ps at TT, 24.3 ps at FF (35.7, 22.3)
+skew, clock table                  68.9 ps at SS, 57.2 at FF (53, 46); SRAM pins 14.4 ps ahead
+                                   of the flops' mean at SS
+static IR drop                     2.80% VDD, 2.86% VSS (20.0 mV) at u_fetch.u_left.u_macro
+                                   (2.79%, 2.86%)
+power                              162.1 mW on the workload at TT (162.0)
+cells                              132,905 synthesized (130,831); 148,017 placed, 21,330.6 um2,
+                                   54.90% (147,453, 21,226.8 um2, 54.75%)
+wire                               1.140 m, 1,575,574 vias (1.128 m)
+timed endpoints                    82,976 (82,964); 19,573 registers (19,570)
+mutants                            29 of 30, 19 of 20 control; survivors 8 and 91, as before;
+                                   14 and 32 set aside by the command's rule
+RTL comparison                     298 of 61,063 compare points on 20,000 random cycles (340 of
+                                   61,054)
+DRC                                the default draw of 143 of 714 windows passed
+=================================  ============================================================
+
+Timing and power rest on the SRAMs' typical-only views and are estimates.
+The release run (``signoff run --release``, which compares these figures
+with the record) was not made in this session: the whole sign-off run ended
+at 23:07, and a release run takes about 80 minutes. Nor were further DRC
+draws made on this GDS.

@@ -11,8 +11,9 @@ Liberty, SDC, netlist and pin order.
 
 ![floorplan of the final database: macros by role, standard-cell density, the M8/M9 supply straps and the spare cells](runs/floorplan.png)
 
-**Release 1.2** is the error count repair (runs/count_repair.rst), and it is
-**not signed off yet**. Release 1.1's intake counted the early end of a
+**Release 1.2** is the error count repair (runs/count_repair.rst), and its
+layout is **signed off** by a whole sign-off run; the release run and the
+tag are not made yet. Release 1.1's intake counted the early end of a
 coefficient block into `ERROR_COUNT` even when the block was later dropped,
 and lost one count when a block with an illegal header was paired in the
 cycle of its early end. The mend is in the RTL at commit `3343946`: an early
@@ -20,16 +21,18 @@ end counts once for a paired block and never for a dropped one, and two
 events in one cycle count two (interface description, Coefficient beats and
 Matching the two streams). The bench test `error_order` (commit `807e956`)
 failed on release 1.1's RTL with 185 of 360 orders miscounted and passes on
-the mended RTL, and CI passed at `3343946`. `REVISION` reads `0x0000_1200`
-on the mended RTL. The block was laid out again from synthesis on that RTL
-(the count repair pass, `make views` in the working checkout, 16:26 to
-21:33): 0 routing violations, setup +6.1 ps at SS and hold +5.1 ps at FF
-in the flow's own timing after the swap stage (estimates). Its hand-off
-views are committed (`d33c0ba`); the abstract and the pin order equal
-release 1.1's byte for byte. Its whole sign-off run (`make signoff
-SIGNOFF_ARGS=--record`) is not finished, so runs/signoff.csv and the
-figures below are still release 1.1's, and the release run is not made.
-Release 1.1 stays at tag `v1.1`.
+the mended RTL, and CI passed at `3343946`. `REVISION` reads `0x0000_1200`.
+The block was laid out again from synthesis on that RTL (the count repair
+pass, `make views` in the working checkout), and its views are committed
+(`d33c0ba`); the abstract and the pin order equal release 1.1's byte for
+byte. On that build, `make signoff SIGNOFF_ARGS=--record PASS_NAME="count
+repair pass"` at `d33c0ba` printed
+
+    SIGNOFF PASS majorca_spe: 29 passed; not applicable: frozen, antenna,
+    levels, faults, record
+
+and the own checks passed, exit status 0; runs/signoff.csv holds its
+figures (commit `9908c97`). Release 1.1 stays at tag `v1.1`.
 
 **Release 1.0** is commit `223a706`, on the RTL frozen at commit `9e8617c`,
 and it is **signed off** (runs/release_1.0.rst). From a fresh clone of
@@ -102,11 +105,11 @@ and the own checks passed; its figures are in runs/signoff.csv (commit
 | repair pass: whole sign-off run with `--record` | done: SIGNOFF PASS, 29 passed, and the own checks pass (runs/repair_pass.rst, Whole sign-off run); runs/signoff.csv holds its figures. The markers that the cut run's routing check had listed on its first tiling were false markers at the check's tile edges, which the check leaves out: 0 violations |
 | fresh-clone build, release run, tag `v1.1` | done: SIGNOFF PASS, 30 passed, at `b300eb2` (runs/release_1.1.rst) |
 | `ERROR_COUNT`: an early end once for a paired block, never for a dropped one; two events in one cycle count two | done in the RTL at `3343946`; bench test `error_order` (360 orders of pairing, drop and early end) failed before the mend with 185 counts off and passes (runs/count_repair.rst) |
-| release 1.2: the count repair laid out, signed off and its views committed | laid out (0 routing violations) and views committed at `d33c0ba`; the whole sign-off run with `--record` and the release run are not finished (runs/count_repair.rst) |
+| release 1.2: the count repair laid out, signed off and its views committed | done: laid out (0 routing violations), views committed at `d33c0ba`, whole sign-off run SIGNOFF PASS, 29 passed, own checks pass (runs/count_repair.rst) |
+| release 1.2: release run and tag | not made: the release run (`signoff run --release`, about 80 minutes) did not fit in the session after the whole run |
 
-The committed views are the count repair pass's (`d33c0ba`); runs/signoff.csv
-and views/clock_table.rst are still the repair pass's, which the release pass
-repeated, until the count repair pass's whole sign-off run writes them.
+The committed views, views/clock_table.rst and runs/signoff.csv are the
+count repair pass's.
 
 The picture shows the floorplan of the count repair pass's final database
 (runs/count_repair.rst): line buffers along the north edge, coefficient banks
@@ -122,44 +125,50 @@ column is release 1.1, the repair pass (runs/repair_pass.rst), which the
 release pass repeated byte for byte (runs/release_1.1.rst): the flow on the scripts
 of commit `156e05a` and the whole sign-off run at commit `a7b5528` on its
 build; the paced 8x8 latency, west lead and reset edges are the bench tests
-at commit `67e4d4f`, which that run's bench also ran. Timing and power rest
-on the fake SRAMs' typical-only views and are estimates.
+at commit `67e4d4f`, which that run's bench also ran. The release 1.2
+column is the count repair pass (runs/count_repair.rst): `make views` on
+the RTL of `3343946` and the whole sign-off run at `d33c0ba` on its build,
+with the own checks in the same make; its release run is not made. Timing
+and power rest on the fake SRAMs' typical-only views and are estimates.
 
-| target | limit | release 1.0 | repaired RTL | source |
-|---|---|---|---|---|
-| block interval, sustained 8x8 blocks, eight candidates | at most 72 cycles | 44 cycles | 42 cycles | `signoff run` (bench, goals) |
-| sign latency after an 8x8 block's last coefficient beat | at most 144 cycles | 131 cycles | 127 cycles | `signoff run` (bench, goals) |
-| 8x8 latency behind any blocks, paced beats | at most 144 cycles | 325 cycles behind a 32x32 block paced one beat every 4 cycles (missed) | 131 cycles | bench `latency_paced` |
-| cycles per sample, worst uniform 4:2:0 partition | at most 1.25 | 1.22 | 1.22 | `signoff run` (bench, goals) |
-| west streams, one whole block of lead either way | no hang | hung (missed) | pass | bench `west_lead` |
-| no transfer while the logic behind a port is in reset | no ready or valid in reset | ready high at E3 (missed) | pass | bench `reset_edges` |
-| bench, gate-level simulation, equivalence, rtl | all pass | pass | pass | `signoff run` (bench, gatesim, equiv, rtl) |
-| four-state reset check | no unknown control output after reset | pass | pass | `scripts/check_reset_x.sh` |
-| mutants caught | 85% (26 of 30), 70% of control (14 of 20) | 29 of 30, 19 of 20 control; survivors 7 and 91 | 29 of 30, 19 of 20 control; survivors 8 and 91 | `signoff run` (mutants) |
-| coverage | 90% lines and branches | pass | pass | `signoff run` (coverage) |
-| synthesized cells | at most 144,000 (estimate about 48,000) | 129,798 on the ports netlist (17,405 um2) | 130,831 on the ports netlist; 130,846 in the flow's netlist (17,566 um2) | `signoff run` (size), synthesis report |
-| setup, extracted, `func` | 1.0 GHz at SS, TT and FF | +3.0 ps at SS, +143.6 at TT, +202.0 at FF | +6.3 ps at SS, +141.5 at TT, +199.1 at FF | `signoff run` (slack) |
-| setup, extracted, `shift` (100 MHz) | no negative slack | +6.44 ns, registers behind the clock gates untimed | +4.82 ns at SS, +5.20 at TT, +5.43 at FF, every register timed | `signoff run` (slack) |
-| hold, extracted, both modes | no negative slack | +3.0 ps at FF, +11.0 at TT, +13.4 at SS (`shift` without the gated registers) | +4.1 ps at FF, +11.7 at TT, +15.1 at SS in both modes | `signoff run` (slack) |
-| slew, capacitance | 320 ps, 23.0 fF | worst 276 ps and 13.5 fF at SS | worst 318.2 ps at SS, 19.1 fF at FF | `signoff run` (electrical) |
-| clock slew, port skew | 60 ps at TT, 50 ps | 37.9 ps; 21.5 ps at SS | 35.7 ps; 22.3 ps at FF | `signoff run` (clocks) |
-| insertion delay, skew | 350 ps, 80 ps, SS and FF, both modes | insertion up to 303.8 ps at SS, skew 75.0 ps at SS and 58.5 at FF | insertion up to 305 ps at SS (u_hyp), skew 53 ps at SS and 46 at FF, SRAMs 11 ps early, both modes | `make clock-table` |
-| hold buffers, SLVT share | under 10% of cell area, at most 32% of instances | 3.9%; SLVT 12.0% | 3.8% (7,924 cells, 808.1 um2); SLVT 11.8% | `scripts/cell_shares.tcl` |
-| scan shift through 16 chains | every chain's length and inversion | all 16 shift | all 16 shift (1,298 or 1,299 flops, chain 15 86), 226 spare flops off the chains | `scripts/scan_shift.py` |
-| global-route overflow | none | none | none | flow log |
-| detailed routing | no violation | 0 violations | 0 violations | `signoff run` (routing) |
-| DRC, LVS | clean | pass on 143 of 714 windows in each of three draws | pass; DRC on 143 of 714 windows in each of three draws (default, seeds 2 and 3) | `signoff run` (drc, lvs) |
-| static IR drop | 3% per rail | 2.79% VDD, 2.86% VSS | 2.79% VDD, 2.86% VSS (estimate) | `signoff run` (ir) |
-| power | - | 161.3 mW on the workload at TT (estimate) | 162.0 mW on the workload at TT (estimate) | `signoff run` (power) |
-| outline | at most 68,228 um2, 1.6:1 at 54% utilization | 330.4 x 206.5 um; 53.8% | 330.4 x 206.5 um; 54.8% with spares, 54.2% without | `scripts/outline.tcl` |
-| hand-off views rebuilt equal | committed views equal a rebuild | pass | pass | `signoff run` (rebuilt) |
+| target | limit | release 1.0 | release 1.1 | release 1.2 | source |
+|---|---|---|---|---|---|
+| block interval, sustained 8x8 blocks, eight candidates | at most 72 cycles | 44 cycles | 42 cycles | 42 cycles | `signoff run` (bench, goals) |
+| sign latency after an 8x8 block's last coefficient beat | at most 144 cycles | 131 cycles | 127 cycles | 127 cycles | `signoff run` (bench, goals) |
+| 8x8 latency behind any blocks, paced beats | at most 144 cycles | 325 cycles behind a 32x32 block paced one beat every 4 cycles (missed) | 131 cycles | 131 cycles | bench `latency_paced` |
+| cycles per sample, worst uniform 4:2:0 partition | at most 1.25 | 1.22 | 1.22 | 1.22 | `signoff run` (bench, goals) |
+| west streams, one whole block of lead either way | no hang | hung (missed) | pass | pass | bench `west_lead` |
+| no transfer while the logic behind a port is in reset | no ready or valid in reset | ready high at E3 (missed) | pass | pass | bench `reset_edges` |
+| bench, gate-level simulation, equivalence, rtl | all pass | pass | pass | pass; `error_order` added | `signoff run` (bench, gatesim, equiv, rtl) |
+| four-state reset check | no unknown control output after reset | pass | pass | pass | `scripts/check_reset_x.sh` |
+| mutants caught | 85% (26 of 30), 70% of control (14 of 20) | 29 of 30, 19 of 20 control; survivors 7 and 91 | 29 of 30, 19 of 20 control; survivors 8 and 91 | 29 of 30, 19 of 20 control; survivors 8 and 91 | `signoff run` (mutants) |
+| coverage | 90% lines and branches | pass | pass | pass | `signoff run` (coverage) |
+| synthesized cells | at most 144,000 (estimate about 48,000) | 129,798 on the ports netlist (17,405 um2) | 130,831 on the ports netlist; 130,846 in the flow's netlist (17,566 um2) | 132,905 on the ports netlist; 132,920 in the flow's netlist (17,800 um2) | `signoff run` (size), synthesis report |
+| setup, extracted, `func` | 1.0 GHz at SS, TT and FF | +3.0 ps at SS, +143.6 at TT, +202.0 at FF | +6.3 ps at SS, +141.5 at TT, +199.1 at FF | +9.2 ps at SS, +126.2 at TT, +177.2 at FF | `signoff run` (slack) |
+| setup, extracted, `shift` (100 MHz) | no negative slack | +6.44 ns, registers behind the clock gates untimed | +4.82 ns at SS, +5.20 at TT, +5.43 at FF, every register timed | +5.03 ns at SS, +5.41 at TT, +5.61 at FF | `signoff run` (slack) |
+| hold, extracted, both modes | no negative slack | +3.0 ps at FF, +11.0 at TT, +13.4 at SS (`shift` without the gated registers) | +4.1 ps at FF, +11.7 at TT, +15.1 at SS in both modes | +5.1 ps at FF, +12.5 at TT, +17.4 at SS in both modes | `signoff run` (slack) |
+| slew, capacitance | 320 ps, 23.0 fF | worst 276 ps and 13.5 fF at SS | worst 318.2 ps at SS, 19.1 fF at FF | worst 278.2 ps at SS, 16.4 fF at FF | `signoff run` (electrical) |
+| clock slew, port skew | 60 ps at TT, 50 ps | 37.9 ps; 21.5 ps at SS | 35.7 ps; 22.3 ps at FF | 40.7 ps; 24.3 ps at FF | `signoff run` (clocks) |
+| insertion delay, skew | 350 ps, 80 ps, SS and FF, both modes | insertion up to 303.8 ps at SS, skew 75.0 ps at SS and 58.5 at FF | insertion up to 305 ps at SS (u_hyp), skew 53 ps at SS and 46 at FF, SRAMs 11 ps early, both modes | insertion up to 302 ps at SS, skew 68.9 ps at SS and 57.2 at FF, SRAMs 14 ps early, both modes | `make clock-table` |
+| hold buffers, SLVT share | under 10% of cell area, at most 32% of instances | 3.9%; SLVT 12.0% | 3.8% (7,924 cells, 808.1 um2); SLVT 11.8% | 3.9% (8,215 cells, 836.7 um2); SLVT 13.9% | `scripts/cell_shares.tcl` |
+| scan shift through 16 chains | every chain's length and inversion | all 16 shift | all 16 shift (1,298 or 1,299 flops, chain 15 86), 226 spare flops off the chains | all 16 shift (1,299 or 1,300 flops, chain 15 86), 234 spare flops off the chains | `scripts/scan_shift.py` |
+| global-route overflow | none | none | none | none | flow log |
+| detailed routing | no violation | 0 violations | 0 violations | 0 violations | `signoff run` (routing) |
+| DRC, LVS | clean | pass on 143 of 714 windows in each of three draws | pass; DRC on 143 of 714 windows in each of three draws (default, seeds 2 and 3) | pass; DRC on the default draw of 143 of 714 windows | `signoff run` (drc, lvs) |
+| static IR drop | 3% per rail | 2.79% VDD, 2.86% VSS | 2.79% VDD, 2.86% VSS (estimate) | 2.80% VDD, 2.86% VSS (estimate) | `signoff run` (ir) |
+| power | - | 161.3 mW on the workload at TT (estimate) | 162.0 mW on the workload at TT (estimate) | 162.1 mW on the workload at TT (estimate) | `signoff run` (power) |
+| outline | at most 68,228 um2, 1.6:1 at 54% utilization | 330.4 x 206.5 um; 53.8% | 330.4 x 206.5 um; 54.8% with spares, 54.2% without | 330.4 x 206.5 um; 54.9% with spares, 54.4% without | `scripts/outline.tcl` |
+| hand-off views rebuilt equal | committed views equal a rebuild | pass | pass | pass | `signoff run` (rebuilt) |
 
 ## What is open
 
-- Release 1.2 is not signed off: the count repair pass's whole sign-off
-  run and release run are not finished (runs/count_repair.rst), so
-  runs/signoff.csv and the figures below are release 1.1's and earlier;
-  the committed views are the count repair pass's.
+- Release 1.2's release run (`signoff run --release`) and its tag are not
+  made; its layout is signed off by the whole sign-off run alone. Its
+  margins: setup +9.2 ps at SS, hold +5.1 ps at FF, VSS drop 2.86% of 3%;
+  DRC on its GDS was judged on the default draw of 143 of the 714 windows
+  only, and 298 of 61,063 compare points of its RTL comparison rest on
+  20,000 random cycles. Its `error_order` test cuts blocks only after their
+  last non-zero row (runs/count_repair.rst, Test).
 
 Release 1.0 is signed off with nothing pending. These are its limits, which
 the checks themselves state (runs/release_1.0.rst, Release run):
