@@ -169,6 +169,10 @@ and power rest on the fake SRAMs' typical-only views and are estimates.
   only, and 298 of 61,063 compare points of its RTL comparison rest on
   20,000 random cycles. Its `error_order` test cuts blocks only after their
   last non-zero row (runs/count_repair.rst, Test).
+- Both detailed routes of the count repair pass spent most of their time on
+  36 to 39 violations on M6 and V5 that one-thread iterations cleared only
+  slowly (1 h 46 min and 1 h 15 min, against 54 and 53 minutes for release
+  1.1); where they lay and why was not examined.
 
 Release 1.0 is signed off with nothing pending. These are its limits, which
 the checks themselves state (runs/release_1.0.rst, Release run):
