@@ -467,8 +467,9 @@ levels, faults, record`` (run record Error count repair). The following were
 not made or not judged.
 
 * The release run (``signoff run --release``) was not made on this build.
-* The DRC deck ran on 143 of the die's 714 windows, in the default draw
-  alone, on the count repair pass's GDS. The rest are unchecked.
+* The DRC deck ran on 143 of the die's 714 windows in each of three draws
+  on the count repair pass's GDS (the default, seeds 2 and 3), which may
+  overlap. The rest are unchecked.
 * The antenna check reported not applicable, so no antenna check was made.
   ``frozen``, ``levels``, ``faults`` and ``record`` were not applicable either.
 * LVS checked that every pin and port extracted from the GDS is on its net

@@ -177,11 +177,16 @@ mutants                            29 of 30, 19 of 20 control; survivors 8 and 9
                                    14 and 32 set aside by the command's rule
 RTL comparison                     298 of 61,063 compare points on 20,000 random cycles (340 of
                                    61,054)
-DRC                                the default draw of 143 of 714 windows passed
+DRC                                143 of 714 windows in each of three draws (default, seeds 2
+                                   and 3) passed
 =================================  ============================================================
 
 Timing and power rest on the SRAMs' typical-only views and are estimates.
 The release run (``signoff run --release``, which compares these figures
 with the record) was not made in this session: the whole sign-off run ended
-at 23:07, and a release run takes about 80 minutes. Nor were further DRC
-draws made on this GDS.
+at 23:07, and a release run takes about 80 minutes.
+
+Two further DRC draws on this GDS, ``signoff run --only drc --seed 2`` and
+``--seed 3`` (``-j 6`` each, side by side, 23:10 to 23:28), passed: 3 of 3
+items each, 1,088 s and 1,093 s, with 98,845 and 98,792 markers in the rules
+that stock blocks break too, which the check does not judge.

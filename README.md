@@ -154,7 +154,7 @@ and power rest on the fake SRAMs' typical-only views and are estimates.
 | scan shift through 16 chains | every chain's length and inversion | all 16 shift | all 16 shift (1,298 or 1,299 flops, chain 15 86), 226 spare flops off the chains | all 16 shift (1,299 or 1,300 flops, chain 15 86), 234 spare flops off the chains | `scripts/scan_shift.py` |
 | global-route overflow | none | none | none | none | flow log |
 | detailed routing | no violation | 0 violations | 0 violations | 0 violations | `signoff run` (routing) |
-| DRC, LVS | clean | pass on 143 of 714 windows in each of three draws | pass; DRC on 143 of 714 windows in each of three draws (default, seeds 2 and 3) | pass; DRC on the default draw of 143 of 714 windows | `signoff run` (drc, lvs) |
+| DRC, LVS | clean | pass on 143 of 714 windows in each of three draws | pass; DRC on 143 of 714 windows in each of three draws (default, seeds 2 and 3) | pass; DRC on 143 of 714 windows in each of three draws (default, seeds 2 and 3) | `signoff run` (drc, lvs) |
 | static IR drop | 3% per rail | 2.79% VDD, 2.86% VSS | 2.79% VDD, 2.86% VSS (estimate) | 2.80% VDD, 2.86% VSS (estimate) | `signoff run` (ir) |
 | power | - | 161.3 mW on the workload at TT (estimate) | 162.0 mW on the workload at TT (estimate) | 162.1 mW on the workload at TT (estimate) | `signoff run` (power) |
 | outline | at most 68,228 um2, 1.6:1 at 54% utilization | 330.4 x 206.5 um; 53.8% | 330.4 x 206.5 um; 54.8% with spares, 54.2% without | 330.4 x 206.5 um; 54.9% with spares, 54.4% without | `scripts/outline.tcl` |
@@ -165,8 +165,8 @@ and power rest on the fake SRAMs' typical-only views and are estimates.
 - Release 1.2's release run (`signoff run --release`) and its tag are not
   made; its layout is signed off by the whole sign-off run alone. Its
   margins: setup +9.2 ps at SS, hold +5.1 ps at FF, VSS drop 2.86% of 3%;
-  DRC on its GDS was judged on the default draw of 143 of the 714 windows
-  only, and 298 of 61,063 compare points of its RTL comparison rest on
+  DRC on its GDS was judged on three draws of 143 of the 714 windows
+  (the default, seeds 2 and 3), which may overlap, and 298 of 61,063 compare points of its RTL comparison rest on
   20,000 random cycles. Its `error_order` test cuts blocks only after their
   last non-zero row (runs/count_repair.rst, Test).
 - Both detailed routes of the count repair pass spent most of their time on
