@@ -272,7 +272,9 @@ only documents, run records and runs/signoff.csv, from a fresh clone with
 an empty HOME (8 steps, 0 failed, 32 minutes, lock compared and passed,
 self-test 42 of 42). On the mended `ERROR_COUNT` RTL, CI passed at
 `3343946` from a fresh clone with an empty HOME (8 steps, 0 failed, 29
-minutes, lock compared and passed, self-test 42 of 42).
+minutes, lock compared and passed, self-test 42 of 42); the commits after it
+change the committed views, the clock table, runs/signoff.csv, the layout
+picture, documents and run records only, and CI was not run on them.
 
 build/ is a work folder and is not committed; each stage reruns when the
 content of its inputs changes.
